@@ -1,0 +1,42 @@
+include = "signoff/quay_nms.limits.toml"
+name = "quay_nms-$variant"
+design = "design.json"
+patience = 4
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/orfs/results/asap7/quay_nms/$variant/1_synth.v"
+odb = "build/orfs/results/asap7/quay_nms/$variant/6_final.odb"
+gds = "build/orfs/results/asap7/quay_nms/$variant/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after floorplan and the chains are stitched after global placement"

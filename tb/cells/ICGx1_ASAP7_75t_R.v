@@ -1,0 +1,20 @@
+// Behavioural stand-in for the kit's ICGx1 cell, whose own model uses a UDP
+// that Verilator does not accept. Simulation only, never synthesised.
+module ICGx1_ASAP7_75t_R (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+reg enable_latch;
+
+always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+        enable_latch = ENA | SE;
+    end
+end
+
+assign GCLK = CLK & enable_latch;
+
+endmodule
