@@ -81,22 +81,24 @@ def pair_line(a, b, iou):
     inter = qm.intersection(a, b)
     verdict = qm.suppresses(inter, a.area, b.area, iou)
     fields = box_fields(a) + box_fields(b) + [hexfield(iou, 8), hexfield(inter, 32), "1" if verdict else "0"]
-    return " ".join(fields), inter, verdict
+    return " ".join(fields)
+
+
+def centered(cx, cy):
+    """Cell and offset bytes that decode to the center (cx, cy) in Q5."""
+    col = cx // 32
+    row = cy // 32
+    return row, col, 4 * (cx - 16 - 32 * col), 4 * (cy - 16 - 32 * row)
 
 
 def place(cx, cy, log_l, log_w, sin, cos):
-    # Decode a box whose center lands on (cx, cy) in Q5, through the cell and offset bytes
-    col = (cx - 16 + 32) // 32
-    row = (cy - 16 + 32) // 32
-    off_x = cx - 16 - col * 32
-    off_y = cy - 16 - row * 32
-    assert -32 <= off_x <= 31 and -32 <= off_y <= 31
-    box = qm.decode(col, row, off_x * 4, off_y * 4, 0, log_l, log_w, 0, sin, cos)
+    row, col, off_x, off_y = centered(cx, cy)
+    box = qm.decode(col, row, off_x, off_y, 0, log_l, log_w, 0, sin, cos)
     assert box.cx == cx and box.cy == cy
     return box
 
 
-def special_pairs(generator):
+def special_pairs():
     pairs = []
     headings = [(0, 127), (127, 0), (90, 90), (-90, 90), (37, -101), (-128, -128), (64, 64), (5, -3)]
 
@@ -155,7 +157,7 @@ def special_pairs(generator):
                 previous = verdict
 
     # Headings of other lengths on the same cell
-    lengths = [(64, 64), (127, 127), (1, 1), (-128, -128), (32, 32), (100, 100), (-3, 4), (-96, 128 - 1)]
+    lengths = [(64, 64), (127, 127), (1, 1), (-128, -128), (32, 32), (100, 100), (-3, 4), (-96, 127)]
     for first in lengths:
         for second in lengths:
             a = qm.decode(40, 50, 0, 0, 0, 20, 10, 0, *first)
@@ -182,21 +184,537 @@ def random_pairs(generator, count):
 
 def write_clip_vectors(path):
     generator = random.Random(7)
-    pairs = special_pairs(generator) + random_pairs(generator, 3000)
+    pairs = special_pairs() + random_pairs(generator, 3000)
     lines = ["# a_cx a_cy a_ux a_uy a_vx a_vy a_area b_cx b_cy b_ux b_uy b_vx b_vy b_area iou expected_I expected_suppress"]
     for a, b, iou in pairs:
         if qm.bounds_overlap(a, b):
-            lines.append(pair_line(a, b, iou)[0])
+            lines.append(pair_line(a, b, iou))
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return len(lines) - 1
 
 
-def main():
-    os.makedirs(CASES, exist_ok=True)
-    print("decode.vec", write_decode_vectors(os.path.join(CASES, "decode.vec")))
-    print("clip_pairs.vec", write_clip_vectors(os.path.join(CASES, "clip_pairs.vec")))
+# SCENES
+
+class Case:
+    def __init__(self, name, title):
+        self.name = name
+        self.lines = ["# " + title]
+
+    def comment(self, text):
+        self.lines.append("# " + text)
+
+    def config(self, thr0, thr1, thr2, iou, width, height, limit):
+        self.lines.append("config %d %d %d %d %d %d %d" % (thr0, thr1, thr2, iou, width, height, limit))
+
+    def rawconfig(self, word):
+        self.lines.append("rawconfig " + hexfield(word, 128))
+
+    def frame(self, width, height, cells, early=(), nolast=False, inserted=()):
+        """cells maps (row, col) to the eleven signed bytes of the cell beat."""
+        self.lines.append("frame %d %d" % (width, height))
+        for index in early:
+            self.lines.append("earlylast %d" % index)
+        if nolast:
+            self.lines.append("nolast")
+        for index, word in inserted:
+            self.lines.append("configat %d %s" % (index, hexfield(word, 128)))
+        for (row, col) in sorted(cells):
+            assert 0 <= row < height and 0 <= col < width
+            self.lines.append("cell %d %d " % (row, col) + " ".join("%d" % byte for byte in cells[(row, col)]))
+        self.lines.append("endframe")
+
+    def finish(self, directory, quiet=False):
+        # The stimulus is written first and read back, so the model sees exactly what the bench will render
+        path = os.path.join(directory, self.name + ".case")
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.lines) + "\n")
+        beats = qm.read_case(path)[0]
+        outputs, frames = qm.run_stream(beats)
+        expects = []
+        frame_index = 0
+        for word, is_trailer in outputs:
+            if is_trailer:
+                frame = frames[frame_index]
+                flags = [name for name, flag in zip(FLAG_NAMES, frame.flags()) if flag]
+                expects.append("# trailer tag %d kept %d stored %d peaks %d flags %s" % (
+                    frame.tag, len(frame.kept), frame.stored, frame.peaks, ",".join(flags) or "none"))
+                expects.append("expect trailer " + hexfield(word, 128))
+                frame_index += 1
+            else:
+                expects.append("expect box " + hexfield(word, 128))
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.lines + expects) + "\n")
+        if not quiet:
+            for number, frame in enumerate(frames):
+                print("%-22s frame %d: peaks %d stored %d kept %d limit_hit %d evictions %d drops %d max_pairs %d" % (
+                    self.name, number, frame.peaks, frame.stored, len(frame.kept), frame.limit_hit,
+                    frame.evictions, frame.drops, max(frame.exact_pairs or [0])))
+        return frames
+
+
+FLAG_NAMES = ["config_in_frame", "early_last", "missing_last", "bad_config", "done_overflow", "limit_hit"]
+
+
+def cell(score, cls=0, off_x=0, off_y=0, pos_z=0, log_l=0, log_w=0, log_h=0, sin=0, cos=127, others=()):
+    values = [-128, -128, -128]
+    values[cls] = score - 128
+    for other_cls, other_score in others:
+        values[other_cls] = other_score - 128
+    return values + [off_x, off_y, pos_z, log_l, log_w, log_h, sin, cos]
+
+
+def case_tie_rule(directory, quiet=False):
+    case = Case("tie_rule", "Plateaus of equal scores: the earliest cell in raster order peaks, equal classes go to the lower number")
+    cells = {}
+
+    # Horizontal, vertical and diagonal pairs
+    cells[(1, 1)] = cell(150)
+    cells[(1, 2)] = cell(150)
+    cells[(1, 5)] = cell(160)
+    cells[(2, 5)] = cell(160)
+    cells[(1, 8)] = cell(170)
+    cells[(2, 9)] = cell(170)
+    cells[(1, 12)] = cell(175)
+    cells[(2, 11)] = cell(175)
+
+    # Square plateau and a ramp that rises to the right
+    for row, col in ((5, 1), (5, 2), (6, 1), (6, 2)):
+        cells[(row, col)] = cell(180, log_l=-40)
+    cells[(5, 5)] = cell(120)
+    cells[(5, 6)] = cell(121)
+    cells[(5, 7)] = cell(122)
+
+    # Two or three classes at one score in one cell
+    cells[(9, 2)] = cell(200, cls=2, others=[(1, 200)])
+    cells[(9, 6)] = cell(90, cls=1, others=[(0, 90), (2, 90)])
+    cells[(9, 10)] = cell(60, cls=2, others=[(0, 59)])
+
+    # Neighbour higher in another class only
+    cells[(12, 2)] = cell(100, cls=0)
+    cells[(12, 3)] = cell(140, cls=1)
+    cells[(13, 3)] = cell(140, cls=0)
+
+    case.config(1, 1, 1, 255, 14, 15, 256)
+    case.frame(14, 15, cells)
+    return case.finish(directory, quiet)
+
+
+def case_borders(directory, quiet=False):
+    case = Case("borders", "Peaks on every border and corner with negative heatmap and regression bytes (DR-12)")
+    width, height = 9, 7
+    cells = {}
+    spots = [(0, 0), (0, 4), (0, 8), (3, 0), (3, 8), (6, 0), (6, 4), (6, 8), (3, 4)]
+    for number, (row, col) in enumerate(spots):
+        cells[(row, col)] = cell(10 + 3 * number, cls=number % 3, off_x=-128 + number, off_y=-100 - number,
+                                 pos_z=-7 * number, log_l=-90, log_w=-110, log_h=-128 + number,
+                                 sin=-3 * number, cos=-120 + number)
+
+    # One step below the threshold
+    cells[(1, 2)] = cell(9, cls=0, log_l=-100, log_w=-100)
+    case.config(10, 10, 10, 200, width, height, 256)
+    case.frame(width, height, cells)
+    return case.finish(directory, quiet)
+
+
+def put(cells, cx, cy, score, cls=0, **fields):
+    row, col, off_x, off_y = centered(cx, cy)
+    assert (row, col) not in cells
+    cells[(row, col)] = cell(score, cls, off_x, off_y, **fields)
+    return row, col
+
+
+def case_classes(directory, quiet=False):
+    case = Case("classes", "Class thresholds at, above and below each score, and the best peaking class of a cell")
+    cells = {}
+    thresholds = (100, 150, 200)
+    col = 1
+    for cls, threshold in enumerate(thresholds):
+        for score in (threshold - 1, threshold, threshold + 1, 255):
+            cells[(1 + 3 * cls, col)] = cell(score, cls, log_l=-60, log_w=-60)
+            col = (col + 3) % 15
+
+    # Cells where one class peaks and a higher class does not reach its threshold
+    cells[(10, 1)] = cell(120, 0, others=[(2, 199)], log_l=-60, log_w=-60)
+    cells[(10, 4)] = cell(160, 1, others=[(0, 255)], log_l=-60, log_w=-60)
+    cells[(10, 7)] = cell(99, 0, others=[(1, 149), (2, 199)])
+
+    # Adjacent cells whose best classes differ, both peaking
+    cells[(13, 3)] = cell(210, 2, log_l=-60, log_w=-60)
+    cells[(13, 4)] = cell(180, 1, log_l=-60, log_w=-60)
+    cells[(14, 4)] = cell(130, 0, log_l=-60, log_w=-60)
+
+    case.config(thresholds[0], thresholds[1], thresholds[2], 200, 16, 16, 256)
+    case.frame(16, 16, cells)
+    return case.finish(directory, quiet)
+
+
+def overlap_pair(cells, row, col, gap, score, log_l=0, log_w=0):
+    """Two boxes along x in one row, their centers gap Q5 apart, in cells two columns apart."""
+    base_x = col * 32 + 16
+    put(cells, base_x, row * 32 + 16, score, 0, log_l=log_l, log_w=log_w)
+    put(cells, base_x + gap, row * 32 + 16, score - 1, 1, log_l=log_l, log_w=log_w)
+
+
+def case_config_change(directory, quiet=False):
+    case = Case("config_change", "Every configuration field changes between back-to-back frames (DR-4)")
+    settings = [
+        (40, 90, 140, 60, 12, 10, 3),
+        (140, 40, 90, 200, 9, 7, 5),
+        (90, 140, 40, 128, 17, 5, 2),
+    ]
+    for thr0, thr1, thr2, iou, width, height, limit in settings:
+        case.config(thr0, thr1, thr2, iou, width, height, limit)
+        cells = {}
+
+        # One cell per class at 100 and at 150 decides which thresholds are in force
+        for cls in range(3):
+            cells[(0, 2 * cls)] = cell(100, cls, log_l=-100, log_w=-100)
+            cells[(2, 2 * cls)] = cell(150, cls, log_l=-100, log_w=-100)
+
+        # Overlapping pair with an IoU near 0.45, decided by this frame's threshold
+        overlap_pair(cells, height - 1, 1, 96, 250, log_l=-40, log_w=-40)
+
+        # Peaks in the last row and last column, evaluated by the last-row pass
+        cells[(height - 1, width - 1)] = cell(220, 2, log_l=-100, log_w=-100)
+        cells[(height - 2, width - 3)] = cell(230, 1, log_l=-100, log_w=-100)
+        case.frame(width, height, cells)
+    return case.finish(directory, quiet)
+
+
+def case_frame_idle(directory, quiet=False):
+    case = Case("frame_idle", "A single frame followed by an idle stream must still be decided (DR-2)")
+    cells = {}
+    for col in range(0, 20, 3):
+        cells[(11, col)] = cell(100 + col, col % 3, log_l=-80, log_w=-80, sin=col - 10, cos=60)
+    cells[(11, 19)] = cell(255, 0, log_l=-80, log_w=-80)
+    cells[(10, 1)] = cell(50, 1, log_l=-80, log_w=-80)
+    case.config(20, 20, 20, 128, 20, 12, 256)
+    case.frame(20, 12, cells)
+    return case.finish(directory, quiet)
+
+
+def case_narrower_grid(directory, quiet=False):
+    case = Case("narrower_grid", "A wide frame followed at once by a narrower one, whose row 1 waits for the last-row pass (DR-2)")
+    case.config(20, 20, 20, 128, 32, 16, 256)
+    cells = {}
+    for col in range(1, 32, 4):
+        cells[(15, col)] = cell(60 + col, 0, log_l=-80, log_w=-80)
+        cells[(14, col + 2)] = cell(70 + col, 1, log_l=-80, log_w=-80)
+    case.frame(32, 16, cells)
+
+    case.config(20, 20, 20, 128, 5, 4, 256)
+    cells = {(0, 0): cell(90, 2, log_l=-80, log_w=-80), (1, 3): cell(91, 0, log_l=-80, log_w=-80),
+             (3, 4): cell(92, 1, log_l=-80, log_w=-80), (3, 1): cell(93, 0, log_l=-80, log_w=-80)}
+    case.frame(5, 4, cells)
+
+    case.config(20, 20, 20, 128, 3, 3, 256)
+    case.frame(3, 3, {(2, 2): cell(44, 0, log_l=-80, log_w=-80)})
+    return case.finish(directory, quiet)
+
+
+def case_eviction(directory, quiet=False):
+    case = Case("eviction", "1,024 peaks with rising scores once the bank is full, pairs of near duplicates expose the bank contents (DR-1)")
+    cells = {}
+    number = 0
+    for row in range(0, 64, 2):
+        for col in range(0, 64, 2):
+            if number < 512:
+                score = 40 + (number * 37) % 60
+            elif number % 16 == 5:
+                score = 30
+            else:
+                score = 40 + (number - 512) // 4
+
+            # Each pair of cells four columns wide holds two boxes a thirty-second of a cell apart
+            off_x = 124 if col % 4 == 0 else -128
+            cells[(row, col)] = cell(score, (number // 7) % 3, off_x=off_x, log_l=-63, log_w=-54, pos_z=number % 100)
+            number += 1
+    case.config(1, 1, 1, 128, 64, 64, 256)
+    case.frame(64, 64, cells)
+    return case.finish(directory, quiet)
+
+
+def flip_shift(log_l, log_w, sin, cos, iou):
+    """The smallest x shift at which a second truck is no longer suppressed by the first."""
+    first = place(2000, 2000, log_l, log_w, sin, cos)
+    for shift in range(0, 4000):
+        second = place(2000 + shift, 2000, log_l, log_w, sin, cos)
+        if not qm.pair_verdict(first, second, iou)[1]:
+            return shift
+    raise ValueError("no flip")
+
+
+def truck_frame(case, iou):
+    cells = {}
+    bands = [(6, 0, 127), (20, 0, 127), (36, 50, 117), (56, 50, 117)]
+    for number, (row, sin, cos) in enumerate(bands):
+        shift = flip_shift(58, 9, sin, cos, iou) - (1 - number % 2)
+        x = 24 * 32 + 16
+        y = row * 32 + 16
+        put(cells, x, y, 200 - number, 0, log_l=58, log_w=9, log_h=40, sin=sin, cos=cos)
+        put(cells, x + shift, y, 150 - number, 1, log_l=58, log_w=9, log_h=40, sin=sin, cos=cos)
+    case.config(10, 10, 10, iou, 64, 64, 256)
+    case.frame(64, 64, cells)
+
+
+def case_trucks(directory, quiet=False):
+    case = Case("trucks", "Truck-sized pairs one Q5 step either side of the IoU threshold (DR-3)")
+    truck = qm.decode(0, 0, 0, 0, 0, 58, 9, 0, 0, 127)
+    case.comment("truck area %d in Q10, beyond 16 bits" % truck.area)
+    truck_frame(case, 128)
+    truck_frame(case, 77)
+    return case.finish(directory, quiet)
+
+
+def case_zero_threshold(directory, quiet=False):
+    case = Case("zero_threshold", "IoU threshold 0: disjoint boxes with overlapping bounds and touching boxes are kept (DR-14)")
+    cells = {}
+    square = dict(log_l=-89, log_w=-36)
+
+    # Turned squares 4.5 cells apart on both axes
+    put(cells, 96, 96, 250, 0, sin=90, cos=90, **square)
+    put(cells, 96 + 144, 96 + 144, 240, 1, sin=90, cos=90, **square)
+
+    # Turned squares 2.7 cells apart overlap
+    put(cells, 96, 512, 230, 0, sin=90, cos=90, **square)
+    put(cells, 96 + 86, 512 + 86, 220, 1, sin=90, cos=90, **square)
+
+    # Axis-aligned squares sharing an edge, and the same a step closer
+    first = place(512, 96, -89, -36, 0, 127)
+    put(cells, 512, 96, 210, 0, **square)
+    put(cells, 512, 96 + 2 * first.vy, 200, 2, **square)
+    put(cells, 512, 512, 190, 0, **square)
+    put(cells, 512, 512 + 2 * first.vy - 1, 180, 2, **square)
+
+    case.config(1, 1, 1, 0, 24, 24, 256)
+    case.frame(24, 24, cells)
+    return case.finish(directory, quiet)
+
+
+def spaced_cells(count, width, score, step=3, **fields):
+    cells = {}
+    for number in range(count):
+        row, col = divmod(number * step, width)
+        cells[(row * 2, col)] = cell(score - number, number % 3, log_l=-100, log_w=-100, **fields)
+    return cells
+
+
+def case_limit(directory, quiet=False):
+    case = Case("limit", "Kept-list limit reached with candidates left, reached on the last one, and not reached")
+    case.config(1, 1, 1, 128, 12, 6, 3)
+    case.frame(12, 6, spaced_cells(6, 12, 200))
+
+    case.config(1, 1, 1, 128, 12, 6, 4)
+    case.frame(12, 6, spaced_cells(4, 12, 200))
+
+    case.config(1, 1, 1, 128, 12, 6, 256)
+    case.frame(12, 6, spaced_cells(5, 12, 200))
+
+    case.comment("the duplicate of the first box is suppressed and does not count")
+    cells = spaced_cells(4, 12, 200, step=4)
+    cells[(0, 0)] = cell(210, 0, log_l=-100, log_w=-100)
+    cells[(1, 1)] = cell(205, 1, off_x=-128, off_y=-128, log_l=-100, log_w=-100)
+    case.config(1, 1, 1, 128, 12, 6, 2)
+    case.frame(12, 6, cells)
+
+    case.config(1, 1, 1, 128, 12, 6, 1)
+    case.frame(12, 6, {})
+    return case.finish(directory, quiet)
+
+
+def case_malformed(directory, quiet=False):
+    case = Case("malformed", "Configuration inside a frame, early and missing tlast, out-of-range configuration")
+    cells = spaced_cells(4, 6, 180)
+    cells[(4, 3)] = cell(50, 0, log_l=-100, log_w=-100)
+    other = qm.config_word(250, 250, 250, 5, 4, 4, 1)
+    bad = qm.config_word(1, 1, 1, 128, 3, 600, 10)
+    case.config(100, 100, 100, 128, 6, 5, 256)
+
+    case.comment("a valid and an out-of-range configuration inside the frame are both dropped")
+    case.frame(6, 5, cells, inserted=[(1, other), (29, bad)])
+    case.frame(6, 5, cells, early=[10])
+    case.frame(6, 5, cells, nolast=True)
+    case.frame(6, 5, cells, early=[0, 28], nolast=True)
+
+    case.comment("out-of-range widths, heights and limits are dropped whole")
+    for fields in ((1, 1, 1, 128, 2, 5, 256), (1, 1, 1, 128, 6, 513, 256), (1, 1, 1, 128, 6, 5, 0),
+                   (1, 1, 1, 128, 6, 5, 257), (1, 1, 1, 128, 0, 0, 0), (1, 1, 1, 128, 1023, 5, 256)):
+        case.rawconfig(qm.config_word(*fields))
+    case.frame(6, 5, cells)
+    case.frame(6, 5, cells)
+
+    case.comment("reserved bits are ignored, and a configuration right before the first cell applies")
+    reserved = qm.config_word(150, 150, 150, 128, 6, 5, 2) | (0x3f << 42) | (0x3f << 58) | (1 << 127)
+    case.rawconfig(reserved)
+    case.frame(6, 5, cells)
+    case.frame(6, 5, cells, inserted=[(0, qm.config_word(1, 1, 1, 128, 6, 5, 3))])
+    return case.finish(directory, quiet)
+
+
+def case_short_frames(directory, quiet=False):
+    case = Case("short_frames", "Three 3x3 frames behind a long one, each suppressed under its own IoU threshold")
+    case.config(1, 1, 1, 128, 48, 48, 256)
+    cells = {}
+    for row in range(0, 48, 2):
+        for col in range(row % 4, 48, 4):
+            cells[(row, col)] = cell(20 + (row * 7 + col * 3) % 200, (row + col) % 3, log_l=-70, log_w=-70)
+    case.frame(48, 48, cells)
+
+    first = qm.decode(0, 0, 0, 0, 0, -20, -20, 0, 30, 120)
+    second = qm.decode(2, 2, -128, -128, 0, -20, -20, 0, 30, 120)
+    inter = qm.intersection(first, second)
+    threshold = (256 * inter) // (first.area + second.area - inter)
+    case.comment("the pair's IoU lies between %d/256 and %d/256" % (threshold, threshold + 1))
+    for iou in (threshold, threshold + 1, threshold - 40):
+        case.config(1, 1, 1, iou, 3, 3, 256)
+        small = {(0, 0): cell(200, 0, log_l=-20, log_w=-20, sin=30, cos=120),
+                 (2, 2): cell(190, 1, off_x=-128, off_y=-128, log_l=-20, log_w=-20, sin=30, cos=120)}
+        case.frame(3, 3, small)
+    return case.finish(directory, quiet)
+
+
+def case_heading_duplicates(directory, quiet=False):
+    case = Case("heading_duplicates", "Heading bytes of different lengths in one direction give duplicates, which are suppressed")
+    pairs = [((64, 64), (127, 127)), ((1, 1), (-128, -128)), ((3, -4), (96, -128)), ((0, 0), (0, 90)),
+             ((-2, 0), (-127, 0)), ((64, 64), (64, 64))]
+    cells = {}
+    for number, (first, second) in enumerate(pairs):
+        row = 2 + 6 * number
+        cells[(row, 4)] = cell(220 - number, 0, off_x=124, log_l=-60, log_w=-60, sin=first[0], cos=first[1])
+        cells[(row, 6)] = cell(100 - number, 1, off_x=-128, log_l=-60, log_w=-60, sin=second[0], cos=second[1])
+    case.config(1, 1, 1, 128, 12, 36, 256)
+    case.frame(12, 36, cells)
+    return case.finish(directory, quiet)
+
+
+def heading_for_index():
+    """One pair of heading bytes for each entry 64 to 255 of the reciprocal square root table."""
+    headings = {}
+    for sin in range(-128, 128):
+        for cos in range(-128, 128):
+            n2 = sin * sin + cos * cos
+            if n2 == 0:
+                continue
+            k = 0
+            while (n2 << (2 * k)) < (1 << 14):
+                k += 1
+            headings.setdefault((n2 << (2 * k)) >> 8, (sin, cos))
+    return [headings[index] for index in range(64, 256)]
+
+
+def case_table_sweep(directory, quiet=False):
+    case = Case("table_sweep", "Every entry of the size and heading tables, and a dense cluster for the reciprocal table")
+
+    # Length and height tables, thin boxes standing along y in one row
+    cells = {}
+    for byte in range(256):
+        cells[(2, 2 * byte)] = cell(1 + byte // 2, byte % 3, log_l=signed_byte(byte), log_w=-128,
+                                    log_h=signed_byte(byte), sin=127, cos=0)
+    case.config(1, 1, 1, 255, 512, 5, 256)
+    case.frame(512, 5, cells)
+
+    # Width table, short boxes whose width runs along y, in two staggered rows
+    cells = {}
+    for byte in range(256):
+        row = 1 + 2 * (byte % 2)
+        cells[(row, 4 * (byte // 2) + 2 * (byte % 2))] = cell(1 + byte // 2, byte % 3, log_l=-128,
+                                                              log_w=signed_byte(byte), log_h=-signed_byte(byte) - 1)
+    case.frame(512, 5, cells)
+
+    # Heading table, small boxes four columns apart
+    cells = {}
+    for number, (sin, cos) in enumerate(heading_for_index()):
+        row = 1 + 4 * (number // 128)
+        cells[(row, 4 * (number % 128))] = cell(255 - number, number % 3, log_l=-128, log_w=-128, sin=sin, cos=cos)
+    case.config(1, 1, 1, 255, 512, 7, 256)
+    case.frame(512, 7, cells)
+
+    # Random boxes crowded together give many exact pairs
+    generator = random.Random(21)
+    cells = {}
+    for row in range(0, 16, 2):
+        for col in range(0, 16, 2):
+            cells[(row, col)] = cell(generator.randint(1, 255), generator.randint(0, 2),
+                                     *[random_byte(generator) for _ in range(3)],
+                                     log_l=generator.randint(-128, -40), log_w=generator.randint(-128, 0),
+                                     sin=random_byte(generator), cos=random_byte(generator))
+    case.config(1, 1, 1, 160, 16, 16, 256)
+    case.frame(16, 16, cells)
+    return case.finish(directory, quiet)
+
+
+def signed_byte(byte):
+    return byte - 256 if byte >= 128 else byte
+
+
+def workload_cells(x0, y0, score_seed):
+    """128 kept boxes on a 16 by 8 lattice, touching their row neighbours by bounds, and 384 candidates that each overlap the bounds of two of them."""
+    generator = random.Random(score_seed)
+    kept_scores = generator.sample(range(129, 256), 127) + [255]
+    other_scores = [generator.randint(10, 128) for _ in range(384)]
+    cells = {}
+    kept = dict(log_l=-41, log_w=-54)
+    long = dict(log_l=-37, log_w=-54)
+    tall = dict(log_l=-63, log_w=-22)
+    count = 0
+    for lattice_row in range(8):
+        row = y0 + 5 * lattice_row
+        for lattice_col in range(16):
+            col = x0 + 8 * lattice_col
+            cells[(row, col)] = cell(kept_scores[lattice_row * 16 + lattice_col], 0, pos_z=lattice_col, **kept)
+            if lattice_col < 15:
+                cells[(row, col + 2)] = cell(other_scores[count], 1, **long)
+                cells[(row, col + 6)] = cell(other_scores[count + 1], 2, **long)
+                count += 2
+            if lattice_row < 7:
+                cells[(row + 2, col)] = cell(other_scores[count], 1, **tall)
+                count += 1
+    for lattice_col in range(16):
+        if count == 384:
+            break
+        col = x0 + 8 * lattice_col
+        for lattice_row in range(7):
+            if count == 384:
+                break
+            cells[(y0 + 5 * lattice_row + 3, col)] = cell(other_scores[count], 2, **tall)
+            count += 1
+    assert count == 384
+    return cells
+
+
+def case_workload(directory, quiet=False):
+    case = Case("workload", "Two back-to-back 512 by 512 frames of 512 candidates, 128 kept first, at most two exact pairs each")
+    case.config(1, 1, 1, 64, 512, 512, 256)
+    case.frame(512, 512, workload_cells(100, 120, 1))
+    case.frame(512, 512, workload_cells(300, 250, 2))
+    frames = case.finish(directory, quiet)
+    for number, frame in enumerate(frames):
+        kept_first = all(box.score > max(c[3] for c in frame.walk[128:]) for box in frame.kept)
+        if not quiet:
+            print("workload frame %d: candidates %d stored %d kept %d exact pairs %d (at most %d per candidate), "
+                  "kept boxes hold the 128 highest scores: %s" % (
+                      number, frame.peaks, frame.stored, len(frame.kept), sum(frame.exact_pairs),
+                      max(frame.exact_pairs), kept_first))
+        assert frame.peaks == 512 and frame.stored == 512 and len(frame.kept) == 128
+        assert max(frame.exact_pairs) <= 2 and kept_first
+    return frames
+
+
+def main(directory=CASES, quiet=False):
+    os.makedirs(directory, exist_ok=True)
+    decode_count = write_decode_vectors(os.path.join(directory, "decode.vec"))
+    pair_count = write_clip_vectors(os.path.join(directory, "clip_pairs.vec"))
+    if not quiet:
+        print("decode.vec %d boxes, clip_pairs.vec %d pairs" % (decode_count, pair_count))
+    for builder in SCENES:
+        builder(directory, quiet)
+
+
+SCENES = [case_tie_rule, case_borders, case_classes, case_config_change, case_frame_idle, case_narrower_grid,
+          case_eviction, case_trucks, case_zero_threshold, case_limit, case_malformed, case_short_frames,
+          case_heading_duplicates, case_table_sweep, case_workload]
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1] if len(sys.argv) > 1 else CASES)

@@ -186,3 +186,259 @@ def pair_verdict(a, b, iou):
         return 0, False
     inter = intersection(a, b)
     return inter, suppresses(inter, a.area, b.area, iou)
+
+
+# CONFIGURATION AND RECORDS
+
+RESET_CONFIG = {"thr": (128, 128, 128), "iou": 128, "width": 512, "height": 512, "limit": 256}
+STORE_SLOTS = 512
+PEAKS_MAX = (1 << 18) - 1
+
+
+def config_word(thr0, thr1, thr2, iou, width, height, limit):
+    return thr0 | (thr1 << 8) | (thr2 << 16) | (iou << 24) | (width << 32) | (height << 48) | (limit << 64)
+
+
+def parse_config(word):
+    width = (word >> 32) & 0x3ff
+    height = (word >> 48) & 0x3ff
+    limit = (word >> 64) & 0x1ff
+    if not (3 <= width <= 512 and 3 <= height <= 512 and 1 <= limit <= 256):
+        return None
+    thr = (word & 255, (word >> 8) & 255, (word >> 16) & 255)
+    return {"thr": thr, "iou": (word >> 24) & 255, "width": width, "height": height, "limit": limit}
+
+
+def cell_word(heat, regression):
+    word = 0
+    for index, byte in enumerate(list(heat) + list(regression)):
+        word |= (byte & 255) << (8 * index)
+    return word
+
+
+def cell_bytes(word):
+    return [signed((word >> (8 * index)) & 255, 8) for index in range(11)]
+
+
+class Frame:
+    def __init__(self, config, tag, bad_config):
+        self.config = config
+        self.tag = tag
+        self.bad_config = bad_config
+        self.config_in_frame = False
+        self.early_last = False
+        self.missing_last = False
+        self.cells = []
+        self.peaks = 0
+        self.stored = 0
+        self.kept = []
+        self.limit_hit = False
+        self.decided = 0
+        self.exact_pairs = []
+        self.drops = 0
+        self.evictions = 0
+        self.walk = []
+
+    def size(self):
+        return self.config["width"] * self.config["height"]
+
+    def flags(self):
+        return [self.config_in_frame, self.early_last, self.missing_last, self.bad_config, False, self.limit_hit]
+
+    def trailer(self):
+        word = (self.tag & 255) | (len(self.kept) << 8) | (self.stored << 17) | (min(self.peaks, PEAKS_MAX) << 27)
+        for bit, flag in enumerate(self.flags()):
+            word |= int(flag) << (45 + bit)
+        return word
+
+
+# PEAK PICKER
+
+def pick_peaks(frame):
+    width = frame.config["width"]
+    height = frame.config["height"]
+    thresholds = frame.config["thr"]
+    scores = [[(word >> (8 * c)) & 255 ^ 128 for word in frame.cells] for c in range(3)]
+
+    def score(c, row, col):
+        if 0 <= row < height and 0 <= col < width:
+            return scores[c][row * width + col]
+        return 0
+
+    best = {}
+    for c in range(3):
+        plane = scores[c]
+        floor = max(1, thresholds[c])
+        for index, value in enumerate(plane):
+            if value < floor:
+                continue
+            row, col = divmod(index, width)
+            earlier = (score(c, row - 1, col - 1), score(c, row - 1, col), score(c, row - 1, col + 1), score(c, row, col - 1))
+            later = (score(c, row, col + 1), score(c, row + 1, col - 1), score(c, row + 1, col), score(c, row + 1, col + 1))
+            if value > max(earlier) and value >= max(later):
+                if index not in best or value > best[index][1]:
+                    best[index] = (c, value)
+
+    candidates = []
+    for index in sorted(best):
+        row, col = divmod(index, width)
+        c, value = best[index]
+        candidates.append((row, col, c, value, cell_bytes(frame.cells[index])[3:]))
+    return candidates
+
+
+# CANDIDATE SORTER
+
+def sort_candidates(frame, candidates):
+    lists = {}
+    stored = 0
+    for candidate in candidates:
+        value = candidate[3]
+        if stored < STORE_SLOTS:
+            lists.setdefault(value, []).append(candidate)
+            stored += 1
+            continue
+        lowest = min(lists)
+        if value <= lowest:
+            frame.drops += 1
+            continue
+        lists[lowest].pop()
+        if not lists[lowest]:
+            del lists[lowest]
+        lists.setdefault(value, []).append(candidate)
+        frame.evictions += 1
+    frame.stored = stored
+    walk = []
+    for value in sorted(lists, reverse=True):
+        walk.extend(reversed(lists[value]))
+    return walk
+
+
+# SUPPRESSOR
+
+def suppress(frame, walk):
+    iou = frame.config["iou"]
+    limit = frame.config["limit"]
+    for row, col, c, value, regression in walk:
+        if len(frame.kept) >= limit:
+            break
+        box = decode(col, row, *regression, score=value, cls=c)
+        frame.decided += 1
+        exact = [k for k in frame.kept if bounds_overlap(box, k)]
+        frame.exact_pairs.append(len(exact))
+        if not any(suppresses(intersection(box, k), box.area, k.area, iou) for k in exact):
+            frame.kept.append(box)
+    frame.limit_hit = len(frame.kept) >= limit
+
+
+def decide(frame):
+    candidates = pick_peaks(frame)
+    frame.peaks = len(candidates)
+    frame.walk = sort_candidates(frame, candidates)
+    suppress(frame, frame.walk)
+
+
+# WHOLE BLOCK
+
+def run_stream(beats, tags=None):
+    """Beats are (tdata, tlast, tuser). Returns the output beats as (tdata, is_trailer) and the decided frames."""
+    config = dict(RESET_CONFIG)
+    bad_pending = False
+    frame = None
+    frames = []
+    outputs = []
+    for tdata, tlast, tuser in beats:
+        if tuser:
+            if frame is not None:
+                frame.config_in_frame = True
+                continue
+            parsed = parse_config(tdata)
+            if parsed is None:
+                bad_pending = True
+            else:
+                config = parsed
+            continue
+
+        if frame is None:
+            tag = tags[len(frames)] if tags else 0
+            frame = Frame(config, tag, bad_pending)
+            bad_pending = False
+        frame.cells.append(tdata)
+        last = len(frame.cells) == frame.size()
+        if tlast and not last:
+            frame.early_last = True
+        if last and not tlast:
+            frame.missing_last = True
+        if last:
+            decide(frame)
+            outputs.extend((box.word(), False) for box in frame.kept)
+            outputs.append((frame.trailer(), True))
+            frames.append(frame)
+            frame = None
+    return outputs, frames
+
+
+# CASE FILES
+
+def read_case(path):
+    """Renders a case file into input beats and returns them with the expected output beats."""
+    background = cell_word([-128, -128, -128], [0] * 8)
+    beats = []
+    expects = []
+    frame = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            keyword = words[0]
+            if keyword == "config":
+                beats.append((config_word(*[int(word) for word in words[1:8]]), 1, 1))
+            elif keyword == "rawconfig":
+                beats.append((int(words[1], 16), 1, 1))
+            elif keyword == "frame":
+                frame = {"width": int(words[1]), "height": int(words[2]), "early": set(), "nolast": False,
+                         "inserts": {}, "cells": {}}
+            elif keyword == "earlylast":
+                frame["early"].add(int(words[1]))
+            elif keyword == "nolast":
+                frame["nolast"] = True
+            elif keyword == "configat":
+                frame["inserts"].setdefault(int(words[1]), []).append(int(words[2], 16))
+            elif keyword == "cell":
+                values = [int(word) for word in words[1:]]
+                frame["cells"][(values[0], values[1])] = cell_word(values[2:5], values[5:13])
+            elif keyword == "endframe":
+                count = frame["width"] * frame["height"]
+                for index in range(count):
+                    for word in frame["inserts"].get(index, []):
+                        beats.append((word, 1, 1))
+                    word = frame["cells"].get(divmod(index, frame["width"]), background)
+                    tlast = (index == count - 1 and not frame["nolast"]) or index in frame["early"]
+                    beats.append((word, int(tlast), 0))
+                frame = None
+            elif keyword == "expect":
+                expects.append((int(words[2], 16), words[1] == "trailer"))
+            else:
+                raise ValueError("%s: unknown line %r" % (path, line))
+    return beats, expects
+
+
+def main(paths):
+    failures = 0
+    for path in paths:
+        beats, expects = read_case(path)
+        outputs, frames = run_stream(beats)
+        verdict = "ok" if outputs == expects else "MISMATCH"
+        failures += outputs != expects
+        print("%s: %s, %d beats in, %d out" % (path, verdict, len(beats), len(outputs)))
+        for number, frame in enumerate(frames):
+            print("  frame %d: peaks %d stored %d kept %d decided %d exact pairs %d (most %d) evictions %d drops %d flags %s" % (
+                number, frame.peaks, frame.stored, len(frame.kept), frame.decided, sum(frame.exact_pairs),
+                max(frame.exact_pairs or [0]), frame.evictions, frame.drops,
+                "".join(str(int(flag)) for flag in frame.flags())))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,11 +1,15 @@
+import filecmp
+import glob
 import os
 import random
 import re
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases  # noqa: E402
 import quay_model as qm  # noqa: E402
 import tables  # noqa: E402
 
@@ -206,6 +210,192 @@ class Intersection(unittest.TestCase):
             box = qm.decode(40, 50, 0, 0, 0, 20, 10, 0, *heading)
             self.assertTrue(qm.pair_verdict(box, reference, 128)[1])
             self.assertTrue(qm.pair_verdict(reference, box, 230)[1])
+
+
+# WHOLE BLOCK
+
+def stream(config, width, height, cells, tlast=True):
+    beats = [] if config is None else [(qm.config_word(*config), 1, 1)]
+    background = qm.cell_word([-128, -128, -128], [0] * 8)
+    for index in range(width * height):
+        values = cells.get(divmod(index, width))
+        word = background if values is None else qm.cell_word(values[:3], values[3:])
+        beats.append((word, int(tlast and index == width * height - 1), 0))
+    return beats
+
+
+def peak(score, cls=0, off_x=0, off_y=0, log_l=-100, log_w=-100, sin=0, cos=127):
+    values = [-128, -128, -128]
+    values[cls] = score - 128
+    return values + [off_x, off_y, 0, log_l, log_w, 0, sin, cos]
+
+
+def candidate(number, score):
+    return (number // 64, number % 64, 0, score, [0] * 8)
+
+
+class Sorter(unittest.TestCase):
+
+    def test_eviction_takes_newest_of_lowest(self):
+        # DR-1: list 40 holds A, B, C when the bank fills
+        frame = qm.Frame(dict(qm.RESET_CONFIG), 0, False)
+        entries = [candidate(number, 100) for number in range(509)]
+        a, b, c = candidate(509, 40), candidate(510, 40), candidate(511, 40)
+        d, e, f = candidate(512, 50), candidate(513, 40), candidate(514, 60)
+        walk = qm.sort_candidates(frame, entries + [a, b, c, d, e, f])
+        self.assertEqual(frame.stored, 512)
+        self.assertEqual((frame.evictions, frame.drops), (2, 1))
+        self.assertEqual(walk[509:], [f, d, a])
+        self.assertEqual(walk[:509], list(reversed(entries)))
+        self.assertEqual(len(set(id(entry) for entry in walk)), 512)
+
+    def test_bank_holds_best_when_scores_rise(self):
+        frame = qm.Frame(dict(qm.RESET_CONFIG), 0, False)
+        generator = random.Random(9)
+        entries = [candidate(number, generator.randint(20, 80)) for number in range(512)]
+        entries += [candidate(512 + number, 20 + number // 3) for number in range(400)]
+        walk = qm.sort_candidates(frame, entries)
+        best = sorted(entry[3] for entry in entries)[-512:]
+        self.assertEqual(sorted(entry[3] for entry in walk), best)
+        self.assertEqual([entry[3] for entry in walk], sorted((entry[3] for entry in walk), reverse=True))
+
+
+class Block(unittest.TestCase):
+
+    def test_tie_rule_and_class_order(self):
+        cells = {(1, 1): peak(150), (1, 2): peak(150), (5, 5): peak(120), (6, 4): peak(120)}
+
+        # Classes 1 and 2 tie at 90
+        cells[(3, 3)] = [-128, -38, -38] + peak(90)[3:]
+        outputs, frames = qm.run_stream(stream((1, 1, 1, 255, 8, 8, 256), 8, 8, cells))
+        self.assertEqual([(box.row, box.col, box.cls) for box in frames[0].kept], [(1, 1, 0), (5, 5, 0), (3, 3, 1)])
+
+    def test_border_peaks_with_negative_bytes(self):
+        # DR-12
+        cells = {(0, 0): peak(20), (0, 4): peak(21), (4, 0): peak(22), (4, 4): peak(23), (2, 4): peak(24)}
+        outputs, frames = qm.run_stream(stream((10, 10, 10, 255, 5, 5, 256), 5, 5, cells))
+        self.assertEqual(frames[0].peaks, 5)
+
+    def test_frame_record_captured_at_first_cell(self):
+        # DR-4: the second configuration never reaches the first frame
+        cells = {(1, 1): peak(100), (3, 6): peak(60)}
+        beats = stream((50, 50, 50, 128, 8, 5, 256), 8, 5, cells)
+        beats += stream((80, 80, 80, 10, 4, 4, 1), 4, 4, {(3, 3): peak(120)})
+        outputs, frames = qm.run_stream(beats)
+        self.assertEqual(len(frames[0].kept), 2)
+        self.assertEqual(len(frames[1].kept), 1)
+        self.assertEqual(frames[1].config["width"], 4)
+
+    def test_last_row_of_a_frame_followed_by_idle(self):
+        # DR-2: peaks in the last row, including its last cell
+        cells = {(4, 0): peak(30), (4, 6): peak(40), (3, 3): peak(35)}
+        outputs, frames = qm.run_stream(stream((1, 1, 1, 128, 7, 5, 256), 7, 5, cells))
+        self.assertEqual(frames[0].peaks, 3)
+        self.assertTrue(outputs[-1][1])
+
+    def test_zero_threshold_needs_an_intersection(self):
+        # DR-14: both turned squares stay although their bounds overlap
+        cells = {}
+        for cx, cy, score in ((96, 96, 200), (240, 240, 190)):
+            col, row = cx // 32, cy // 32
+            cells[(row, col)] = peak(score, off_x=4 * (cx - 16 - 32 * col), off_y=4 * (cy - 16 - 32 * row),
+                                     log_l=-89, log_w=-36, sin=90, cos=90)
+        outputs, frames = qm.run_stream(stream((1, 1, 1, 0, 12, 12, 256), 12, 12, cells))
+        self.assertEqual(len(frames[0].kept), 2)
+        self.assertEqual(frames[0].exact_pairs, [0, 1])
+
+    def test_trucks_use_full_area(self):
+        # DR-3: the second truck overlaps with an IoU of about 0.6
+        cells = {(5, 10): peak(200, log_l=58, log_w=9), (5, 18): peak(190, 1, log_l=58, log_w=9)}
+        outputs, frames = qm.run_stream(stream((1, 1, 1, 128, 40, 12, 256), 40, 12, cells))
+        self.assertEqual(len(frames[0].kept), 1)
+
+    def test_limit(self):
+        cells = {(0, 0): peak(200), (0, 4): peak(190), (0, 8): peak(180)}
+        outputs, frames = qm.run_stream(stream((1, 1, 1, 128, 10, 3, 2), 10, 3, cells))
+        self.assertEqual(len(frames[0].kept), 2)
+        self.assertTrue(frames[0].limit_hit)
+        self.assertEqual((outputs[-1][0] >> 8) & 511, 2)
+        self.assertEqual((outputs[-1][0] >> 50) & 1, 1)
+
+    def test_frame_checks(self):
+        good = (1, 1, 1, 128, 4, 3, 256)
+        beats = stream(good, 4, 3, {})
+        beats.insert(3, (qm.config_word(5, 5, 5, 5, 3, 3, 3), 1, 1))
+        beats += [(qm.config_word(1, 1, 1, 128, 4, 3, 0), 1, 1)]
+        beats += stream(None, 4, 3, {}, tlast=False)
+        beats[-5] = (beats[-5][0], 1, 0)
+        beats += stream(None, 4, 3, {})
+        outputs, frames = qm.run_stream(beats)
+        self.assertEqual([frame.flags() for frame in frames], [
+            [True, False, False, False, False, False],
+            [False, True, True, True, False, False],
+            [False, False, False, False, False, False]])
+        self.assertEqual([frame.size() for frame in frames], [12, 12, 12])
+
+    def test_trailer_layout(self):
+        frame = qm.Frame(dict(qm.RESET_CONFIG), 0xa5, True)
+        frame.stored = 512
+        frame.peaks = 1 << 20
+        frame.limit_hit = True
+        word = frame.trailer()
+        self.assertEqual(word & 255, 0xa5)
+        self.assertEqual((word >> 17) & 1023, 512)
+        self.assertEqual((word >> 27) & ((1 << 18) - 1), (1 << 18) - 1)
+        self.assertEqual(word >> 45, 0b101000)
+
+
+class Cases(unittest.TestCase):
+
+    def test_committed_cases_replay(self):
+        paths = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*.case")))
+        self.assertGreater(len(paths), 10)
+        for path in paths:
+            beats, expects = qm.read_case(path)
+            self.assertEqual(qm.run_stream(beats)[0], expects, path)
+
+    def test_table_sweep_reaches_every_entry(self):
+        reciprocal = set()
+        plain_tparam = qm.tparam
+
+        def recording_tparam(num, den):
+            if abs(num) < abs(den):
+                shift = 11 - (abs(den).bit_length() - 1)
+                scaled = abs(den) << shift if shift >= 0 else abs(den) >> -shift
+                reciprocal.add((scaled >> 3) - 256)
+            return plain_tparam(num, den)
+
+        qm.tparam = recording_tparam
+        try:
+            beats, expects = qm.read_case(os.path.join(ROOT, "tests", "cases", "table_sweep.case"))
+            outputs, frames = qm.run_stream(beats)
+        finally:
+            qm.tparam = plain_tparam
+
+        sizes = [set(), set(), set()]
+        normalised = set()
+        for frame in frames:
+            for row, col, cls, score, regression in frame.walk:
+                for index in range(3):
+                    sizes[index].add(regression[3 + index] & 255)
+                n2 = regression[6] ** 2 + regression[7] ** 2
+                if n2:
+                    k = 0
+                    while (n2 << (2 * k)) < (1 << 14):
+                        k += 1
+                    normalised.add((n2 << (2 * k)) >> 8)
+        self.assertEqual([len(entries) for entries in sizes], [256, 256, 256])
+        self.assertEqual(normalised, set(range(64, 256)))
+        self.assertEqual(reciprocal, set(range(256)))
+
+    def test_committed_cases_are_current(self):
+        committed = os.path.join(ROOT, "tests", "cases")
+        with tempfile.TemporaryDirectory() as directory:
+            gen_cases.main(directory, quiet=True)
+            names = sorted(os.listdir(directory))
+            self.assertEqual(names, sorted(os.listdir(committed)))
+            match, mismatch, errors = filecmp.cmpfiles(directory, committed, names, shallow=False)
+            self.assertEqual(mismatch + errors, [])
 
 
 if __name__ == "__main__":

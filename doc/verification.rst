@@ -1,0 +1,153 @@
+Quay-NMS verification
+=====================
+
+The block is verified against a reference model in Python (``model/quay_model.py``, standard library only) that follows the specification bit for bit: peak picking, the candidate bank with its eviction rule, the walk order, box decode, the intersection area and the keep test, the frame record and the trailer. The model writes every test case, so each case carries its own expected output beats. The testbench renders a case into a cell stream, drives it into ``s_head``, and compares every beat on ``m_box`` with the expected ones in order.
+
+The model is functional only. It has no notion of cycles, flow control, reset or clock crossings, and the bench checks those against the interface note on its own. It takes the frame tag as 0 and ``done_overflow`` as never set, so every case is run with ``vox_sync_req`` held low and ``vox_done_ack`` answering every request.
+
+The five lookup tables in ``rtl/`` (``half_len_table``, ``half_wid_table``, ``size_z_table``, ``rsqrt_table``, ``recip_table``) are written by ``model/tables.py`` from the same lists that the model uses, so the RTL and the model cannot disagree on a table entry.
+
+Case format
+-----------
+
+A case file (``tests/cases/NAME.case``) is plain text, one directive a line. Lines starting with ``#`` are comments and blank lines are ignored. Numbers are decimal unless the directive says hex.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``config THR0 THR1 THR2 IOU WIDTH HEIGHT LIMIT``
+     - one configuration beat with these fields
+   * - ``rawconfig HEX``
+     - one configuration beat with this 128-bit ``tdata`` (32 hex digits)
+   * - ``frame W H``
+     - starts a frame of ``W * H`` cells
+   * - ``earlylast K``
+     - inside a frame: ``tlast`` is also set on cell index ``K``
+   * - ``nolast``
+     - inside a frame: no ``tlast`` on the last cell
+   * - ``configat K HEX``
+     - inside a frame: a configuration beat with this ``tdata`` is sent before cell index ``K``
+   * - ``cell R C H0 H1 H2 OFFX OFFY POSZ LOGL LOGW LOGH SIN COS``
+     - inside a frame: the cell at row ``R``, column ``C``, with its eleven signed bytes in port order
+   * - ``endframe``
+     - ends the frame
+   * - ``expect box HEX``
+     - the next kept-box beat on ``m_box_tdata`` (32 hex digits)
+   * - ``expect trailer HEX``
+     - the next trailer beat on ``m_box_tdata``
+
+Configuration beats are sent with ``tuser`` and ``tlast`` high. Directives outside a frame are sent in file order. The ``expect`` lines follow all the stimulus, in output order, and the bench checks them against the output stream as it comes, independent of when the stimulus was sent. Before each ``expect trailer`` a comment gives the trailer fields in words (tag, kept, stored, peaks and the flags that are set).
+
+Rendering a frame
+~~~~~~~~~~~~~~~~~
+
+A frame is sent as exactly ``W * H`` cell beats in raster order (row 0 first, column 0 first within a row), with ``tuser`` low. A listed cell is sent with its bytes. Every other cell is background: heatmap bytes -128 (score 0) and all eight regression bytes 0. The last cell carries ``tlast`` unless ``nolast`` is given, and each ``earlylast K`` sets ``tlast`` on cell ``K`` too. Each ``configat K`` beat goes out just before cell ``K``. Cell indexes count from 0.
+
+``W`` and ``H`` always equal the width and height in force at the frame's first cell, so a renderer that follows this rule never splits frames differently from the block. Note that ``configat 0`` comes before the first cell and is therefore a configuration between frames, which applies to that frame.
+
+Unit vectors
+------------
+
+Two vector files serve the unit benches of the decoder and the clipping unit. All fields are hex, two's complement, with the widths of the specification.
+
+``tests/cases/decode.vec`` has one decoded candidate a line: ``walk_data`` (92 bits, the store word without its link), then ``cx cy ux uy vx vy area xmin xmax ymin ymax size_z pos_z score class``. Its 1,923 lines cover every byte of the three size tables, every heading normalisation shift, the heading extremes including ``sin = cos = 0``, the grid corners, and 1,500 random cells.
+
+``tests/cases/clip_pairs.vec`` has one pair a line: ``a_cx a_cy a_ux a_uy a_vx a_vy a_area``, the same for ``b``, then ``iou expected_I expected_suppress``. Box ``a`` is the candidate and ``b`` the kept box. Every pair overlaps by bounds, as after the prefilter. Its 3,538 pairs are 538 constructed ones and 3,000 random ones from the decoder. The constructed pairs are identical boxes at ``T`` of 0, 128 and 255, long edges shared in the same direction, edges shared in opposite directions and corners touching (all at ``T = 0``), containment both ways, turned squares that are disjoint while their bounds overlap (DR-14), truck pairs on both sides of the threshold (DR-3), and heading bytes of different lengths in one direction (for example ``sin = cos = 64`` against ``sin = cos = 127``), which must suppress each other at ``T = 128``.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames
+     - What it covers
+   * - ``tie_rule``
+     - 1
+     - plateaus of equal scores in rows, columns, diagonals and squares, a rising ramp, equal scores of two or three classes in one cell, a neighbour higher only in another class
+   * - ``borders``
+     - 1
+     - peaks on every corner and edge with negative heatmap and regression bytes, score 0 padding (DR-12)
+   * - ``classes``
+     - 1
+     - a different threshold per class, scores one below, at and above it, best peaking class of a cell, adjacent cells of different classes
+   * - ``config_change``
+     - 3
+     - back-to-back frames with every configuration field changed, peaks in the last row and column, an overlapping pair decided by each frame's own IoU threshold and limit (DR-4)
+   * - ``frame_idle``
+     - 1
+     - one frame with peaks in the last row, then an idle stream (DR-2)
+   * - ``narrower_grid``
+     - 3
+     - a 32 by 16 frame followed at once by 5 by 4 and 3 by 3 frames (DR-2)
+   * - ``eviction``
+     - 1
+     - 64 by 64 grid with 1,024 peaks, rising scores after the bank is full, 476 evictions and 36 drops, pairs of near duplicates so that the kept list shows which candidates stayed in the bank (DR-1)
+   * - ``trucks``
+     - 2
+     - truck pairs one Q5 step either side of the IoU threshold, axis-aligned and turned, at ``T`` of 128 and 77 (DR-3)
+   * - ``zero_threshold``
+     - 1
+     - ``T = 0`` with turned squares disjoint but overlapping by bounds, and squares sharing an edge, which are all kept, against overlapping pairs that suppress (DR-14)
+   * - ``limit``
+     - 5
+     - limit reached with candidates left, reached on the last candidate, not reached, a suppressed duplicate that does not count, and an empty frame
+   * - ``malformed``
+     - 8
+     - configuration beats inside a frame (one valid, one out of range), early ``tlast`` (also on cell 0), missing ``tlast``, both together, six out-of-range configurations before one frame, reserved bits set, a configuration right before the first cell
+   * - ``short_frames``
+     - 4
+     - three 3 by 3 frames behind a 48 by 48 frame, each with an IoU threshold just below, just above or well below its pair's IoU
+   * - ``heading_duplicates``
+     - 1
+     - duplicates whose heading bytes differ in length (``sin = cos = 64`` against 127, 1 against -128, 0 and 0 against 0 and 90), all suppressed
+   * - ``table_sweep``
+     - 4
+     - every entry of the length, width and height tables, every used entry (64 to 255) of the reciprocal square root table, and a crowded cluster of 64 random boxes with 519 exact pairs that reaches all 256 entries of the reciprocal table
+   * - ``workload``
+     - 2
+     - the throughput frame of the specification, twice back to back
+
+Workload
+~~~~~~~~
+
+Each workload frame is 512 by 512 cells. 128 boxes on a lattice of 16 by 8 (8 columns and 5 rows apart) hold the 128 highest scores and are kept. Each touches its row neighbours by bounds without suppressing them. The other 384 candidates each overlap the bounds of exactly two kept boxes and are suppressed at ``T = 64``. The second frame moves the lattice and draws other scores. The model reports the same figures for both frames:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - peaks and stored candidates
+     - 512
+   * - kept boxes
+     - 128, the first 128 walked
+   * - exact pairs
+     - 888 (384 x 2 for suppressed candidates, 120 between kept boxes)
+   * - most exact pairs for one candidate
+     - 2
+   * - evictions, drops, flags
+     - none
+
+The budget line of the specification counts 1,024 exact pairs as an upper bound. A kept box can only pair with boxes kept before it, so the first two candidates of any frame have fewer than two, and this frame stays below that bound.
+
+Running
+-------
+
+All scripts run from the repository root with ``python3``:
+
+.. code-block:: sh
+
+   python3 model/tables.py                                        # rewrites the five table modules in rtl/
+   python3 model/gen_cases.py                                     # rewrites tests/cases/ and prints per-frame figures
+   python3 model/quay_model.py tests/cases/*.case                 # replays cases against their expect lines
+   python3 -m unittest discover -s model -p test_model.py         # unit tests, about 2 s
+
+The unit tests check the table values that the specification states and the committed table modules, the decoder's bounds against its corners, the intersection area against a floating-point polygon clipper, each special pair above, the eviction order (DR-1), the frame record (DR-4), the last row (DR-2), border padding (DR-12), the ``I > 0`` term (DR-14), full truck areas (DR-3), the limit, the frame flags and the trailer layout. They also check that ``table_sweep`` reaches every table entry, replay every committed case, and regenerate ``tests/cases/`` into a temporary folder to show that the committed files are current.
+
+The floating-point comparison allows 0.4% of the larger box's area plus 64 (in Q10 units), which is the accuracy that the specification states for ``I`` with a small margin for slivers.
+
+Each check was seen to fail once on a bad input: the eviction test with the oldest member evicted, the ``T = 0`` tests with the ``I > 0`` term removed, the table test with one entry of ``recip_table`` changed, and the case replay with one expected beat changed. A dedicated test also shows that the floating-point comparison rejects an area computed without one edge term.
