@@ -215,7 +215,7 @@ A beat with ``s_head_tuser`` high is a configuration beat. ``s_head_tlast`` is i
      - ignored
      -
 
-A configuration beat with any field out of range is dropped whole and sets the ``bad_config`` flag of the next trailer. A configuration beat inside a frame is dropped and sets that frame's ``config_in_frame`` flag.
+A configuration beat between frames with a field out of range is dropped whole. It sets the ``bad_config`` bit of the next frame's record, captured at that frame's first cell and then cleared, so the flag appears in that frame's trailer. A configuration beat inside a frame, that is after a frame's first cell and before its last, is dropped without a range check and sets only that frame's ``config_in_frame``. A configuration beat just before a frame's first cell is between frames and applies to that frame.
 
 Frames
 ------
@@ -305,7 +305,7 @@ Every frame ends with exactly one trailer, even when it keeps nothing, with ``m_
      - the frame's last cell came without ``tlast``
    * - 48
      - ``bad_config``
-     - a configuration beat with a field out of range arrived since the previous frame's first cell
+     - a configuration beat with a field out of range arrived between the previous frame's last cell and this frame's first cell
    * - 49
      - ``done_overflow``
      - a frame-done event was lost, because 15 were already waiting for acknowledge

@@ -134,7 +134,7 @@ The edge parameter uses a 256-entry reciprocal table::
      N' = N shifted by (11 - e): left if positive, right (floor) if negative
      D' = D shifted likewise               # 2^11 <= D' < 2^12
      j  = (D' >> 3) - 256                  # 0 to 255
-     t  = rnd(N' * RECIP[j], 15)           # 0 to 4096
+     t  = rnd(N' * RECIP[j], 15)           # 0 to 4102; the interval clamps it to 4096
      return neg ? -t : t
 
    RECIP[j] = round(2^24 / (256 + j + 0.5))   # 65408 down to 32800
@@ -145,9 +145,9 @@ The intersection area is then, with ``Δt`` of A's edges ``ΔA0..ΔA3`` and of B
    acc = KA * SA + KB * SB + q1 * (ΔB0 - ΔB2) - p1 * (ΔB1 - ΔB3)     # exact, Q22
    I   = max(0, rnd(acc, 12))                                         # Q10
 
-A's edges each contribute ``2 KA Δt`` because every edge of a parallelogram subtends a quarter of its area from its center. B's edges are taken about ``cA`` as well, which adds the ``q1`` and ``p1`` terms. The pair suppresses when ``I > 0`` and ``I * (256 + T) >= T * (areaA + areaB)``, compared exactly.
+A's edges each contribute ``KA Δt``, with ``Δt`` a Q12 fraction of the edge, because every edge of a parallelogram subtends a quarter of its area from its center. B's edges are taken about ``cA`` as well, which adds the ``q1`` and ``p1`` terms. The pair suppresses when ``I > 0`` and ``I * (256 + T) >= T * (areaA + areaB)``, compared exactly.
 
-The table's mantissa has 9 significant bits, so ``t`` is within about 0.2% of the true fraction and ``I`` within about 0.5% of the true area for boxes that overlap by more than a sliver. ``I`` is what the specification defines; the true area is only its target.
+The table's mantissa has 9 significant bits, so ``t`` is within about 0.2% of the true fraction. The error in ``t`` is relative to a whole edge, and B's edges are taken about ``cA``, so the error of ``I`` scales with the larger box: ``I`` is within about 0.4% of the larger box's area of the true area (3,000 random pairs from the decoder stayed within 0.23%, while one long box over a short one was 2.4% off the short one's area). ``I`` is what the specification defines; the true area is only its target.
 
 Units and pipeline
 ------------------
@@ -197,7 +197,7 @@ Front end
 
 The last-row pass starts after a frame's last cell, on its own column counter ``p = 0 .. width``. It evaluates the deferred window of row ``height - 2`` at ``p = 0``, the windows centered on ``(height - 1, p - 1)`` for ``1 <= p < width``, and the last window at ``p = width``, reading heatmap slots ``(height - 1) % 3`` and ``(height - 2) % 3`` with score 0 below. It runs while the next frame's row 0 is written into the third slot, which needs no window evaluation, so the two share the picker without conflict. The next frame's row 1 overwrites slot ``(height - 2) % 3``, so its first cell waits until the pass has read its last column. The pass advances one column per cycle and holds only while the candidate queue is above its threshold.
 
-The picker emits at most one entry per cycle into the candidate queue: a candidate (row, column, class, score, eight regression bytes) or, after the pass's last window, an end-of-frame entry with the frame record and the frame's peak count. Every frame, even one with no candidate, puts exactly one end-of-frame entry into the queue, so frames stay apart however long they wait there.
+The picker emits at most one entry per cycle into the candidate queue: a candidate (row, column, class, score, eight regression bytes) or, after the pass's last window, an end-of-frame entry with the frame record and the frame's peak count. Every frame, even one with no candidate, puts exactly one end-of-frame entry into the queue, so frames stay apart however long they wait there. A candidate enters the queue 6 ``clk_core`` edges after the cell that completes its window is accepted, and the end-of-frame entry ``width + 8`` edges after the frame's last cell. When the end-of-frame entry and the next frame's first candidate leave the picker together, the end-of-frame entry is queued first and the candidate one cycle later.
 
 Sorter and banks
 ~~~~~~~~~~~~~~~~
@@ -357,4 +357,4 @@ The workload frame is 512 by 512 cells with 512 candidates, of which 128 are kep
    * - total without any overlap
      - 31,900
 
-The limit is 35,000. The exact-pair line scales inversely with ``CLIP_UNITS``. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over.
+The limit is 35,000. The exact-pair line scales inversely with ``CLIP_UNITS``. The 1,024 pairs of the table are an upper bound that no walk order reaches, because the first kept boxes have fewer earlier kept boxes to pair with. The workload scene that the model writes has 888 exact pairs per frame: two for each of the 384 suppressed candidates, and 120 between kept boxes whose bounds touch their row neighbours. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over.

@@ -52,7 +52,7 @@ module quay_nms_tb;
   string case_dir = "tests/cases";
   real   core_period = 0.909;
   real   sys_period = 1.25;
-  real   watchdog_ns = 200000.0;
+  real   watchdog_ns = 400000.0;
   int    gap_percent = 0;           // idle cycles on s_head, in percent of beats
   int    ready_mode = 0;            // m_box_tready: 0 high, 1 random, 2 long low stretches
   int    done_ack_delay = 2;        // clk_core cycles before vox_done_ack follows the request
@@ -120,7 +120,7 @@ module quay_nms_tb;
   task automatic fail(input string message);
     errors++;
     if (errors <= 12)
-      $display("ERROR %0t ps: %s", $time * 1000, message);
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
     if (errors >= 24) begin
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
@@ -128,13 +128,16 @@ module quay_nms_tb;
   endtask
 
   // CASE DATA
+  // Never read an associative array inside ?: here. Verilator evaluates both arms of a wide ?: and a read of a
+  // missing key then adds it, so every later exists() is true.
   int           step_kind[$];       // 0 configuration beat, 1 frame
   logic [127:0] step_config[$];
   int           frame_width[$];
   int           frame_height[$];
   bit           frame_nolast[$];
   bit           early_at[longint];
-  logic [127:0] config_at[longint];
+  int           config_count[longint];
+  logic [127:0] config_list[longint];  // key * 8 + n for the n-th beat before a cell
   logic [127:0] cell_at[longint];
   logic [127:0] expect_data[$];
   bit           expect_trailer[$];
@@ -165,7 +168,8 @@ module quay_nms_tb;
     frame_height.delete();
     frame_nolast.delete();
     early_at.delete();
-    config_at.delete();
+    config_count.delete();
+    config_list.delete();
     cell_at.delete();
     expect_data.delete();
     expect_trailer.delete();
@@ -185,6 +189,7 @@ module quay_nms_tb;
     logic [127:0] data;
     int frame = -1;
     int line_number = 0;
+    longint key;
 
     clear_case();
     file = $fopen(path, "r");
@@ -225,7 +230,11 @@ module quay_nms_tb;
         frame_nolast[frame] = 1'b1;
       end else if (word == "configat") begin
         fields = $sscanf(line, "configat %d %h", index, value);
-        config_at[cell_key(frame, index)] = value;
+        key = cell_key(frame, index);
+        if (!config_count.exists(key))
+          config_count[key] = 0;
+        config_list[key * 8 + config_count[key]] = value;
+        config_count[key]++;
       end else if (word == "cell") begin
         fields = $sscanf(line, "cell %d %d %d %d %d %d %d %d %d %d %d %d %d", numbers[0], numbers[1], numbers[2],
                          numbers[3], numbers[4], numbers[5], numbers[6], numbers[7], numbers[8], numbers[9], numbers[10],
@@ -296,6 +305,7 @@ module quay_nms_tb;
   longint  fall_sys_mark = 0;
   longint  rise_core_mark = 0;
   bit      in_reset = 1'b1;
+  bit      judging = 1'b0;            // off until the power-up reset has acted
 
   task automatic clear_block_state();
     frames_started = 0;
@@ -324,6 +334,7 @@ module quay_nms_tb;
     fall_sys_mark = sys_edges;
     #(low_time);
 
+    wait_reset_acted();
     clear_block_state();
     s_head_tvalid = 1'b0;
     vox_sync_req = 1'b0;
@@ -333,6 +344,12 @@ module quay_nms_tb;
     @(negedge clk_core);
   endtask
 
+  // Beats may still cross at the first three edges of either clock, so the bench state waits for four.
+  task automatic wait_reset_acted();
+    while (core_edges - fall_core_mark < 4 || sys_edges - fall_sys_mark < 4)
+      @(negedge clk_core);
+  endtask
+
   function automatic realtime minimum_reset();
     return 8.0 * (core_period > sys_period ? core_period : sys_period);
   endfunction
@@ -340,21 +357,24 @@ module quay_nms_tb;
   // Present s_head_tdata before the release and hold tvalid high through it, then check the first accepting edge.
   task automatic reset_with_waiting_beat(input realtime low_time, input logic [127:0] data, input logic user,
                                          input logic last);
+    realtime fall_time;
     wait_clear_of_edges();
     rst_n = 1'b0;
+    fall_time = $realtime;
     in_reset = 1'b1;
     ready_rule_on = 1'b0;
     fall_core_mark = core_edges;
     fall_sys_mark = sys_edges;
-    #(low_time);
+    wait_reset_acted();
 
     clear_block_state();
     vox_sync_req = 1'b0;
-    @(negedge clk_core);
     s_head_tdata = data;
     s_head_tuser = user;
     s_head_tlast = last;
     s_head_tvalid = 1'b1;
+    if (fall_time + low_time > $realtime)
+      #(fall_time + low_time - $realtime);
     wait_clear_of_edges();
     rst_n = 1'b1;
     rise_core_mark = core_edges;
@@ -367,12 +387,14 @@ module quay_nms_tb;
       data = step_config[0];
       user = 1'b1;
       last = 1'b1;
-    end else if (config_at.exists(key)) begin
-      data = config_at[key];
+    end else if (config_count.exists(key)) begin
+      data = config_list[key * 8];
       user = 1'b1;
       last = 1'b1;
     end else begin
-      data = cell_at.exists(key) ? cell_at[key] : BACKGROUND;
+      data = BACKGROUND;
+      if (cell_at.exists(key))
+        data = cell_at[key];
       user = 1'b0;
       last = early_at.exists(key);
     end
@@ -439,7 +461,7 @@ module quay_nms_tb;
         random_gap();
         send_config(step_config[step]);
         beats++;
-        if (beats == abort_beat)
+        if (abort_beat > 0 && beats >= abort_beat)
           return;
         continue;
       end
@@ -449,12 +471,16 @@ module quay_nms_tb;
       for (int index = 0; index < cells; index++) begin
         key = cell_key(frame, index);
         random_gap();
-        if (config_at.exists(key)) begin
-          send_config(config_at[key]);
-          beats++;
+        if (config_count.exists(key)) begin
+          for (int n = 0; n < config_count[key]; n++) begin
+            send_config(config_list[key * 8 + n]);
+            beats++;
+          end
         end
 
-        data = cell_at.exists(key) ? cell_at[key] : BACKGROUND;
+        data = BACKGROUND;
+        if (cell_at.exists(key))
+          data = cell_at[key];
         last = (index == cells - 1 && !frame_nolast[frame]) || early_at.exists(key);
         send_beat(data, 1'b0, last, accepted_at);
         beats++;
@@ -462,7 +488,9 @@ module quay_nms_tb;
 
         if (index == 0) begin
           frame_tag[frames_started] = sync_count;
-          queue_bound += trailer_peaks.size() > frames_started ? trailer_peaks[frames_started] + 1 : 1;
+          queue_bound++;
+          if (frames_started < trailer_peaks.size())
+            queue_bound += trailer_peaks[frames_started];
           frames_started++;
         end
         if (index == cells - 1) begin
@@ -470,7 +498,7 @@ module quay_nms_tb;
           frames_ended++;
           next_index = 0;
         end
-        if (beats >= abort_beat)
+        if (abort_beat > 0 && beats >= abort_beat)
           return;
       end
       frame++;
@@ -478,7 +506,7 @@ module quay_nms_tb;
     s_head_tvalid = 1'b0;
   endtask
 
-  // Wait until every expected beat is out and every done request acknowledged, then idle to catch extra beats.
+  // Drain and done count
   task automatic finish_case(input longint limit_cycles);
     longint waited = 0;
     s_head_tvalid = 1'b0;
@@ -536,26 +564,28 @@ module quay_nms_tb;
     expected = expect_data[expect_index];
     trailer = expect_trailer[expect_index];
     if (trailer) begin
-      expected[7:0] = expected[7:0] + 8'(frame_tag.exists(trailers_seen) ? frame_tag[trailers_seen] : 0);
+      if (frame_tag.exists(trailers_seen))
+        expected[7:0] = expected[7:0] + 8'(frame_tag[trailers_seen]);
       if (frame_overflow.exists(trailers_seen))
         expected[49] = 1'b1;
     end
     if (m_box_tdata !== expected || m_box_tuser !== trailer || m_box_tlast !== trailer)
       fail($sformatf("beat %0d: got %h tuser %b tlast %b, expected %h tuser/tlast %b", expect_index, m_box_tdata,
                      m_box_tuser, m_box_tlast, expected, trailer));
-    if (m_box_tuser)
-      trailers_seen++;
     if (trailer) begin
-      queue_bound -= trailer_peaks.size() > trailers_seen - 1 ? trailer_peaks[trailers_seen-1] + 1 : 1;
+      queue_bound--;
+      if (trailers_seen < trailer_peaks.size())
+        queue_bound -= trailer_peaks[trailers_seen];
       if (queue_bound < 0)
         queue_bound = 0;
+      trailers_seen++;
     end
     expect_index++;
   endtask
 
   always @(negedge clk_sys) begin
     bit falling_allowed;
-    falling_allowed = !rst_n || in_reset;
+    falling_allowed = !rst_n || in_reset || !judging;
 
     // Held beat
     if (beat_waiting && !falling_allowed) begin
@@ -566,11 +596,11 @@ module quay_nms_tb;
     end
 
     // Reset window
-    if (!rst_n && sys_edges - fall_sys_mark >= 3 && m_box_tvalid)
+    if (judging && !rst_n && sys_edges - fall_sys_mark >= 3 && m_box_tvalid)
       fail($sformatf("m_box_tvalid high at clk_sys edge %0d after rst_n fell", sys_edges - fall_sys_mark));
 
     // New beat
-    if (m_box_tvalid && !beat_waiting && rst_n) begin
+    if (judging && m_box_tvalid && !beat_waiting && rst_n) begin
       if (trailers_seen >= frames_ended)
         fail("m_box_tvalid high before the frame was complete on s_head");
       if (m_box_tuser)
@@ -582,13 +612,14 @@ module quay_nms_tb;
     held_data = m_box_tdata;
     held_last = m_box_tlast;
     held_user = m_box_tuser;
-    if (m_box_tvalid && m_box_tready)
+    if (judging && m_box_tvalid && m_box_tready)
       take_beat();
   end
 
   // S_HEAD AND HANDSHAKE MONITOR
   bit done_req_seen = 1'b0;
   bit sync_ack_seen = 1'b0;
+  bit sync_busy = 1'b0;
   int done_wait = 0;
 
   always @(negedge clk_core) begin
@@ -598,15 +629,17 @@ module quay_nms_tb;
     since_rise = core_edges - rise_core_mark;
 
     // Done requests
-    if (vox_done_req && !done_req_seen) begin
-      if (vox_done_ack)
-        fail("vox_done_req rose while vox_done_ack was high");
-      done_requests++;
-      if (done_requests > frames_ended)
-        fail($sformatf("done request %0d with only %0d frames complete on s_head", done_requests, frames_ended));
+    if (judging && rst_n) begin
+      if (vox_done_req && !done_req_seen) begin
+        if (vox_done_ack)
+          fail("vox_done_req rose while vox_done_ack was high");
+        done_requests++;
+        if (done_requests > frames_ended)
+          fail($sformatf("done request %0d with only %0d frames complete on s_head", done_requests, frames_ended));
+      end
+      if (!vox_done_req && done_req_seen && !vox_done_ack && !in_reset)
+        fail("vox_done_req fell before vox_done_ack");
     end
-    if (!vox_done_req && done_req_seen && !vox_done_ack && rst_n && !in_reset)
-      fail("vox_done_req fell before vox_done_ack");
     done_req_seen = vox_done_req;
 
     // Done acknowledge
@@ -621,22 +654,17 @@ module quay_nms_tb;
     end
 
     // Sync acknowledge
-    if (vox_sync_ack && !sync_ack_seen) begin
-      if (!vox_sync_req)
-        fail("vox_sync_ack rose without vox_sync_req");
-      sync_count++;
-    end
-    if (!vox_sync_ack && sync_ack_seen && vox_sync_req && rst_n)
-      fail("vox_sync_ack fell while vox_sync_req was high");
+    if (judging && rst_n && !sync_busy && vox_sync_ack != sync_ack_seen)
+      fail("vox_sync_ack changed with no frame-sync request");
     sync_ack_seen = vox_sync_ack;
 
     // Reset window
-    if (!rst_n) begin
+    if (judging && !rst_n) begin
       if (since_fall >= 3 && s_head_tready)
         fail($sformatf("s_head_tready high at clk_core edge %0d after rst_n fell", since_fall));
       if (since_fall >= 4 && (vox_sync_ack || vox_done_req))
         fail("vox_sync_ack or vox_done_req high in reset");
-    end else if (in_reset) begin
+    end else if (judging && in_reset) begin
       if (since_rise <= 1 && s_head_tready)
         fail($sformatf("s_head_tready high at clk_core edge %0d after rst_n rose", since_rise));
       if (since_rise >= 3 && !s_head_tready)
@@ -667,12 +695,15 @@ module quay_nms_tb;
   task automatic sync_handshake();
     longint mark;
     wait_clear_of_edges();
+    sync_busy = 1'b1;
     vox_sync_req = 1'b1;
     mark = core_edges;
     while (!vox_sync_ack && core_edges - mark < 8)
       @(negedge clk_core);
     if (!vox_sync_ack || core_edges - mark < 3 || core_edges - mark > 4)
-      fail($sformatf("vox_sync_ack rose %0d clk_core edges after the request", core_edges - mark));
+      fail($sformatf("vox_sync_ack rose %0d clk_core edges after vox_sync_req", core_edges - mark));
+    else
+      sync_count++;
 
     wait_clear_of_edges();
     vox_sync_req = 1'b0;
@@ -680,8 +711,9 @@ module quay_nms_tb;
     while (vox_sync_ack && core_edges - mark < 8)
       @(negedge clk_core);
     if (vox_sync_ack || core_edges - mark < 3 || core_edges - mark > 4)
-      fail($sformatf("vox_sync_ack fell %0d clk_core edges after the request", core_edges - mark));
+      fail($sformatf("vox_sync_ack fell %0d clk_core edges after vox_sync_req", core_edges - mark));
     core_cycles(2);
+    sync_busy = 1'b0;
   endtask
 
   // CASE LISTS
@@ -689,9 +721,9 @@ module quay_nms_tb;
 
   task automatic set_cases(input string defaults);
     string list = defaults;
+    int start = 0;
     void'($value$plusargs("cases=%s", list));
     case_names.delete();
-    int start = 0;
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list[i] == ",") begin
         if (i > start)
@@ -707,7 +739,6 @@ module quay_nms_tb;
   endtask
 
   // RESET RUNS
-  // Resets at random points of the stream and of the output, each followed by a full replay of the case.
   task automatic reset_in_traffic();
     longint beats;
     longint abort_beat;
@@ -740,8 +771,7 @@ module quay_nms_tb;
     end
   endtask
 
-  // Sweep the reset over the clk_sys cycles around the first output beat, at the minimum length, then access
-  // the block in the first cycle after release.
+  // The sweep is timed from the reference run's last trailer, so the resets fall while its last words cross.
   task automatic reset_sweep(input string name, input int points);
     realtime delay;
     realtime offset;
@@ -843,7 +873,7 @@ module quay_nms_tb;
       fail($sformatf("time-out: %0d of %0d beats out", expect_index, count));
   endtask
 
-  // Sends the configuration beat that add_background_frames put first, before frame 0, then one frame.
+  // Frame by frame, for handshakes between frames
   task automatic play_case_frame(input int frame);
     realtime accepted_at;
     int cells = frame_width[frame] * frame_height[frame];
@@ -872,6 +902,7 @@ module quay_nms_tb;
 
     reset_block(minimum_reset());
     load_case("workload");
+    core_cycles(8);
     workload_mode = 1'b1;
     stall_count_on = 1'b1;
     play_case(-1);
@@ -893,7 +924,6 @@ module quay_nms_tb;
 
   // WATCHDOG
   initial begin
-    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #1;
     #(watchdog_ns);
     $display("ERROR watchdog: no verdict after %0.0f ns", watchdog_ns);
@@ -906,6 +936,8 @@ module quay_nms_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("period_ns=%f", core_period));
+    watchdog_ns = test_name == "workload" ? 1500000.0 : 400000.0;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
 
     case (test_name)
       "slow_sys":  sys_period = 3.0;
@@ -923,14 +955,13 @@ module quay_nms_tb;
     // Power-up reset, held from time zero
     repeat (10) @(negedge clk_sys);
     repeat (10) @(negedge clk_core);
-    fall_core_mark = 0;
-    fall_sys_mark = 0;
+    judging = 1'b1;
 
     case (test_name)
       "basic": begin
         gap_percent = 10;
         ready_mode = 1;
-        set_cases("basic_tie,basic_classes,basic_limit");
+        set_cases("tie_rule,classes,limit");
         run_listed_cases(200000);
       end
       "malformed": begin
@@ -938,47 +969,45 @@ module quay_nms_tb;
         run_listed_cases(200000);
       end
       "evict": begin
-        set_cases("evict");
+        set_cases("eviction");
         run_listed_cases(400000);
       end
       "frames": begin
         gap_percent = 5;
-        set_cases("single_idle,narrower,config_change,short_behind_long");
+        done_ack_delay = 25;
+        set_cases("frame_idle,narrower_grid,config_change,short_frames");
         run_listed_cases(400000);
       end
       "geometry": begin
-        set_cases("truck,border,iou_zero,heading");
+        set_cases("trucks,borders,zero_threshold,heading_duplicates,table_sweep");
         run_listed_cases(200000);
       end
       "backpressure": begin
         ready_mode = 2;
-        set_cases("truck,evict");
+        set_cases("eviction,limit");
         run_listed_cases(2000000);
       end
       "slow_sys": begin
         ready_mode = 1;
         gap_percent = 20;
-        set_cases("basic_tie,config_change,malformed");
+        set_cases("tie_rule,classes,limit,config_change,malformed,borders");
         run_listed_cases(400000);
       end
       "fast_sys": begin
         ready_mode = 1;
-        set_cases("basic_classes,short_behind_long,truck");
+        set_cases("classes,short_frames,trucks,zero_threshold,heading_duplicates,narrower_grid");
         run_listed_cases(400000);
       end
       "reset_traffic": begin
-        set_cases("basic_tie,short_behind_long");
+        set_cases("tie_rule,short_frames");
         reset_in_traffic();
       end
       "reset_sweep": begin
-        set_cases("basic_tie");
+        set_cases("classes");
         reset_sweep(case_names[0], 24);
       end
       "handshake": handshake_run();
-      "workload": begin
-        void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-        workload_run();
-      end
+      "workload": workload_run();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -1,5 +1,4 @@
-// Behavioural stand-in for the kit's ICGx1 cell, whose own model uses a UDP
-// that Verilator does not accept. Simulation only, never synthesised.
+// Behavioural model of the kit's ICGx1 clock gate for Verilator and Icarus.
 module ICGx1_ASAP7_75t_R (
     output wire GCLK,
     input  wire ENA,
@@ -9,11 +8,13 @@ module ICGx1_ASAP7_75t_R (
 
 reg enable_latch;
 
+/* verilator lint_off LATCH */
 always @(CLK or ENA or SE) begin
     if (!CLK) begin
         enable_latch = ENA | SE;
     end
 end
+/* verilator lint_on LATCH */
 
 assign GCLK = CLK & enable_latch;
 

@@ -1,0 +1,30 @@
+source $::env(PROJECT_ROOT)/flow/outline.tcl
+
+# NOTCH ROWS
+# Rows above the notch's south wall are cut back to its west wall, so no cell, tap or rail enters the notch.
+set notch_left [ord::microns_to_dbu $notch_x]
+set notch_bottom [ord::microns_to_dbu $notch_y]
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    if {[lindex $origin 1] < $notch_bottom} {
+        continue
+    }
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites [expr {($notch_left - [lindex $origin 0]) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# NOTCH BLOCKAGES
+set die_right [$die xMax]
+set die_top [$die yMax]
+set blockage [odb::dbBlockage_create $block $notch_left $notch_bottom $die_right $die_top]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer $notch_left $notch_bottom $die_right $die_top
+    }
+}
+
+source $::env(PROJECT_ROOT)/flow/scan_swap.tcl

@@ -1,0 +1,31 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/quay_nms/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/quay_nms/$(FLOW_VARIANT)
+OPENROAD_RUN = openroad -exit -no_init -threads $(NUM_CORES)
+
+# The platform resets DONT_USE_CELLS, so the flow's list is given on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: synth floorplan place ci-place
+
+synth:
+	$(ORFS) synth
+	grep -E " cells$$|Chip area" $(FLOW_REPORTS)/synth_stat.txt
+
+floorplan: synth
+	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb DIE_MK=$(FLOW_WORK)/die.mk $(OPENROAD_RUN) flow/size_die.tcl
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(ORFS) place_repair_timing
+
+ci-place: place
+	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb SDC=constraints/func.sdc \
+	    $(OPENROAD_RUN) scripts/check_place.tcl
+	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl

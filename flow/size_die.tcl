@@ -1,0 +1,43 @@
+read_db $::env(SYNTH_ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# AREAS
+# The scan-inserted netlist sets the size, so every flop outside the reset synchronizers is counted as the
+# SDFHx1 that replaces it after floorplan.
+proc master_area {master} {
+    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set scan_area [master_area [$db findMaster SDFHx1_ASAP7_75t_L]]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [master_area $master]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[string match DFFHQNx* [$master getName]] && ![regexp {^u_reset_(core|sys)[./]} [$inst getName]]} {
+        set area $scan_area
+        incr flops
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# SIDE OF THE L
+# The cells fill 50% of the L less the macros, and the L is three quarters of the W by W square. W is rounded
+# to 0.54 um, so the notch corner lands on a row boundary and on the site grid.
+set target 0.50
+set side [expr {sqrt(($cell_area / $target + $macro_area) / 0.75)}]
+set side [expr {0.54 * round($side / 0.54)}]
+set margin 1.08
+set free [expr {0.75 * $side * $side - $macro_area}]
+puts [format "Scan-inserted cell area %.1f um2 (%d scan flops), macros %.1f um2" $cell_area $flops $macro_area]
+puts [format "Side %.2f um, L %.1f um2, free %.1f um2, utilisation %.1f%%" $side [expr {0.75 * $side * $side}] $free [expr {100.0 * $cell_area / $free}]]
+
+set out [open $::env(DIE_MK) w]
+puts $out "export DIE_AREA = 0 0 $side $side"
+puts $out "export CORE_AREA = $margin $margin [expr {$side - $margin}] [expr {$side - $margin}]"
+close $out
