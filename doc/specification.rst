@@ -90,6 +90,8 @@ The area comes from the rounded vectors, so it is exactly the area of the parall
 Intersection area
 -----------------
 
+The tables bound every operand: ``|ux|, |uy| <= 1,862``, ``|vx|, |vy| <= 815``, ``K <= 1,862 * 815`` and so ``area < 2^23``. The prefilter passes a pair only when the bounds overlap, so ``|cA - cB| <= 5,354`` in each axis (twice the largest half extent of 1,862 + 815). The clipping unit's widths follow from these ranges.
+
 For a pair (candidate ``A``, kept box ``B``) the clipping unit computes the intersection area by Green's theorem: the boundary of ``A ∩ B`` consists of the parts of ``A``'s edges inside ``B`` and of ``B``'s edges inside ``A``. Each edge is clipped against the other parallelogram (Cyrus-Beck), and a clipped edge contributes the fraction ``Δt`` of its length that lies inside, times a constant of the edge. This needs no ordering of intersection points and no vertex list, and every decision about which side of a line a vertex lies on is exact.
 
 Cross products, with ``d = cA - cB`` (17 bits; the prefilter guarantees ``|d| < 2^15``) and ``cross(a, b) = a.x * b.y - a.y * b.x``::
@@ -186,6 +188,8 @@ Units and pipeline
      - frame-sync and frame-done handshakes, frame tag, done count
      -
 
+A clipping unit takes a pair in the cycle in which ``pair_start`` is high and gives ``pair_done`` for one cycle a fixed number of cycles later, with ``pair_suppress`` and ``pair_inter``. ``pair_busy`` is high in the cycles between, so a new pair may start in the ``pair_done`` cycle. ``pair_cancel`` in a cycle with ``pair_busy`` high ends the pair without ``pair_done``, and ``pair_busy`` is low from the next cycle.
+
 Wrappers: ``clock_gate`` (ICGx1, test enable on ``scan_en``), ``bit_synchronizer`` (two flip-flops), ``reset_synchronizer`` (two flip-flops), and one wrapper per macro type (``sram_256x32``, ``sram_256x64``, ``sram_256x128``, ``regfile_64x64``) around ``fakeram7_256x32``, ``fakeram_256x64``, ``fakeram_256x128`` and ``fakeregfile_64x64``. The simulation models of the four macros are in ``rtl/models/``; the fakeregfile's shipped model has other ports than its LEF and Liberty.
 
 Every macro reads synchronously: the address is registered at a rising edge and the data appears after that edge (about 240 ps at the slow corner). Every read data bus goes straight into a register before any logic.
@@ -217,7 +221,7 @@ Suppressor
 
 Kept box ``k`` is stored at bounds bank ``k % 4``, word ``k >> 2`` (bits 15:0 ``xmin``, 31:16 ``xmax``, 47:32 ``ymin``, 63:48 ``ymax``), and at kept-box word ``k`` (bits 15:0 ``cx``, 31:16 ``cy``, 47:32 ``ux``, 63:48 ``uy``, 79:64 ``vx``, 95:80 ``vy``, 127:96 area).
 
-The suppressor decides one candidate at a time and prefilters the next while the current one's pairs run. The prefilter reads word ``w`` of all four bounds banks per cycle and queues every kept index whose bounds overlap. A box kept at cycle ``t`` is written to its banks at ``t``; the candidate being prefiltered then compares against it through a bypass comparator at ``t + 1``, and its verdict waits for that comparison, so a kept box reaches the next candidate within two cycles, inside the five-cycle rule. Pairs go to the first free clipping unit. The first suppressing pair cancels the candidate's remaining pairs.
+The suppressor decides one candidate at a time and prefilters the next while the current one's pairs run. The prefilter reads word ``w`` of all four bounds banks per cycle and queues every kept index whose bounds overlap. A box kept at cycle ``t`` is written to its banks at ``t``; the candidate being prefiltered then compares against it through a bypass comparator at ``t + 1``, and its verdict waits for that comparison, so a kept box reaches the next candidate within two cycles, inside the five-cycle rule. Pairs go to the first free clipping unit. The first suppressing pair cancels the candidate's remaining pairs. The overlapping words wait in an 8-entry queue, each entry a word and a lane mask, and the scan pauses while more than three entries wait. A kept box without pairs costs about four cycles beyond its scan, and a suppressed candidate about eight beyond its suppressing pair.
 
 The verdict, the kept count (tail pointer) and the bank write enables are formed in one cycle from registered terms only: all pairs resolved, any pair suppressed, limit reached, and at least two free words in the output FIFO (one kept box and a reserved word for the trailer). The trailer needs one free word.
 
@@ -292,6 +296,11 @@ The record is captured at a frame's first cell and travels with it: through the 
    * - 90:73
      - ``peaks``, filled in by the picker at the frame's end
 
+Size and clipping units
+-----------------------
+
+The first synthesis of the whole block, with two clipping units, gave 108,207 cells (12,684 flip-flops) and 12,956 um2 of standard cells, about 22,500 cells of which were each clipping unit. The requirements' 48,000 cells is an estimate, and ``CLIP_UNITS`` is set to the count that comes nearest it, which is one. The workload run of the testbench decides its frames in 21,205 cycles with one unit and in 17,483 with two, both against the limit of 35,000, so one unit meets the throughput.
+
 Memories
 --------
 
@@ -357,4 +366,4 @@ The workload frame is 512 by 512 cells with 512 candidates, of which 128 are kep
    * - total without any overlap
      - 31,900
 
-The limit is 35,000. The exact-pair line scales inversely with ``CLIP_UNITS``. The 1,024 pairs of the table are an upper bound that no walk order reaches, because the first kept boxes have fewer earlier kept boxes to pair with. The workload scene that the model writes has 888 exact pairs per frame: two for each of the 384 suppressed candidates, and 120 between kept boxes whose bounds touch their row neighbours. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over.
+The limit is 35,000. The exact-pair line scales inversely with ``CLIP_UNITS``. With one unit the table's total without overlap would be 46,236, but a suppressed candidate's first pair is with the box that suppresses it in the workload, so its second pair is cancelled, and the prefilter overlaps the previous candidate's pairs. The 1,024 pairs of the table are an upper bound that no walk order reaches, because the first kept boxes have fewer earlier kept boxes to pair with. The workload scene that the model writes has 888 exact pairs per frame: two for each of the 384 suppressed candidates, and 120 between kept boxes whose bounds touch their row neighbours. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over.

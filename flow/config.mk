@@ -39,6 +39,8 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export MAX_ROUTING_LAYER = M7
+# Synthesis buffers are removed at floorplan and timing is repaired once the cells have places.
+export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.58

@@ -82,3 +82,25 @@ put_macro $macros u_candidate_sorter.u_list_b1.u_macro fakeram7_256x32 $x $margi
 foreach inst [dict values $macros] {
     $inst setPlacementStatus FIRM
 }
+
+# CHANNELS
+# Every pin channel is capped at 40% placement density, so the hold buffers that the fakeram inputs need later
+# still find room beside the pins.
+proc cap_channel {block x1 y1 x2 y2} {
+    set channel [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+        [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    $channel setMaxDensity 40
+}
+foreach tier [list $upper_tier $lower_tier] {
+    set x [expr {$margin + $regr_width}]
+    foreach slot {s0 s1 s2} {
+        cap_channel $block $x $tier [expr {$x + $row_channel}] [expr {$tier + 42.0}]
+        set x [expr {$x + $row_channel + $heat_width + $back_gap + $regr_width}]
+    }
+}
+cap_channel $block [expr {$kept_box_x + $store_width}] [expr {$kept_top - 84.0}] $first_column $kept_top
+set x [expr {$die_width - $margin - $store_width - $store_channel}]
+foreach bank {b1 b0} {
+    cap_channel $block $x $margin [expr {$x + $store_channel}] [expr {$margin + 84.0}]
+    set x [expr {$x - 2 * $store_width - $back_gap - $store_channel}]
+}

@@ -1,6 +1,13 @@
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach library [lsort [glob $library_dir/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_*.lib*]] {
+    read_liberty $library
+}
 read_db $::env(SYNTH_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# The floorplan step removes the synthesis buffers before the scan swap, so they are removed here too.
+remove_buffers
 
 # AREAS
 # The scan-inserted netlist sets the size, so every flop outside the reset synchronizers is counted as the

@@ -1,6 +1,6 @@
 // Quay-NMS, rotated 3-D box decode and non-maximum suppression.
 module quay_nms #(
-    parameter CLIP_UNITS = 2
+    parameter CLIP_UNITS = 1
 ) (
     input  wire         clk_core,
     input  wire         rst_n,
