@@ -16,7 +16,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - DR-1
      - Store full, lowest list holds A, B, C; evicting the oldest (tail) leaves a stale tail, so a later eviction overwrites the newest candidate and the walk decodes it twice. An evicting insert also needs two list updates on one single-port macro.
      - high
-     - Evict the newest member (the list head) of the lowest occupied list. A candidate not above the lowest score is dropped with no memory access. Walks end on the count. An evicting insert takes four cycles.
+     - Evict the newest member (the list head) of the lowest occupied list. A candidate not above the lowest score is dropped with no memory access. Walks end on the count. An evicting insert takes five cycles in the RTL, one more than planned, because every read bus is registered before use; the queue threshold absorbs it.
      - model unit test of eviction order; bench run with over 512 peaks and rising scores after the bank is full
      - open
    * - DR-2

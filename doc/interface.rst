@@ -322,7 +322,7 @@ Input flow control
 ``s_head_tready`` is a register output, low in these cases and high otherwise:
 
 - during reset, and from the cycle after the reset synchroniser of ``clk_core`` asserts until the cycle after it releases;
-- when the candidate queue in front of the sorter held more than 6 of its 16 entries in the previous cycle. Candidates wait there while the sorter inserts them (2 cycles each, 4 when the bank is full and the candidate evicts another), and while the filling bank holds a complete frame that cannot yet be handed to the suppressor. Dense rows of peaks of different classes, or a run of short frames behind a long one, can therefore stop the input;
+- when the candidate queue in front of the sorter held more than 6 of its 16 entries in the previous cycle. Candidates wait there while the sorter inserts them (2 cycles each, 5 when the bank is full and the candidate evicts another), and while the filling bank holds a complete frame that cannot yet be handed to the suppressor. Dense rows of peaks of different classes, or a run of short frames behind a long one, can therefore stop the input;
 - when the next cell would be the first cell of a frame's row 1 and the previous frame's last-row pass has not read its last column. This stops the input only when the new frame is narrower than the previous one, or when the pass itself was held by a full queue.
 
 The workload frame of the specification never stops the input.

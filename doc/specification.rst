@@ -208,13 +208,13 @@ Sorter and banks
 
 Each bank has one list macro (256x32, word per score: bits 8:0 head slot, bits 18:9 count), two store macros (256x128, slot ``s`` in macro ``s >> 8`` at ``s & 255``), a 256-bit occupancy bitmap, a count of stored candidates and the frame record. Store word: bits 8:0 column, 17:9 row, 19:18 class, 27:20 score, 91:28 the eight regression bytes in port order, 100:92 link to the next older slot of the same score.
 
-- Insert while the bank holds fewer than 512: read the list word of the score (treated as empty when its bitmap bit is clear), then write the list word ``{count + 1, slot}`` and the store word with the old head as link, into slot number ``stored``. Two cycles.
+- Insert while the bank holds fewer than 512: read the list word of the score (treated as empty when its bitmap bit is clear), then write the list word ``{count + 1, slot}`` and the store word with the old head as link, into slot number ``stored``. Two cycles on average. Two inserts may read their list words in consecutive cycles, and the second takes the first one's new list word from a forwarding register when the scores are equal.
 - Bank full, score not above the lowest set bitmap bit: dropped, one cycle, no memory access.
-- Bank full, score above the lowest: read the lowest list word (head ``h``), read store ``h`` for its link and the candidate's list word, rewrite the lowest list word with ``{count - 1, link}`` (clearing its bitmap bit when the count reaches 0), then write the candidate into slot ``h``. Four cycles.
+- Bank full, score above the lowest: read the lowest list word (head ``h``), read store ``h`` for its link and the candidate's list word, rewrite the lowest list word with ``{count - 1, link}`` (clearing its bitmap bit when the count reaches 0), then write the candidate into slot ``h``. Five cycles, because the victim's link can be used only after its store read has been registered.
 - End-of-frame entry: the bank's record is set and the bank is complete. The sorter takes no more queue entries until the bank swap.
 - Swap: when the filling bank is complete and the suppressor has released the other bank (trailer written), the roles exchange in one cycle and the new filling bank's bitmap and count are cleared.
 
-The walk reads the deciding bank from score 255 down over the set bitmap bits: one list read per score, then ``count`` store reads along the links, two cycles per candidate, into the decoder. The walk stops early when the suppressor reports that the limit is reached. Either way it ends with an end token, which the decoder passes on, so the suppressor writes the trailer once it has the token and every pair before it is resolved. Boxes that reach the suppressor after the limit are dropped.
+The walk reads the deciding bank from score 255 down over the set bitmap bits: one list read per score, then ``count`` store reads along the links, two cycles per candidate and three more for each new score, into the decoder. The walk stops early when the suppressor reports that the limit is reached. Either way it ends with an end token, which the decoder passes on, so the suppressor writes the trailer once it has the token and every pair before it is resolved. Boxes that reach the suppressor after the limit are dropped.
 
 Suppressor
 ~~~~~~~~~~
@@ -233,7 +233,7 @@ Output
 Unit interfaces
 ---------------
 
-Internal interfaces use valid and ready unless noted. Widths are given where they are not obvious from the formats above.
+Internal interfaces use valid and ready unless noted. Widths are given where they are not obvious from the formats above. An end token is a beat with ``walk_valid`` and ``walk_end`` high, or ``box_valid`` and ``box_end`` high, and its data is meaningless. ``walk_ready`` and ``box_ready`` are register outputs.
 
 .. list-table::
    :header-rows: 1
