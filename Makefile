@@ -4,7 +4,7 @@ CONFIG := signoff/quay_nms.toml
 VARIANT ?= base
 JOBS ?= 8
 
-.PHONY: all test model-test unit function early check-floorplan signoff views clean
+.PHONY: all test model-test unit xcheck function early check-floorplan signoff views clean
 
 all: test
 
@@ -18,6 +18,9 @@ cases:
 
 unit:
 	@set -e; for script in tests/unit/run_*.sh; do echo "== $$script"; bash $$script; done
+
+xcheck:
+	bash tests/xcheck/run_xcheck.sh
 
 function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/function

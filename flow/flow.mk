@@ -11,7 +11,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place ci-place
+.PHONY: synth floorplan place ci-place place-report
 
 synth:
 	$(ORFS) synth
@@ -26,6 +26,12 @@ place: floorplan
 	$(ORFS) place_repair_timing
 
 ci-place: place
-	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb SDC=constraints/func.sdc \
-	    $(OPENROAD_RUN) scripts/check_place.tcl
-	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb $(OPENROAD_RUN) scripts/check_place.tcl
+	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+place-report: place
+	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb $(OPENROAD_RUN) scripts/report_timing_units.tcl \
+	    | tee $(FLOW_REPORTS)/placed_timing.txt
+	echo "write_def $(FLOW_RESULTS)/3_place.def" | $(OPENROAD_RUN) -db $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/placed.png

@@ -35,9 +35,10 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     }]
 }
 cd $PROJECT_ROOT
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 foreach mode {func shift} {
     set ::empty_queries {}
-    read_sdc constraints/$mode.sdc
+    read_sdc $constraints_dir/$mode.sdc
     verdict [expr {[llength $::empty_queries] == 0}] "$mode.sdc: every query matches ([join $::empty_queries {; }])"
     if {$mode eq "func"} {
         estimate_parasitics -placement
