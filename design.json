@@ -5,8 +5,10 @@
     "rtl/box_decoder.v",
     "rtl/box_output.v",
     "rtl/candidate_sorter.v",
+    "rtl/clip_accumulator.v",
     "rtl/clip_denominator.v",
     "rtl/clip_edge_lane.v",
+    "rtl/clip_full_adders.v",
     "rtl/clip_product_pair.v",
     "rtl/clip_unit.v",
     "rtl/clock_gate.v",

@@ -188,7 +188,7 @@ Units and pipeline
      - frame-sync and frame-done handshakes, frame tag, done count
      -
 
-A clipping unit takes a pair in the cycle in which ``pair_start`` is high and gives ``pair_done`` for one cycle a fixed number of cycles later, with ``pair_suppress`` and ``pair_inter``. ``pair_busy`` is high in the cycles between, so a new pair may start in the ``pair_done`` cycle. ``pair_cancel`` in a cycle with ``pair_busy`` high ends the pair without ``pair_done``, and ``pair_busy`` is low from the next cycle.
+A clipping unit takes a pair in the cycle in which ``pair_start`` is high and gives ``pair_done`` for one cycle 28 cycles later, with ``pair_suppress`` and ``pair_inter``, so one unit decides one pair every 28 cycles. Its four shared multipliers are 14 by 17 bits, each formed as two registered 14 by 9 halves, and no stage adds more than 26 bits. ``pair_busy`` is high in the cycles between, so a new pair may start in the ``pair_done`` cycle. ``pair_cancel`` in a cycle with ``pair_busy`` high ends the pair without ``pair_done``, and ``pair_busy`` is low from the next cycle.
 
 Wrappers: ``clock_gate`` (ICGx1, test enable on ``scan_en``), ``bit_synchronizer`` (two flip-flops), ``reset_synchronizer`` (two flip-flops), and one wrapper per macro type (``sram_256x32``, ``sram_256x64``, ``sram_256x128``, ``regfile_64x64``) around ``fakeram7_256x32``, ``fakeram_256x64``, ``fakeram_256x128`` and ``fakeregfile_64x64``. The simulation models of the four macros are in ``rtl/models/``; the fakeregfile's shipped model has other ports than its LEF and Liberty.
 
@@ -299,7 +299,7 @@ The record is captured at a frame's first cell and travels with it: through the 
 Size and clipping units
 -----------------------
 
-The first synthesis of the whole block, with two clipping units, gave 108,207 cells (12,684 flip-flops) and 12,956 um2 of standard cells, about 22,500 cells of which were each clipping unit. The requirements' 48,000 cells is an estimate, and ``CLIP_UNITS`` is set to the count that comes nearest it, which is one. The workload run of the testbench decides its frames in 21,205 cycles with one unit and in 17,483 with two, both against the limit of 35,000, so one unit meets the throughput.
+The first synthesis of the whole block, with two clipping units, gave 108,207 cells (12,684 flip-flops) and 12,956 um2 of standard cells, about 22,500 cells of which were each clipping unit. The requirements' 48,000 cells is an estimate, and ``CLIP_UNITS`` is set to the count that comes nearest it, which is one. The workload run of the testbench decided its frames in 21,205 cycles with one unit and in 17,483 with two, both against the limit of 35,000, so one unit meets the throughput. After the clipping unit was re-pipelined to 28 cycles a pair, the one-unit figure is 24,459.
 
 Memories
 --------

@@ -6,7 +6,6 @@ export DESIGN_NICKNAME = quay_nms
 export PLATFORM = asap7
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-export FLOW_SDC_FILE = $(SDC_FILE)
 
 # MACROS
 MACRO_NAMES = fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeregfile_64x64
@@ -34,7 +33,6 @@ export SYNTH_HIERARCHICAL = 0
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
-export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
@@ -46,9 +44,12 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/release_channels.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS = 1
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl

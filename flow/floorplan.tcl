@@ -21,10 +21,16 @@ foreach row [$block getRows] {
 set die_right [$die xMax]
 set die_top [$die yMax]
 set blockage [odb::dbBlockage_create $block $notch_left $notch_bottom $die_right $die_top]
+# On M1 and M2 the blockage starts one site above the south wall, because the last row's rail lies on the
+# wall and pdngen drops any rail that touches a blockage.
+set rail_clearance [ord::microns_to_dbu 0.054]
 foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer $notch_left $notch_bottom $die_right $die_top
+    if {[$layer getType] ne "ROUTING"} continue
+    set bottom $notch_bottom
+    if {[$layer getName] in {M1 M2}} {
+        set bottom [expr {$notch_bottom + $rail_clearance}]
     }
+    odb::dbObstruction_create $block $layer $notch_left $bottom $die_right $die_top
 }
 
 source $::env(PROJECT_ROOT)/flow/scan_swap.tcl

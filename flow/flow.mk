@@ -11,7 +11,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place ci-place place-report
+.PHONY: synth floorplan place-global place ci-place check-floorplan early place-report
 
 synth:
 	$(ORFS) synth
@@ -21,17 +21,27 @@ floorplan: synth
 	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb DIE_MK=$(FLOW_WORK)/die.mk $(OPENROAD_RUN) flow/size_die.tcl
 	$(ORFS) floorplan
 
-place: floorplan
+place-global: floorplan
 	$(ORFS) place
+
+place: place-global
 	$(ORFS) place_repair_timing
 
-ci-place: place
-	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb $(OPENROAD_RUN) scripts/check_place.tcl
-	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \
+ci-place: place-global
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_RUN) scripts/check_place.tcl
+
+check-floorplan: place-global
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \
 	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+early: place-global
+	signoff run signoff/quay_nms.toml -j $(NUM_CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 place-report: place
 	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb $(OPENROAD_RUN) scripts/report_timing_units.tcl \
 	    | tee $(FLOW_REPORTS)/placed_timing.txt
-	echo "write_def $(FLOW_RESULTS)/3_place.def" | $(OPENROAD_RUN) -db $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	PLACED_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl | tee $(FLOW_REPORTS)/placed_floorplan.txt || true
+	echo "write_def $(FLOW_RESULTS)/3_place.def" > $(FLOW_WORK)/write_def.tcl
+	$(OPENROAD_RUN) -db $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_WORK)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/placed.png

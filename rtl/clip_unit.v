@@ -27,7 +27,7 @@ module clip_unit (
 );
 
     // SEQUENCER
-    localparam [4:0] LAST_STEP = 5'd22;
+    localparam [4:0] LAST_STEP = 5'd27;
 
     reg [4:0] step;
 
@@ -56,170 +56,264 @@ module clip_unit (
     wire active = (step != 5'd0);
 
     // OPERANDS
-    reg signed [16:0] dx;
-    reg signed [16:0] dy;
-    reg signed [15:0] uax;
-    reg signed [15:0] uay;
-    reg signed [15:0] vax;
-    reg signed [15:0] vay;
-    reg signed [15:0] ubx;
-    reg signed [15:0] uby;
-    reg signed [15:0] vbx;
-    reg signed [15:0] vby;
-    reg        [29:0] bound_a;     // KA
-    reg        [29:0] bound_b;     // KB
-    reg        [32:0] area_sum;
+    // Bounds that overlap keep |cA - cB| within 5,354, and the tables keep |u| within 1,862 and |v| within 815.
+    reg signed [13:0] dx;
+    reg signed [13:0] dy;
+    reg signed [11:0] uax;
+    reg signed [11:0] uay;
+    reg signed [10:0] vax;
+    reg signed [10:0] vay;
+    reg signed [11:0] ubx;
+    reg signed [11:0] uby;
+    reg signed [10:0] vbx;
+    reg signed [10:0] vby;
+    reg        [22:0] area_a;
+    reg        [22:0] area_b;
     reg         [7:0] threshold;
+
+    wire [15:0] difference_x = a_cx - b_cx;
+    wire [15:0] difference_y = a_cy - b_cy;
 
     always @(posedge clk) begin
         if (pair_start) begin
-            dx <= $signed({a_cx[15], a_cx}) - $signed({b_cx[15], b_cx});
-            dy <= $signed({a_cy[15], a_cy}) - $signed({b_cy[15], b_cy});
-            uax <= a_ux;
-            uay <= a_uy;
-            vax <= a_vx;
-            vay <= a_vy;
-            ubx <= b_ux;
-            uby <= b_uy;
-            vbx <= b_vx;
-            vby <= b_vy;
-            bound_a <= a_area[31:2];
-            bound_b <= b_area[31:2];
-            area_sum <= {1'b0, a_area} + {1'b0, b_area};
+            dx <= difference_x[13:0];
+            dy <= difference_y[13:0];
+            uax <= a_ux[11:0];
+            uay <= a_uy[11:0];
+            vax <= a_vx[10:0];
+            vay <= a_vy[10:0];
+            ubx <= b_ux[11:0];
+            uby <= b_uy[11:0];
+            vbx <= b_vx[10:0];
+            vby <= b_vy[10:0];
+            area_a <= a_area[22:0];
+            area_b <= b_area[22:0];
             threshold <= iou;
         end
     end
 
+    wire [20:0] bound_a = area_a[22:2];   // KA
+    wire [20:0] bound_b = area_b[22:2];   // KB
+
+    // Both areas are below 2^23, so minus their sum fits 25 bits.
+    reg [24:0] area_sum_negative;
+
+    always @(posedge clk) begin
+        if (step == 5'd1) begin
+            area_sum_negative <= ~{2'b00, area_a} + ~{2'b00, area_b} + 25'd2;
+        end
+    end
+
+    // CROSS PRODUCTS
+    reg signed [24:0] p1;   // 2 x 5,354 x 815 < 2^24
+    reg signed [22:0] p2;   // 2 x 1,862 x 815 < 2^22
+    reg signed [21:0] p3;   // 2 x 815 x 815 < 2^21
+    reg signed [24:0] p4;
+    reg signed [25:0] q1;   // 2 x 1,862 x 5,354 < 2^25
+    reg signed [23:0] q2;   // 2 x 1,862 x 1,862 < 2^23
+    reg signed [22:0] q3;
+    reg signed [25:0] q4;
+
+    // EDGE SUMS
+    reg        [14:0] sum_a;          // SA, up to 4 x 4096
+    reg        [14:0] sum_b;          // SB
+    reg signed [13:0] sum_b0_b2;      // dB0 - dB2
+    reg signed [13:0] sum_b3_b1;      // dB3 - dB1
+
+    // INTERSECTION
+    wire [19:0] total_low;
+    wire [18:0] total_high;
+    reg  [25:0] inter_value;
+
     // SHARED MULTIPLIERS
     wire        [11:0] lane_a_scaled_minus;
     wire        [11:0] lane_a_scaled_plus;
-    wire        [15:0] lane_a_reciprocal;
     wire        [11:0] lane_b_scaled_minus;
     wire        [11:0] lane_b_scaled_plus;
+    wire        [15:0] lane_a_reciprocal;
     wire        [15:0] lane_b_reciprocal;
+    wire        [14:0] sum_a_next;
+    wire        [14:0] sum_b_next;
+    wire signed [13:0] sum_b0_b2_next;
+    wire signed [13:0] sum_b3_b1_next;
+    wire        [25:0] inter_next;
 
-    reg signed [16:0] unit0_first_a;
+    reg signed [13:0] unit0_first_a;
     reg signed [16:0] unit0_first_b;
-    reg signed [16:0] unit0_second_a;
+    reg signed [13:0] unit0_second_a;
     reg signed [16:0] unit0_second_b;
-    reg signed [16:0] unit1_first_a;
+    reg signed [13:0] unit1_first_a;
     reg signed [16:0] unit1_first_b;
-    reg signed [16:0] unit1_second_a;
+    reg signed [13:0] unit1_second_a;
     reg signed [16:0] unit1_second_b;
 
-    // Steps 1 to 4 form the cross products p2 q2, p3 q3, p1 q1 and p4 q4, later steps clip edges.
-    always @(*) begin
-        case (step)
-            5'd1: begin
-                unit0_first_a = uax;
-                unit0_first_b = vby;
-                unit0_second_a = uay;
-                unit0_second_b = vbx;
-                unit1_first_a = ubx;
-                unit1_first_b = uay;
-                unit1_second_a = uby;
-                unit1_second_b = uax;
+    // Operands are registered one step ahead of their multiply, so no select logic sits in front of a multiplier.
+    // The multiplies run at steps 1 to 4 (cross products), 8 to 15 (edge parameters), 16, 18 and 20 (area) and 24 (keep).
+    // Every factor is split so that the narrow side of each multiplier stays within 14 signed bits.
+    always @(posedge clk) begin
+        if (pair_start || active) begin
+            unit0_first_a <= 14'sd0;
+            unit0_first_b <= 17'sd0;
+            unit0_second_a <= 14'sd0;
+            unit0_second_b <= 17'sd0;
+            unit1_first_a <= 14'sd0;
+            unit1_first_b <= 17'sd0;
+            unit1_second_a <= 14'sd0;
+            unit1_second_b <= 17'sd0;
+            if (pair_start) begin
+                unit0_first_a <= $signed(a_ux[11:0]);
+                unit0_first_b <= $signed(b_vy[10:0]);
+                unit0_second_a <= $signed(a_uy[11:0]);
+                unit0_second_b <= $signed(b_vx[10:0]);
+                unit1_first_a <= $signed(b_ux[11:0]);
+                unit1_first_b <= $signed(a_uy[11:0]);
+                unit1_second_a <= $signed(b_uy[11:0]);
+                unit1_second_b <= $signed(a_ux[11:0]);
+            end else begin
+                case (step)
+                    5'd1: begin
+                        unit0_first_a <= vax;
+                        unit0_first_b <= vby;
+                        unit0_second_a <= vay;
+                        unit0_second_b <= vbx;
+                        unit1_first_a <= ubx;
+                        unit1_first_b <= vay;
+                        unit1_second_a <= uby;
+                        unit1_second_b <= vax;
+                    end
+                    5'd2: begin
+                        unit0_first_a <= dx;
+                        unit0_first_b <= vby;
+                        unit0_second_a <= dy;
+                        unit0_second_b <= vbx;
+                        unit1_first_a <= dy;
+                        unit1_first_b <= ubx;
+                        unit1_second_a <= dx;
+                        unit1_second_b <= uby;
+                    end
+                    5'd3: begin
+                        unit0_first_a <= dx;
+                        unit0_first_b <= vay;
+                        unit0_second_a <= dy;
+                        unit0_second_b <= vax;
+                        unit1_first_a <= dy;
+                        unit1_first_b <= uax;
+                        unit1_second_a <= dx;
+                        unit1_second_b <= uay;
+                    end
+                    5'd7, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13, 5'd14: begin
+                        unit0_first_a <= {2'd0, lane_a_scaled_minus};
+                        unit0_first_b <= {1'b0, lane_a_reciprocal};
+                        unit0_second_a <= {2'd0, lane_a_scaled_plus};
+                        unit0_second_b <= {1'b0, lane_a_reciprocal};
+                        unit1_first_a <= {2'd0, lane_b_scaled_minus};
+                        unit1_first_b <= {1'b0, lane_b_reciprocal};
+                        unit1_second_a <= {2'd0, lane_b_scaled_plus};
+                        unit1_second_b <= {1'b0, lane_b_reciprocal};
+                    end
+                    5'd15: begin
+                        unit0_first_a <= {3'd0, bound_a[10:0]};
+                        unit0_first_b <= {2'd0, sum_a_next};
+                        unit0_second_a <= {4'd0, bound_a[20:11]};
+                        unit0_second_b <= {2'd0, sum_a_next};
+                    end
+                    5'd17: begin
+                        unit0_first_a <= {1'b0, q1[12:0]};
+                        unit0_first_b <= sum_b0_b2_next;
+                        unit0_second_a <= {q1[25], q1[25:13]};
+                        unit0_second_b <= sum_b0_b2_next;
+                    end
+                    5'd19: begin
+                        unit0_first_a <= {3'd0, bound_b[10:0]};
+                        unit0_first_b <= {2'd0, sum_b_next};
+                        unit0_second_a <= {4'd0, bound_b[20:11]};
+                        unit0_second_b <= {2'd0, sum_b_next};
+                        unit1_first_a <= {1'b0, p1[12:0]};
+                        unit1_first_b <= sum_b3_b1_next;
+                        unit1_second_a <= {{2{p1[24]}}, p1[24:13]};
+                        unit1_second_b <= sum_b3_b1_next;
+                    end
+                    5'd23: begin
+                        unit0_first_a <= {5'd0, 1'b1, threshold};
+                        unit0_first_b <= {1'b0, inter_next[15:0]};
+                        unit0_second_a <= {5'd0, 1'b1, threshold};
+                        unit0_second_b <= {7'd0, inter_next[25:16]};
+                        unit1_first_a <= {6'd0, threshold};
+                        unit1_first_b <= {5'd0, area_sum_negative[11:0]};
+                        unit1_second_a <= {6'd0, threshold};
+                        unit1_second_b <= {{4{area_sum_negative[24]}}, area_sum_negative[24:12]};
+                    end
+                    default: begin
+                    end
+                endcase
             end
-            5'd2: begin
-                unit0_first_a = vax;
-                unit0_first_b = vby;
-                unit0_second_a = vay;
-                unit0_second_b = vbx;
-                unit1_first_a = ubx;
-                unit1_first_b = vay;
-                unit1_second_a = uby;
-                unit1_second_b = vax;
-            end
-            5'd3: begin
-                unit0_first_a = dx;
-                unit0_first_b = vby;
-                unit0_second_a = dy;
-                unit0_second_b = vbx;
-                unit1_first_a = dy;
-                unit1_first_b = ubx;
-                unit1_second_a = dx;
-                unit1_second_b = uby;
-            end
-            5'd4: begin
-                unit0_first_a = dx;
-                unit0_first_b = vay;
-                unit0_second_a = dy;
-                unit0_second_b = vax;
-                unit1_first_a = dy;
-                unit1_first_b = uax;
-                unit1_second_a = dx;
-                unit1_second_b = uay;
-            end
-            default: begin
-                unit0_first_a = {5'd0, lane_a_scaled_minus};
-                unit0_first_b = {1'b0, lane_a_reciprocal};
-                unit0_second_a = {5'd0, lane_a_scaled_plus};
-                unit0_second_b = {1'b0, lane_a_reciprocal};
-                unit1_first_a = {5'd0, lane_b_scaled_minus};
-                unit1_first_b = {1'b0, lane_b_reciprocal};
-                unit1_second_a = {5'd0, lane_b_scaled_plus};
-                unit1_second_b = {1'b0, lane_b_reciprocal};
-            end
-        endcase
+        end
     end
 
-    wire signed [33:0] unit0_first_rounded;
-    wire signed [33:0] unit0_second_rounded;
-    wire signed [34:0] unit0_difference;
-    wire signed [33:0] unit1_first_rounded;
-    wire signed [33:0] unit1_second_rounded;
-    wire signed [34:0] unit1_difference;
+    wire signed [21:0] unit0_first_low;
+    wire signed [22:0] unit0_first_high;
+    wire signed [21:0] unit0_second_low;
+    wire signed [22:0] unit0_second_high;
+    wire signed [25:0] unit0_difference;
+    wire        [12:0] unit0_first_fraction;
+    wire        [12:0] unit0_second_fraction;
+    wire signed [21:0] unit1_first_low;
+    wire signed [22:0] unit1_first_high;
+    wire signed [21:0] unit1_second_low;
+    wire signed [22:0] unit1_second_high;
+    wire signed [25:0] unit1_difference;
+    wire        [12:0] unit1_first_fraction;
+    wire        [12:0] unit1_second_fraction;
 
     clip_product_pair u_unit0 (
-        .clk            (clk),
-        .enable         (active),
-        .first_a        (unit0_first_a),
-        .first_b        (unit0_first_b),
-        .second_a       (unit0_second_a),
-        .second_b       (unit0_second_b),
-        .first_rounded  (unit0_first_rounded),
-        .second_rounded (unit0_second_rounded),
-        .difference     (unit0_difference)
+        .clk             (clk),
+        .enable          (active),
+        .first_a         (unit0_first_a),
+        .first_b         (unit0_first_b),
+        .second_a        (unit0_second_a),
+        .second_b        (unit0_second_b),
+        .first_low       (unit0_first_low),
+        .first_high      (unit0_first_high),
+        .second_low      (unit0_second_low),
+        .second_high     (unit0_second_high),
+        .difference      (unit0_difference),
+        .first_fraction  (unit0_first_fraction),
+        .second_fraction (unit0_second_fraction)
     );
 
     clip_product_pair u_unit1 (
-        .clk            (clk),
-        .enable         (active),
-        .first_a        (unit1_first_a),
-        .first_b        (unit1_first_b),
-        .second_a       (unit1_second_a),
-        .second_b       (unit1_second_b),
-        .first_rounded  (unit1_first_rounded),
-        .second_rounded (unit1_second_rounded),
-        .difference     (unit1_difference)
+        .clk             (clk),
+        .enable          (active),
+        .first_a         (unit1_first_a),
+        .first_b         (unit1_first_b),
+        .second_a        (unit1_second_a),
+        .second_b        (unit1_second_b),
+        .first_low       (unit1_first_low),
+        .first_high      (unit1_first_high),
+        .second_low      (unit1_second_low),
+        .second_high     (unit1_second_high),
+        .difference      (unit1_difference),
+        .first_fraction  (unit1_first_fraction),
+        .second_fraction (unit1_second_fraction)
     );
 
-    // CROSS PRODUCTS
-    reg signed [33:0] p1;
-    reg signed [33:0] p2;
-    reg signed [33:0] p3;
-    reg signed [33:0] p4;
-    reg signed [33:0] q1;
-    reg signed [33:0] q2;
-    reg signed [33:0] q3;
-    reg signed [33:0] q4;
-
+    // CROSS PRODUCT REGISTERS
     always @(posedge clk) begin
         if (step == 5'd2) begin
-            p2 <= unit0_difference[33:0];
-            q2 <= unit1_difference[33:0];
+            p2 <= unit0_difference[22:0];
+            q2 <= unit1_difference[23:0];
         end
         if (step == 5'd3) begin
-            p3 <= unit0_difference[33:0];
-            q3 <= unit1_difference[33:0];
+            p3 <= unit0_difference[21:0];
+            q3 <= unit1_difference[22:0];
         end
         if (step == 5'd4) begin
-            p1 <= unit0_difference[33:0];
-            q1 <= unit1_difference[33:0];
+            p1 <= unit0_difference[24:0];
+            q1 <= unit1_difference;
         end
         if (step == 5'd5) begin
-            p4 <= unit0_difference[33:0];
-            q4 <= unit1_difference[33:0];
+            p4 <= unit0_difference[24:0];
+            q4 <= unit1_difference;
         end
     end
 
@@ -227,7 +321,7 @@ module clip_unit (
     // Entries 0 to 3 hold p2, q2, p3 and q3, the only values that appear as edge slopes.
     wire               den_load = (step >= 5'd3) && (step <= 5'd6);
     wire         [1:0] den_index = step[1:0] - 2'd3;
-    reg  signed [33:0] den_value;
+    reg  signed [23:0] den_value;
 
     always @(*) begin
         case (step[1:0])
@@ -238,11 +332,11 @@ module clip_unit (
         endcase
     end
 
-    wire [139:0] den_magnitudes;
-    wire  [23:0] den_shifts;
-    wire   [3:0] den_negatives;
-    wire   [3:0] den_zeros;
-    wire  [63:0] den_reciprocals;
+    wire [95:0] den_magnitudes;
+    wire [19:0] den_shifts;
+    wire  [3:0] den_negatives;
+    wire  [3:0] den_zeros;
+    wire [63:0] den_reciprocals;
 
     clip_denominator u_denominator (
         .clk         (clk),
@@ -267,6 +361,7 @@ module clip_unit (
     reg [2:0] edge_code_5;
     reg [2:0] edge_code_6;
     reg [2:0] edge_code_7;
+    reg [2:0] edge_code_8;
 
     always @(posedge clk) begin
         if (active) begin
@@ -276,6 +371,7 @@ module clip_unit (
             edge_code_5 <= edge_code_4;
             edge_code_6 <= edge_code_5;
             edge_code_7 <= edge_code_6;
+            edge_code_8 <= edge_code_7;
         end
     end
 
@@ -300,7 +396,7 @@ module clip_unit (
         endcase
     end
 
-    wire [29:0] slab_bound = start_b ? bound_a : bound_b;
+    wire [20:0] slab_bound = start_b ? bound_a : bound_b;
 
     // SLOPES
     reg [1:0] lane_a_den;
@@ -349,6 +445,9 @@ module clip_unit (
         endcase
     end
 
+    assign lane_a_reciprocal = den_reciprocals[16*lane_a_den_reciprocal +: 16];
+    assign lane_b_reciprocal = den_reciprocals[16*lane_b_den_reciprocal +: 16];
+
     // EDGE LANES
     wire signed [13:0] lane_a_low;
     wire signed [13:0] lane_a_high;
@@ -356,128 +455,158 @@ module clip_unit (
     wire signed [13:0] lane_b_high;
 
     clip_edge_lane u_lane_a (
-        .clk            (clk),
-        .enable         (active),
-        .term_x         (start_b ? p4 : p1),
-        .term_y         (start_b ? q3 : p2),
-        .term_z         (p3),
-        .flip_x         (start_b),
-        .flip_y         (lane_a_flip_y),
-        .flip_z         (lane_a_flip_z),
-        .bound          (slab_bound),
-        .den_magnitude  (den_magnitudes[35*lane_a_den +: 35]),
-        .den_shift      (den_shifts[6*lane_a_den +: 6]),
-        .den_negative   (lane_a_negative),
-        .den_zero       (lane_a_zero),
-        .count_on_plus  (lane_a_plus_counts),
-        .count_on_minus (lane_a_minus_counts),
-        .reciprocal_in  (den_reciprocals[16*lane_a_den_reciprocal +: 16]),
-        .scaled_minus   (lane_a_scaled_minus),
-        .scaled_plus    (lane_a_scaled_plus),
-        .reciprocal     (lane_a_reciprocal),
-        .product_minus  (unit0_first_rounded),
-        .product_plus   (unit0_second_rounded),
-        .low            (lane_a_low),
-        .high           (lane_a_high)
+        .clk               (clk),
+        .enable            (active),
+        .term_x            (start_b ? {p4[24], p4} : {p1[24], p1}),
+        .term_y            (start_b ? {q3[22], q3} : {p2[22], p2}),
+        .term_z            ({{2{p3[21]}}, p3}),
+        .flip_x            (start_b),
+        .flip_y            (lane_a_flip_y),
+        .flip_z            (lane_a_flip_z),
+        .bound             (slab_bound),
+        .den_magnitude     (den_magnitudes[24*lane_a_den +: 24]),
+        .den_shift         (den_shifts[5*lane_a_den +: 5]),
+        .den_negative      (lane_a_negative),
+        .den_zero          (lane_a_zero),
+        .count_on_plus     (lane_a_plus_counts),
+        .count_on_minus    (lane_a_minus_counts),
+        .scaled_minus      (lane_a_scaled_minus),
+        .scaled_plus       (lane_a_scaled_plus),
+        .fraction_in_minus (unit0_first_fraction),
+        .fraction_in_plus  (unit0_second_fraction),
+        .low               (lane_a_low),
+        .high              (lane_a_high)
     );
 
     clip_edge_lane u_lane_b (
-        .clk            (clk),
-        .enable         (active),
-        .term_x         (start_b ? q4 : q1),
-        .term_y         (q2),
-        .term_z         (start_b ? p2 : q3),
-        .flip_x         (start_b),
-        .flip_y         (lane_b_flip_y),
-        .flip_z         (lane_b_flip_z),
-        .bound          (slab_bound),
-        .den_magnitude  (den_magnitudes[35*lane_b_den +: 35]),
-        .den_shift      (den_shifts[6*lane_b_den +: 6]),
-        .den_negative   (lane_b_negative),
-        .den_zero       (lane_b_zero),
-        .count_on_plus  (lane_b_plus_counts),
-        .count_on_minus (lane_b_minus_counts),
-        .reciprocal_in  (den_reciprocals[16*lane_b_den_reciprocal +: 16]),
-        .scaled_minus   (lane_b_scaled_minus),
-        .scaled_plus    (lane_b_scaled_plus),
-        .reciprocal     (lane_b_reciprocal),
-        .product_minus  (unit1_first_rounded),
-        .product_plus   (unit1_second_rounded),
-        .low            (lane_b_low),
-        .high           (lane_b_high)
+        .clk               (clk),
+        .enable            (active),
+        .term_x            (start_b ? q4 : q1),
+        .term_y            (q2),
+        .term_z            (start_b ? {p2[22], p2} : {q3[22], q3}),
+        .flip_x            (start_b),
+        .flip_y            (lane_b_flip_y),
+        .flip_z            (lane_b_flip_z),
+        .bound             (slab_bound),
+        .den_magnitude     (den_magnitudes[24*lane_b_den +: 24]),
+        .den_shift         (den_shifts[5*lane_b_den +: 5]),
+        .den_negative      (lane_b_negative),
+        .den_zero          (lane_b_zero),
+        .count_on_plus     (lane_b_plus_counts),
+        .count_on_minus    (lane_b_minus_counts),
+        .scaled_minus      (lane_b_scaled_minus),
+        .scaled_plus       (lane_b_scaled_plus),
+        .fraction_in_minus (unit1_first_fraction),
+        .fraction_in_plus  (unit1_second_fraction),
+        .low               (lane_b_low),
+        .high              (lane_b_high)
     );
 
-    // EDGE FRACTION AND WEIGHT
-    // B edges are weighted about the center of A, so KB takes the q1 and p1 terms.
+    // EDGE FRACTION
     wire signed [13:0] common_high = (lane_a_high < lane_b_high) ? lane_a_high : lane_b_high;
     wire signed [13:0] common_low = (lane_a_low > lane_b_low) ? lane_a_low : lane_b_low;
     wire signed [13:0] common_length = common_high - common_low;
 
-    wire               weight_b = edge_code_7[2];
-    wire signed [33:0] weight_term = edge_code_7[0] ? p1 : q1;
-    wire               weight_flip = edge_code_7[0] ^ edge_code_7[1];
-    wire signed [34:0] weight_offset = weight_flip ? -weight_term : weight_term;
-
-    reg        [12:0] edge_fraction;
-    reg signed [34:0] edge_weight;
+    reg [12:0] edge_fraction;
 
     always @(posedge clk) begin
         if (active) begin
             edge_fraction <= common_length[13] ? 13'd0 : common_length[12:0];
-            edge_weight <= weight_b ? $signed({5'd0, bound_b}) + weight_offset : $signed({5'd0, bound_a});
         end
     end
 
-    // ACCUMULATOR
-    reg signed [42:0] weighted_low;
-    reg signed [41:0] weighted_high;
+    // EDGE SUMS
+    // B edges are weighted about the center of A, so their fractions also go into the q1 and p1 sums.
+    wire        [14:0] fraction_wide = {2'd0, edge_fraction};
+    wire signed [13:0] fraction_signed = $signed({1'b0, edge_fraction});
+    wire               edge_summed = (step >= 5'd12) && (step <= 5'd19);
+    wire               edge_of_b = edge_code_8[2];
+    wire         [1:0] edge_index = edge_code_8[1:0];
 
-    always @(posedge clk) begin
-        if (active) begin
-            weighted_low <= edge_weight * $signed({1'b0, edge_fraction[6:0]});
-            weighted_high <= edge_weight * $signed({1'b0, edge_fraction[12:7]});
-        end
-    end
-
-    // The accumulator starts at 2048, so the rounding of I is a plain shift.
-    reg signed [49:0] accumulator;
+    assign sum_a_next = (edge_summed && !edge_of_b) ? sum_a + fraction_wide : sum_a;
+    assign sum_b_next = (edge_summed && edge_of_b) ? sum_b + fraction_wide : sum_b;
+    assign sum_b0_b2_next = (edge_summed && edge_of_b && edge_index == 2'd0) ? sum_b0_b2 + fraction_signed
+                          : (edge_summed && edge_of_b && edge_index == 2'd2) ? sum_b0_b2 - fraction_signed
+                          : sum_b0_b2;
+    assign sum_b3_b1_next = (edge_summed && edge_of_b && edge_index == 2'd3) ? sum_b3_b1 + fraction_signed
+                          : (edge_summed && edge_of_b && edge_index == 2'd1) ? sum_b3_b1 - fraction_signed
+                          : sum_b3_b1;
 
     always @(posedge clk) begin
         if (step == 5'd1) begin
-            accumulator <= 50'sd2048;
-        end else if (step >= 5'd13 && step <= 5'd20) begin
-            accumulator <= accumulator + weighted_low + $signed({weighted_high, 7'b0});
+            sum_a <= 15'd0;
+            sum_b <= 15'd0;
+            sum_b0_b2 <= 14'sd0;
+            sum_b3_b1 <= 14'sd0;
+        end else if (edge_summed) begin
+            sum_a <= sum_a_next;
+            sum_b <= sum_b_next;
+            sum_b0_b2 <= sum_b0_b2_next;
+            sum_b3_b1 <= sum_b3_b1_next;
         end
     end
+
+    // AREA AND KEEP SUMS
+    // acc = KA SA + KB SB + q1 (dB0 - dB2) - p1 (dB1 - dB3) + 2048 gathers over steps 17, 19 and 21.
+    // The keep difference I (256 + T) - T (areaA + areaB) reuses the same adders at step 25.
+    reg       accumulate;
+    reg       restart;
+    reg       seed_half;
+    reg       resolve_low;
+    reg [2:0] unit0_shift;
+    reg [1:0] unit1_shift;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            accumulate <= 1'b0;
+            restart <= 1'b0;
+            seed_half <= 1'b0;
+            resolve_low <= 1'b0;
+            unit0_shift <= 3'd0;
+            unit1_shift <= 2'd0;
+        end else begin
+            accumulate <= (step == 5'd16) || (step == 5'd18) || (step == 5'd20) || (step == 5'd24);
+            restart <= (step == 5'd16) || (step == 5'd24);
+            seed_half <= (step == 5'd16);
+            resolve_low <= (step == 5'd21) || (step == 5'd25);
+            unit0_shift <= {step == 5'd24, step == 5'd18, step == 5'd16 || step == 5'd20};
+            unit1_shift <= {step == 5'd20, step == 5'd24};
+        end
+    end
+
+    clip_accumulator u_accumulator (
+        .clk               (clk),
+        .accumulate        (accumulate),
+        .restart           (restart),
+        .seed_half         (seed_half),
+        .unit0_shift       (unit0_shift),
+        .unit1_shift       (unit1_shift),
+        .unit0_first_low   (unit0_first_low),
+        .unit0_first_high  (unit0_first_high),
+        .unit0_second_low  (unit0_second_low),
+        .unit0_second_high (unit0_second_high),
+        .unit1_first_low   (unit1_first_low),
+        .unit1_first_high  (unit1_first_high),
+        .unit1_second_low  (unit1_second_low),
+        .unit1_second_high (unit1_second_high),
+        .resolve_low       (resolve_low),
+        .total_low         (total_low),
+        .total_high        (total_high)
+    );
 
     // KEEP TEST
-    // One multiplier forms T (areaA + areaB) at step 1 and I (256 + T) at step 21.
-    wire [36:0] intersection = accumulator[49] ? 37'd0 : accumulator[48:12];
-    wire        keep_final = (step == 5'd21);
-    wire [36:0] keep_multiplicand = keep_final ? intersection : {4'd0, area_sum};
-    wire  [8:0] keep_multiplier = {keep_final, threshold};
+    // The upper half resolves in the cycle that registers I and, four steps later, the keep decision.
+    // I is the accumulator above its 12 fraction bits, floored at zero, and stays below 2^26.
+    assign inter_next = total_high[18] ? 26'd0 : {total_high[17:0], total_low[19:12]};
 
-    reg  [41:0] keep_low;
-    reg  [40:0] keep_high;
-    reg  [36:0] inter_value;
-    reg  [40:0] scaled_area;
+    reg inter_nonzero;
 
     always @(posedge clk) begin
-        if (step == 5'd1 || keep_final) begin
-            keep_low <= keep_multiplicand * keep_multiplier[4:0];
-            keep_high <= keep_multiplicand * keep_multiplier[8:5];
+        if (step == 5'd23) begin
+            inter_value <= inter_next;
         end
-        if (keep_final) begin
-            inter_value <= intersection;
-        end
-    end
-
-    wire [47:0] keep_subtrahend = (step == 5'd22) ? {7'd0, scaled_area} : 48'd0;
-    wire [47:0] keep_difference = {6'd0, keep_low} + {2'd0, keep_high, 5'b0} - keep_subtrahend;
-
-    always @(posedge clk) begin
-        if (step == 5'd2) begin
-            scaled_area <= keep_difference[40:0];
+        if (step == 5'd24) begin
+            inter_nonzero <= (inter_value != 26'd0);
         end
     end
 
@@ -485,10 +614,10 @@ module clip_unit (
         if (rst) begin
             pair_suppress <= 1'b0;
         end else if (step == LAST_STEP) begin
-            pair_suppress <= ~keep_difference[47] & (inter_value != 37'd0);
+            pair_suppress <= ~total_high[18] & inter_nonzero;
         end
     end
 
-    assign pair_inter = inter_value[31:0];
+    assign pair_inter = {6'd0, inter_value};
 
 endmodule

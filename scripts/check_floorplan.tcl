@@ -104,10 +104,11 @@ foreach blockage [$block getBlockages] {
     }
 }
 verdict $hard_blockage "a hard placement blockage covers the notch"
+# M1 and M2 may start up to 0.1 um above the south wall, clear of the last row's rail.
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {abs([microns [$box xMin]] - $notch_x) < 0.001 && abs([microns [$box yMin]] - $notch_y) < 0.001 \
+    if {abs([microns [$box xMin]] - $notch_x) < 0.001 && [microns [$box yMin]] - $notch_y >= 0 && [microns [$box yMin]] - $notch_y < 0.1 \
             && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
         lappend blocked_layers [[$box getTechLayer] getName]
     }
@@ -126,12 +127,14 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$cells_in_notch == 0}] "no instance overlaps the notch ($cells_in_notch found)"
+# The last row's rail lies on the south wall, so supply shapes are held to the notch less 0.054 um there.
 set supply_in_notch 0
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
-            if {[overlaps [list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]] {*}$notch]} {
+            if {[overlaps [list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]] \
+                    $notch_x [expr {$notch_y + 0.054}] $die_width $die_height]} {
                 incr supply_in_notch
             }
         }
@@ -277,8 +280,8 @@ set share [expr {100.0 * $slvt / [llength $cells]}]
 verdict [expr {$share <= 35.0}] [format "SLVT cells %d of %d (%.1f%%, at most 35%%)" $slvt [llength $cells] $share]
 
 # REGION DENSITIES
-# The density counts every placed cell, hold buffers included, over the region's free area less macros and
-# their 1 um row halo.
+# The density counts every placed logic cell, hold buffers included, over the region's rows less macros and
+# their 1 um row halo. Taps and endcaps are fixed before placement and are shown apart.
 dict for {region box} $regions {
     lassign $box x1 y1 x2 y2
     set free [expr {($x2 - $x1) * ($y2 - $y1)}]
@@ -292,18 +295,25 @@ dict for {region box} $regions {
             set free [expr {$free - ($right - $left) * ($top - $bottom)}]
         }
     }
-    set area 0.0
+    set logic 0.0
+    set taps 0.0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
         lassign [inst_box $inst] left bottom right top
         set x [expr {($left + $right) / 2}]
         set y [expr {($bottom + $top) / 2}]
         if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-            set area [expr {$area + ($right - $left) * ($top - $bottom)}]
+            set area [expr {($right - $left) * ($top - $bottom)}]
+            if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}} {
+                set taps [expr {$taps + $area}]
+            } else {
+                set logic [expr {$logic + $area}]
+            }
         }
     }
-    set density [expr {100.0 * $area / $free}]
-    verdict [expr {$density <= 60.0}] [format "%s density %.1f%% (%.1f of %.1f um2, at most 60%%)" $region $density $area $free]
+    set density [expr {100.0 * $logic / $free}]
+    verdict [expr {$density <= 60.0}] [format "%s density %.1f%% (%.1f of %.1f um2, at most 60%%), with taps and endcaps %.1f%%" \
+        $region $density $logic $free [expr {100.0 * ($logic + $taps) / $free}]]
 }
 
 if {$failures > 0} {

@@ -2,7 +2,7 @@
 
 module clip_unit_tb;
 
-    localparam LATENCY = 23;
+    localparam LATENCY = 28;
     localparam MAX_PAIRS = 8192;
 
     reg         clk = 1'b0;

@@ -2,9 +2,9 @@
 set -eu
 
 cd "$(dirname "$0")/../.."
-build=build/clip
+build=${CLIP_BUILD:-build/clip}
 vectors=${1:-tests/cases/clip_pairs.vec}
-sources="tests/unit/clip_unit_tb.v rtl/clip_unit.v rtl/clip_product_pair.v rtl/clip_denominator.v rtl/clip_edge_lane.v rtl/recip_table.v"
+sources="tests/unit/clip_unit_tb.v rtl/clip_unit.v rtl/clip_product_pair.v rtl/clip_denominator.v rtl/clip_edge_lane.v rtl/clip_accumulator.v rtl/clip_full_adders.v rtl/recip_table.v"
 mkdir -p "$build"
 
 # ICARUS
