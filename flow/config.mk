@@ -41,7 +41,7 @@ export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
-export PLACE_DENSITY = 0.58
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/release_channels.tcl

@@ -6,8 +6,16 @@ set reports $::env(REPORTS_DIR)
 
 # LIBRARIES
 set liberty_args {}
+set logic_liberty_args {}
 foreach library $::env(LIB_FILES) {
     lappend liberty_args -liberty $library
+}
+# Logic is mapped to LVT alone. SLVT is left to timing repair, which keeps it under the 35% share, and RVT is
+# loaded only for the clock gate cell.
+foreach library $::env(LIB_FILES) {
+    if {[string match *_LVT_* [file tail $library]] || [string match *fakeram* $library]} {
+        lappend logic_liberty_args -liberty $library
+    }
 }
 set dont_use_args {}
 foreach pattern $::env(DONT_USE_CELLS) {
@@ -27,6 +35,31 @@ delete t:\$print
 renames -wire
 opt -purge
 
+# CLOCK GATES
+# Each group of flops that shares an enable and has no reset gets an ICG. Flops with a synchronous reset are
+# left alone, so every register that must reach its reset value sees every clock edge. The test enable of
+# each new gate is joined to scan_en, as in the RTL's own clock_gate wrapper.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -min_net_size 4
+tee -q -o $results/clock_gates.txt select -list t:ICGx1_ASAP7_75t_R
+set gate_file [open $results/clock_gates.txt r]
+set gates [split [string trim [read $gate_file]] "\n"]
+close $gate_file
+set joined 0
+yosys cd $top
+foreach gate $gates {
+    set name [string range $gate [string length "$top/"] end]
+    if {[string match *.u_cell $name]} {
+        continue
+    }
+    connect -port $name SE scan_en
+    incr joined
+}
+yosys cd ..
+if {$joined == 0} {
+    error "clockgate made no clock gates"
+}
+puts "clock gates: [llength $gates], test enables joined: $joined"
+
 # FLIP-FLOPS
 # Flops come only from the LVT library. DFFHQx4 is on the dont-use list, so every flop is a DFFHQN with a
 # direct SDFH twin for the scan swap after floorplan.
@@ -42,7 +75,7 @@ puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
 close $constraints
 abc -script $::env(SCRIPTS_DIR)/abc_speed.script -D $::env(ABC_CLOCK_PERIOD_IN_PS) -constr $constraints_file \
-    {*}$liberty_args {*}$dont_use_args
+    {*}$logic_liberty_args {*}$dont_use_args
 
 # CLEANUP
 splitnets

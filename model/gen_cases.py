@@ -644,6 +644,208 @@ def case_table_sweep(directory, quiet=False):
     return case.finish(directory, quiet)
 
 
+# TIGHT KEEP TESTS
+
+def keep_margin(inter, area_a, area_b, iou):
+    return inter * (256 + iou) - iou * (area_a + area_b)
+
+
+def tight_threshold(inter, area_a, area_b):
+    """The threshold at which the verdict flips when I moves by one, and whether the pair suppresses there."""
+    if inter <= 1:
+        return None
+    highest = min(255, (256 * inter) // (area_a + area_b - inter))
+    if highest >= 1 and keep_margin(inter, area_a, area_b, highest) < 256 + highest:
+        return highest, True
+    if highest < 255 and keep_margin(inter, area_a, area_b, highest + 1) >= -(256 + highest + 1):
+        return highest + 1, False
+    return None
+
+
+def pair_cells(first, second):
+    """Grid cells, offset bytes and a grid size for two centers in Q5, never in one cell."""
+    cells = []
+    for cx, cy in (first, second):
+        row, col, off_x, off_y = centered(cx, cy)
+        if cells and (row, col) == cells[0][:2]:
+            if off_x >= 0:
+                col, off_x = col + 1, off_x - 128
+            else:
+                col, off_x = col - 1, off_x + 128
+        cells.append((row, col, off_x, off_y))
+    width = max(3, 1 + max(place[1] for place in cells))
+    height = max(3, 1 + max(place[0] for place in cells))
+    return cells, width, height
+
+
+def pair_frame(case, kept, candidate, iou):
+    """Kept box first in score, candidate second, in their own frame. Each box is (cx, cy, log_l, log_w, sin, cos)."""
+    places, width, height = pair_cells(kept[:2], candidate[:2])
+    cells = {}
+    boxes = []
+    for (row, col, off_x, off_y), box, score, cls in zip(places, (kept, candidate), (200, 120), (0, 1)):
+        cells[(row, col)] = cell(score, cls, off_x, off_y, pos_z=score // 8, log_l=box[2], log_w=box[3],
+                                 log_h=box[2], sin=box[4], cos=box[5])
+        boxes.append(qm.decode(col, row, off_x, off_y, 0, box[2], box[3], 0, box[4], box[5]))
+        assert (boxes[-1].cx, boxes[-1].cy) == box[:2]
+    case.config(1, 1, 1, iou, width, height, 256)
+    case.frame(width, height, cells)
+    return boxes
+
+
+AXIS_HEADINGS = [(0, 127), (127, 0), (0, -128), (-128, 0), (90, 90), (-90, 90), (90, -90), (-90, -90)]
+
+
+def draw_shape(generator, style):
+    if style == "small":
+        sizes = (generator.randint(-128, -40), generator.randint(-128, -20))
+    elif style == "large":
+        sizes = (generator.randint(0, 90), generator.randint(-40, 90))
+    else:
+        sizes = (generator.randint(-128, 127), generator.randint(-128, 127))
+    if style == "axis":
+        heading = generator.choice(AXIS_HEADINGS)
+    else:
+        heading = (random_byte(generator), random_byte(generator))
+    return sizes + heading
+
+
+def draw_tight_pair(generator, kept_style, candidate_style):
+    while True:
+        kept_shape = draw_shape(generator, kept_style)
+        candidate_shape = draw_shape(generator, candidate_style)
+        if kept_style == candidate_style == "axis" and generator.random() < 0.5:
+            candidate_shape = candidate_shape[:2] + kept_shape[2:]
+        kept = qm.decode(0, 0, 0, 0, 0, kept_shape[0], kept_shape[1], 0, kept_shape[2], kept_shape[3])
+        candidate = qm.decode(0, 0, 0, 0, 0, candidate_shape[0], candidate_shape[1], 0, candidate_shape[2],
+                              candidate_shape[3])
+        reach_x = abs(kept.ux) + abs(kept.vx) + abs(candidate.ux) + abs(candidate.vx)
+        reach_y = abs(kept.uy) + abs(kept.vy) + abs(candidate.uy) + abs(candidate.vy)
+
+        # Large boxes have sparse tight spots, and they are denser at high thresholds, so large pairs overlap more
+        spread = 0.4 if "large" in (kept_style, candidate_style) else 0.9
+        for _ in range(40):
+            dx = int(reach_x * generator.uniform(-spread, spread))
+            dy = int(reach_y * generator.uniform(-spread, spread))
+            if abs(dx) > 6000 or abs(dy) > 6000:
+                continue
+            moved = shifted(candidate, dx, dy)
+            if not qm.bounds_overlap(moved, kept):
+                continue
+            inter = qm.intersection(moved, kept)
+            found = tight_threshold(inter, candidate.area, kept.area)
+            if found:
+                kept_x = 16 + max(0, -dx) + generator.randint(0, 31)
+                kept_y = 16 + max(0, -dy) + generator.randint(0, 31)
+                first = (kept_x, kept_y) + kept_shape
+                second = (kept_x + dx, kept_y + dy) + candidate_shape
+                return first, second, found[0], found[1]
+
+
+def shifted(box, dx, dy):
+    moved = qm.Box()
+    for name in ("ux", "uy", "vx", "vy", "area"):
+        setattr(moved, name, getattr(box, name))
+    moved.cx = box.cx + dx
+    moved.cy = box.cy + dy
+    moved.xmin, moved.xmax = box.xmin + dx, box.xmax + dx
+    moved.ymin, moved.ymax = box.ymin + dy, box.ymax + dy
+    return moved
+
+
+def case_tight_pairs(directory, quiet=False):
+    case = Case("tight_pairs", "Pairs whose keep test flips when I moves by one unit, each at its own IoU threshold")
+    generator = random.Random(31)
+
+    # A long frame first, so the next frames wait in the sorter and the banks swap at once after its trailer
+    cells = {}
+    for row in range(0, 16, 2):
+        for col in range(0, 16, 2):
+            cells[(row, col)] = cell(generator.randint(1, 255), generator.randint(0, 2),
+                                     *[random_byte(generator) for _ in range(3)],
+                                     log_l=generator.randint(-128, -40), log_w=generator.randint(-128, 0),
+                                     sin=random_byte(generator), cos=random_byte(generator))
+    case.config(1, 1, 1, 40, 16, 16, 256)
+    case.frame(16, 16, cells)
+
+    styles = [("small", "small"), ("any", "any"), ("axis", "axis"), ("small", "large"), ("small", "small"),
+              ("any", "any"), ("axis", "any"), ("large", "small"), ("small", "small"), ("any", "axis"),
+              ("axis", "axis"), ("large", "large")]
+    counts = {True: 0, False: 0}
+    for number in range(TIGHT_PAIRS):
+        kept_style, candidate_style = styles[number % len(styles)]
+        kept, candidate, iou, suppressed = draw_tight_pair(generator, kept_style, candidate_style)
+        boxes = pair_frame(case, kept, candidate, iou)
+        inter, verdict = qm.pair_verdict(boxes[1], boxes[0], iou)
+        assert verdict == suppressed
+        assert qm.suppresses(inter + (-1 if suppressed else 1), boxes[1].area, boxes[0].area, iou) != suppressed
+        counts[suppressed] += 1
+    case.comment("%d pairs suppress and lose it with I one lower, %d are kept and suppress with I one higher" % (
+        counts[True], counts[False]))
+    return case.finish(directory, quiet)
+
+
+TIGHT_PAIRS = 256
+
+
+# SLIVERS AT THRESHOLD 0
+
+def sliver_pair(generator, negative_kept, negative_left, rotated):
+    """A box with negative ux and bit 2 of ux clear, and a box with ux >= 0 that reaches 1 to 3 Q5 units into its bounds in x."""
+    while True:
+        if rotated:
+            heading = (random_byte(generator), generator.randint(-128, -20))
+        else:
+            heading = (0, -128)
+        negative_shape = (generator.randint(-128, 60), generator.randint(-128, 60)) + heading
+        if rotated:
+            other_heading = (random_byte(generator), generator.randint(20, 127))
+        else:
+            other_heading = (0, 127)
+        other_shape = (generator.randint(-128, 60), generator.randint(-128, 60)) + other_heading
+        negative = qm.decode(0, 0, 0, 0, 0, negative_shape[0], negative_shape[1], 0, *heading)
+        other = qm.decode(0, 0, 0, 0, 0, other_shape[0], other_shape[1], 0, *other_heading)
+        if negative.ux >= 0 or negative.ux & 4 or other.ux < 0:
+            continue
+
+        depth = generator.randint(1, 3)
+        reach = abs(negative.ux) + abs(negative.vx) + abs(other.ux) + abs(other.vx) - depth
+        if rotated:
+            corner = [(sign * (negative.ux + negative.vx), sign * (negative.uy + negative.vy)) for sign in (1, -1)]
+            corner += [(sign * (negative.ux - negative.vx), sign * (negative.uy - negative.vy)) for sign in (1, -1)]
+            extreme = min(corner) if negative_left else max(corner)
+            dy = extreme[1] + generator.randint(-abs(other.uy) - abs(other.vy), abs(other.uy) + abs(other.vy))
+        else:
+            dy = generator.randint(-abs(negative.vy), abs(negative.vy))
+        dx = -reach if negative_left else reach
+
+        negative_center = (16 + max(0, -dx) + generator.randint(0, 31), 16 + max(0, -dy) + generator.randint(0, 31))
+        other_center = (negative_center[0] + dx, negative_center[1] + dy)
+        first, second = (negative_center + negative_shape, other_center + other_shape)
+        if not negative_kept:
+            first, second = second, first
+        places, width, height = pair_cells(first[:2], second[:2])
+        if width > 200 or height > 200:
+            continue
+        boxes = [qm.decode(col, row, off_x, off_y, 0, shape[2], shape[3], 0, shape[4], shape[5])
+                 for (row, col, off_x, off_y), shape in zip(places, (first, second))]
+        inter, verdict = qm.pair_verdict(boxes[1], boxes[0], 0)
+        if verdict:
+            return first, second
+
+
+def case_slivers(directory, quiet=False):
+    case = Case("slivers", "IoU threshold 0 with overlaps 1 to 3 Q5 units deep at the extreme x of a box whose ux is negative")
+    generator = random.Random(41)
+    for rotated in (False, True):
+        for negative_kept in (True, False):
+            for negative_left in (True, False):
+                for _ in range(4):
+                    kept, candidate = sliver_pair(generator, negative_kept, negative_left, rotated)
+                    pair_frame(case, kept, candidate, 0)
+    return case.finish(directory, quiet)
+
+
 def signed_byte(byte):
     return byte - 256 if byte >= 128 else byte
 
@@ -713,7 +915,7 @@ def main(directory=CASES, quiet=False):
 
 SCENES = [case_tie_rule, case_borders, case_classes, case_config_change, case_frame_idle, case_narrower_grid,
           case_eviction, case_trucks, case_zero_threshold, case_limit, case_malformed, case_short_frames,
-          case_heading_duplicates, case_table_sweep, case_workload]
+          case_heading_duplicates, case_table_sweep, case_tight_pairs, case_slivers, case_workload]
 
 
 if __name__ == "__main__":

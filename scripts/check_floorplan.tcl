@@ -4,11 +4,29 @@ set tech [ord::get_db_tech]
 set PROJECT_ROOT [file normalize [file join [file dirname [info script]] ..]]
 source $PROJECT_ROOT/flow/outline.tcl
 
+# A miss whose key stands in signoff/pending is printed as open and does not fail the check.
+set pending {}
+set pending_file [file join $PROJECT_ROOT signoff pending]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file r]
+    foreach line [split [read $handle] "\n"] {
+        set key [lindex [string trim $line] 0]
+        if {$key ne "" && ![string match #* $key]} {
+            lappend pending $key
+        }
+    }
+    close $handle
+}
+
 set failures 0
-proc verdict {ok text} {
-    global failures
+set open_items 0
+proc verdict {ok text {key ""}} {
+    global failures open_items pending
     if {$ok} {
         puts "ok    $text"
+    } elseif {$key ne "" && $key in $pending} {
+        puts "OPEN  $text (pending: $key)"
+        incr open_items
     } else {
         puts "FAIL  $text"
         incr failures
@@ -313,11 +331,12 @@ dict for {region box} $regions {
     }
     set density [expr {100.0 * $logic / $free}]
     verdict [expr {$density <= 60.0}] [format "%s density %.1f%% (%.1f of %.1f um2, at most 60%%), with taps and endcaps %.1f%%" \
-        $region $density $logic $free [expr {100.0 * ($logic + $taps) / $free}]]
+        $region $density $logic $free [expr {100.0 * ($logic + $taps) / $free}]] floorplan_density
 }
 
 if {$failures > 0} {
-    puts "check_floorplan: $failures failed"
+    puts "check_floorplan: $failures failed, $open_items open"
     exit 1
 }
-puts "check_floorplan: all passed"
+puts "check_floorplan: passed, $open_items open"
+

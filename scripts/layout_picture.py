@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+size = int(sys.argv[3]) if len(sys.argv) > 3 else 1000
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 
 # LAYOUT
@@ -27,4 +28,4 @@ view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1000, 1000)
+view.save_image(png_file, size, size)
