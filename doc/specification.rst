@@ -367,3 +367,61 @@ The workload frame is 512 by 512 cells with 512 candidates, of which 128 are kep
      - 31,900
 
 The limit is 35,000. The exact-pair line scales inversely with ``CLIP_UNITS``. With one unit the table's total without overlap would be 46,236, but a suppressed candidate's first pair is with the box that suppresses it in the workload, so its second pair is cancelled, and the prefilter overlaps the previous candidate's pairs. The 1,024 pairs of the table are an upper bound that no walk order reaches, because the first kept boxes have fewer earlier kept boxes to pair with. The workload scene that the model writes has 888 exact pairs per frame: two for each of the 384 suppressed candidates, and 120 between kept boxes whose bounds touch their row neighbours. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over.
+
+Floorplan
+---------
+
+The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``, given to the voxelizer. The notch has a hard placement blockage, no rows and a routing blockage on every layer. ``flow/size_die.tcl`` sets ``W`` from the synthesised netlist, counting every flip-flop but the four reset synchroniser stages as the SDFHx1 that replaces it, so that the scan-inserted standard-cell area is 50% of the L less the macros. W is rounded up to 2.16 um, so the notch corner falls on a row boundary and on the site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value (run place-2)
+   * - scan-inserted standard-cell area
+     - 7,829.0 um2, 10,386 scan flip-flops
+   * - macros
+     - 14,981.1 um2
+   * - ``W``
+     - 201.96 um
+   * - L area
+     - 30,590.9 um2
+   * - free area (L less macros)
+     - 15,609.8 um2
+   * - utilisation
+     - 50.2%
+   * - future strip, ``W/20`` by ``W/2``
+     - 10.10 um by 100.98 um, 1,019.8 um2
+   * - utilisation after the strip
+     - 53.7%
+
+The macros stand R0 or MY only, because every fakeram has its signal pins on its left edge on M4. They stand in mirrored pairs facing a shared channel, at the arms' outer ends, so the logic keeps contiguous bands next to the elbow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Macros
+     - Logic
+   * - northwest arm
+     - twelve row buffers in two tiers of three pairs (regression MY, heatmap R0), flush with the north and west edges, clear of the strip
+     - picker and ``head_input`` in the band along the arm's south side
+   * - elbow (southwest quarter)
+     - kept boxes and the four bounds banks just southwest of the inner corner
+     - suppressor, clipping unit, ``box_output``
+   * - southeast arm
+     - both banks' store pairs at the east end, flush with the south edge, and the two list macros west of them
+     - sorter and decoder, reaching back to the elbow
+
+Pins are on M4 (west edge and notch west wall) and M5 (south edge and notch south wall): ``s_head_``, ``clk_core`` and ``rst_n`` on the west edge beside the picker band, ``m_box_``, ``clk_sys`` and ``scan_`` on the south edge at the elbow end, ``vox_sync_*`` on the notch's west wall and ``vox_done_*`` on its south wall. The north and east edges carry no pins.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 straps at 2.7 um, M6 at 5.4 um and M7 at 10.8 um, with the block's supply pins on the vertical M7 straps. M8 and M9 are left to the top. Macros join the grid through M4 to M5.
+
+Clocking
+--------
+
+``clk_core`` (0.909 ns) and ``clk_sys`` (1.25 ns) are unrelated. Each domain has a two-stage reset synchroniser. The crossings are the output FIFO's Gray pointers through two-stage synchronisers, its words, read through a multiplexer selected by the synchronised side, the reset into each domain, and the two voxelizer inputs. Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of 0.9 ns, with ``set_false_path -hold``.
+
+Clock gates come from Yosys ``clockgate`` in synthesis, one ICG for every group of four or more flip-flops that share an enable and have no reset (90 in run place-2), plus the ``clock_gate`` wrapper in ``box_output``. Registers with a synchronous reset are never gated, so a reset always reaches them. Port registers of both streams carry a reset or a feedback path and are not gated. Every ICG's test enable is ``scan_en``.
+
+The ``clk_core`` tree is planned from a trunk from the west pin toward the L's centroid, with the SRAM clock pins joined to the register tree after clock tree synthesis and every gated net balanced by the tree builder. The ``clk_sys`` tree stays near its south-edge pin. Neither tree is built yet.

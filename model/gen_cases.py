@@ -1,3 +1,4 @@
+import itertools
 import os
 import random
 import sys
@@ -788,6 +789,103 @@ def case_tight_pairs(directory, quiet=False):
 TIGHT_PAIRS = 256
 
 
+# SHARED EDGE LINES
+
+# Rounded vectors of one box are parallel for any heading, those of two sizes only on the axes and diagonals
+PARALLEL_HEADINGS = [(0, 127), (127, 0), (0, -128), (-128, 0), (90, 90), (-90, 90), (90, -90), (-90, -90)]
+TURNED_HEADINGS = [(37, -101), (5, -3), (-70, 50), (120, 33)]
+
+
+def shared_line_geometries(generator):
+    geometries = []
+    shapes = [((-40, -20), (-40, -20)), ((-40, -20), (-100, -20)), ((-40, -20), (-40, -100)), ((30, -20), (-40, -60))]
+    for heading in PARALLEL_HEADINGS + TURNED_HEADINGS:
+        turned = heading in TURNED_HEADINGS
+        for kept_size, candidate_size in shapes[:1] if turned else shapes:
+            pairings = [(heading, heading)]
+            if -128 not in heading:
+                pairings.append((heading, (heading[1], -heading[0])))
+            for kept_heading, candidate_heading in pairings:
+                kept = qm.decode(0, 0, 0, 0, 0, kept_size[0], kept_size[1], 0, *kept_heading)
+                candidate = qm.decode(0, 0, 0, 0, 0, candidate_size[0], candidate_size[1], 0, *candidate_heading)
+                for a, b, c, d in itertools.product((-1, 0, 1), repeat=4):
+                    dx = a * kept.ux + b * kept.vx + c * candidate.ux + d * candidate.vx
+                    dy = a * kept.uy + b * kept.vy + c * candidate.uy + d * candidate.vy
+                    geometries.append(((kept_size + kept_heading), (candidate_size + candidate_heading), dx, dy))
+    unique = sorted(set(geometries))
+    generator.shuffle(unique)
+    return unique
+
+
+def case_shared_lines(directory, quiet=False):
+    case = Case("shared_lines", "Edges on the other box's edge lines in both directions, with thresholds either side of each pair's IoU")
+    generator = random.Random(51)
+    frames = 0
+    for kept_shape, candidate_shape, dx, dy in shared_line_geometries(generator):
+        if frames >= SHARED_LINE_FRAMES:
+            break
+
+        # A third of the pairs move by one Q5 unit, so their edges are near but not on the lines
+        if generator.random() < 0.33:
+            dx += generator.choice((-1, 1))
+        if generator.random() < 0.33:
+            dy += generator.choice((-1, 1))
+        kept = qm.decode(0, 0, 0, 0, 0, kept_shape[0], kept_shape[1], 0, kept_shape[2], kept_shape[3])
+        candidate = shifted(qm.decode(0, 0, 0, 0, 0, candidate_shape[0], candidate_shape[1], 0, candidate_shape[2],
+                                      candidate_shape[3]), dx, dy)
+        if not qm.bounds_overlap(candidate, kept):
+            continue
+        thresholds = bracket_thresholds(qm.intersection(candidate, kept), candidate.area, kept.area)
+        kept_x = 16 + max(0, -dx) + generator.randint(0, 31)
+        kept_y = 16 + max(0, -dy) + generator.randint(0, 31)
+        for iou in thresholds:
+            pair_frame(case, (kept_x, kept_y) + kept_shape, (kept_x + dx, kept_y + dy) + candidate_shape, iou)
+            frames += 1
+    return case.finish(directory, quiet)
+
+
+SHARED_LINE_FRAMES = 320
+
+
+# LARGE PAIRS
+
+def bracket_thresholds(inter, area_a, area_b):
+    if inter == 0:
+        return [0]
+    highest = min(255, (256 * inter) // (area_a + area_b - inter))
+    return [highest] + ([highest + 1] if highest < 255 else [])
+
+
+def case_large_pairs(directory, quiet=False):
+    case = Case("large_pairs", "Long and wide boxes far apart, with thresholds either side of each pair's IoU")
+    generator = random.Random(61)
+    geometries = 0
+    while geometries < LARGE_PAIRS:
+        shapes = [(generator.randint(40, 127), generator.randint(0, 127), random_byte(generator), random_byte(generator))
+                  for _ in range(2)]
+        kept, candidate = [qm.decode(0, 0, 0, 0, 0, shape[0], shape[1], 0, shape[2], shape[3]) for shape in shapes]
+        reach_x = abs(kept.ux) + abs(kept.vx) + abs(candidate.ux) + abs(candidate.vx)
+        reach_y = abs(kept.uy) + abs(kept.vy) + abs(candidate.uy) + abs(candidate.vy)
+        dx = int(reach_x * generator.uniform(-1.0, 1.0))
+        dy = int(reach_y * generator.uniform(-1.0, 1.0))
+
+        # Grids of more than 1,500 cells would dominate the run time
+        if (abs(dx) // 32 + 3) * (abs(dy) // 32 + 3) > 1500:
+            continue
+        candidate = shifted(candidate, dx, dy)
+        if not qm.bounds_overlap(candidate, kept):
+            continue
+        kept_x = 16 + max(0, -dx) + generator.randint(0, 31)
+        kept_y = 16 + max(0, -dy) + generator.randint(0, 31)
+        for iou in bracket_thresholds(qm.intersection(candidate, kept), candidate.area, kept.area):
+            pair_frame(case, (kept_x, kept_y) + shapes[0], (kept_x + dx, kept_y + dy) + shapes[1], iou)
+        geometries += 1
+    return case.finish(directory, quiet)
+
+
+LARGE_PAIRS = 100
+
+
 # SLIVERS AT THRESHOLD 0
 
 def sliver_pair(generator, negative_kept, negative_left, rotated):
@@ -915,7 +1013,8 @@ def main(directory=CASES, quiet=False):
 
 SCENES = [case_tie_rule, case_borders, case_classes, case_config_change, case_frame_idle, case_narrower_grid,
           case_eviction, case_trucks, case_zero_threshold, case_limit, case_malformed, case_short_frames,
-          case_heading_duplicates, case_table_sweep, case_tight_pairs, case_slivers, case_workload]
+          case_heading_duplicates, case_table_sweep, case_tight_pairs, case_shared_lines, case_large_pairs,
+          case_slivers, case_workload]
 
 
 if __name__ == "__main__":

@@ -25,7 +25,7 @@ Runs
      - 92,004
      - 10,157 (scan-inserted netlist)
    * - place-2
-     - see place-2.rst
+     - 8bda60c
      - placement and repair
      - -5.8
      - -36.6

@@ -979,7 +979,7 @@ module quay_nms_tb;
         run_listed_cases(400000);
       end
       "geometry": begin
-        set_cases("trucks,borders,zero_threshold,heading_duplicates,table_sweep,tight_pairs,slivers");
+        set_cases("trucks,borders,zero_threshold,heading_duplicates,table_sweep,tight_pairs,shared_lines,slivers");
         run_listed_cases(200000);
       end
       "backpressure": begin
@@ -995,7 +995,7 @@ module quay_nms_tb;
       end
       "fast_sys": begin
         ready_mode = 1;
-        set_cases("classes,short_frames,trucks,zero_threshold,heading_duplicates,narrower_grid");
+        set_cases("classes,short_frames,trucks,zero_threshold,heading_duplicates,narrower_grid,large_pairs");
         run_listed_cases(400000);
       end
       "reset_traffic": begin
