@@ -55,8 +55,8 @@ Runs
      - DR-2, DR-4 and R2-1, with ``vox_done_ack`` following each request edge after 25 cycles
    * - ``geometry``
      - 1.25
-     - ``trucks``, ``borders``, ``zero_threshold``, ``heading_duplicates``, ``table_sweep``
-     - DR-3, DR-12, DR-14 and R2-2, and every entry of the decoder's tables
+     - ``trucks``, ``borders``, ``zero_threshold``, ``heading_duplicates``, ``table_sweep``, ``tight_pairs``, ``shared_lines``, ``slivers``
+     - DR-3, DR-12, DR-14 and R2-2, every entry of the decoder's tables, pairs decided by one unit of ``I``, and prefilter bounds at their outer Q5 units
    * - ``backpressure``
      - 1.25
      - ``eviction``, ``limit``
@@ -67,8 +67,8 @@ Runs
      - Slow output clock, with input gaps and random ``m_box_tready``
    * - ``fast_sys``
      - 0.7
-     - ``classes``, ``short_frames``, ``trucks``, ``zero_threshold``, ``heading_duplicates``, ``narrower_grid``
-     - Output clock faster than ``clk_core``
+     - ``classes``, ``short_frames``, ``trucks``, ``zero_threshold``, ``heading_duplicates``, ``narrower_grid``, ``large_pairs``
+     - Output clock faster than ``clk_core``, and large boxes far apart near their IoU
    * - ``reset_traffic``
      - 3.0
      - ``tie_rule``, ``short_frames``
@@ -108,12 +108,49 @@ The last workload run on the RTL, built with Verilator 5.046, gave these figures
      - Measured
    * - ``decide_cycles``
      - 35,000
-     - 17,483
+     - 24,459
    * - ``input_stall_cycles``
      - 0
      - 0
 
-All twelve runs passed on that RTL and took under 3 s together. They also passed from three random starts and from all ones (Verilator ``--x-initial unique``). Gate-level simulation, coverage and mutants have not been run on this bench yet.
+All twelve runs passed on that RTL and took under 3 s together. They also passed from three random starts and from all ones (Verilator ``--x-initial unique``). Gate-level simulation and coverage have not been run on this bench yet.
+
+Mutants
+~~~~~~~
+
+The first mutant runs left mutants in the clipping unit and the decoder that show only when a pair's verdict lies close to its threshold, or when an overlap lies within the outer 4 Q5 units of a box's x bounds. No earlier case had such a pair, so we added ``tight_pairs``, ``shared_lines`` and ``slivers`` to ``geometry`` and ``large_pairs`` to ``fast_sys``. The twelve runs still pass and take under 3 s together, with 99 us of simulated time in ``geometry`` and 107 us in ``fast_sys``. The random starts have not been repeated since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - Now
+   * - rounding bit of a partial product in ``clip_product_pair``
+     - survived
+     - caught by ``geometry``
+   * - sign of one stored denominator stuck at 0 in ``clip_denominator``
+     - survived
+     - caught by ``geometry``
+   * - bit 2 of a negative ``ux`` inverted before the bounds in ``box_decoder``
+     - survived
+     - caught by ``geometry``
+   * - enable of an edge lane register stuck at 1 in ``clip_edge_lane``
+     - survived
+     - survived
+   * - held value of a product register, bit 17 stuck at 0, in ``clip_product_pair`` (second draw)
+     - not drawn
+     - survived
+   * - read enable of kept-bounds bank 0 stuck at 1
+     - survived
+     - survived
+   * - stored count of the trailer captured on the inverted condition in ``suppressor``
+     - survived
+     - survived
+
+The first draw now catches 29 of 30 general and 18 of 20 control mutants, against bars of 26 and 14. The second draw (``--seed 2``) catches 29 of 30 and 20 of 20.
+
+The four survivors change state that the ports do not seem to see. Two of them only alter what a clipping-unit register holds while its enable is low, and none of the 780 new pair frames shows a difference. With its read enable stuck, the kept-bounds bank only reads more often, and no case shows a difference either. The trailer takes the deciding bank's stored count, which the sorter holds until ``bank_release``, so a capture one cycle early gives the same value. ``tight_pairs`` starts with a frame of 64 candidates and 312 exact pairs, so the next frame, with 2 candidates, is complete and waiting when the banks swap, and that trailer was still right with the mutant in. A larger set that was generated the same way but not committed (about 2,440 more pair frames, six crowded frames, and 60 frames of 0 to 64 candidates with limits of 1, 3 and 256) did not show them either, in the ``geometry``, ``basic``, ``frames``, ``backpressure`` and ``reset_traffic`` runs. We found no case that shows any of the four at the ports.
 
 Running
 ~~~~~~~

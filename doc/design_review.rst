@@ -18,100 +18,100 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - high
      - Evict the newest member (the list head) of the lowest occupied list. A candidate not above the lowest score is dropped with no memory access. Walks end on the count. An evicting insert takes five cycles in the RTL, one more than planned, because every read bus is registered before use; the queue threshold absorbs it.
      - model unit test of eviction order; bench run with over 512 peaks and rising scores after the bank is full
-     - open
+     - passes: model test of eviction order; bench run ``evict`` (eviction case, 1,024 peaks)
    * - DR-2
      - The last row's windows were evaluated only while the next frame's row 0 arrived, so a frame followed by idle input never got its trailer.
      - high
      - A last-row pass starts after the frame's last cell on its own column counter, with score-0 padding below. The next frame's row 1 waits only if the pass has not read its last column.
      - bench runs with one frame then idle, and with a narrower next grid
-     - open
+     - passes: bench run ``frames`` (frame then idle, narrower next grid)
    * - DR-3
      - A 16-bit kept area wrapped for truck-sized boxes, so overlapping trucks survived.
      - high
      - Kept boxes are stored as center and half-axis vectors with a 32-bit area; corners are formed the same way in decoder and clipping unit.
      - model and bench cases with truck-sized boxes near the IoU threshold
-     - open
+     - passes: bench run ``geometry`` (truck case)
    * - DR-4
      - A configuration beat between frames changed the earlier frame's last-row pass and suppression.
      - high
      - A frame record (configuration and tag) is captured at the first cell and carried through picker, queue, bank and trailer.
      - bench run changing every configuration field between back-to-back frames
-     - open
+     - passes: bench run ``frames`` (configuration change case)
    * - DR-5
      - Row buffers facing south need R90, which puts the M4 pins off track and does not fit the arm.
      - high
      - Macros stay R0 or MY in mirrored pairs facing shared channels at the arms' outer ends.
      - floorplan and placement run with its layout picture; the CI floorplan check holds orientations
-     - open
+     - passes: run place-2, every macro R0 or MY, held by the CI floorplan check
    * - DR-6
      - With the southeast arm's macros in five columns, logic spilled into the elbow at 74 to 82% local density.
      - high
      - Macros at the arms' outer ends leave contiguous logic bands next to the elbow; each region at most 60% placed density, hold buffers included.
      - placement run reporting density per region; CI floorplan check
-     - open
+     - open: run place-2 gives 63.3%, 65.2% and 63.6%; listed in signoff/pending
    * - DR-7
      - Hold buffering of 1,782 SRAM inputs adds about four points of utilisation, and the stage at which utilisation is measured was not stated.
      - medium
      - Utilisation binds the scan-inserted netlist over the L less the macros; placed and routed figures are reported too; macro pin channels keep room for hold buffers.
      - own utilisation script on the netlist and the placed database; hold-buffer count in the run record
-     - open
+     - partly: 50.2% on the scan-inserted netlist (place-2); routed figure and hold-buffer count after the tree not yet made
    * - DR-8
      - An own trunk with clock gates leaves gated branches unbalanced, while port registers must sit within 5% of the mean arrival.
      - medium
      - Port registers are not gated; every gated net is balanced by the tree builder; port skew is checked after the tree.
      - signoff clocks check after the first routed run
-     - open
+     - partly: port registers are excluded from clock gating in synthesis; the clocks check needs a built tree
    * - DR-9
      - A clock gate enabled only by the group's function stays closed during reset, so registers behind it keep power-up values.
      - high
      - Every clock gate's enable includes its domain's reset.
      - gate-level simulation from random starts (signoff gatesim); bench reset runs
-     - open
+     - partly: bench reset runs pass; Yosys clockgate gates no register with a reset; gate-level simulation not yet run
    * - DR-10
      - With a plain two-flop reset synchroniser, ``s_head_tready`` stayed high for up to three cycles after ``rst_n`` fell, and beats accepted then were dropped.
      - medium
      - Replaced by the fix of R2-3: the synchronised reset masks ``s_head_tready`` and ``m_box_tvalid`` directly, one edge before the logic behind them is reset, and the interface note states the latency. Beats accepted before that edge are lost with the rest of the block's state, as for any reset.
      - bench reset runs asserting ``rst_n`` in each cycle of traffic and of a crossing transfer, and an access in the first cycle after release
-     - open
+     - passes: bench runs ``reset_traffic`` and ``reset_sweep``
    * - DR-11
      - With ``m_box_tready`` held low, the output FIFO filled while boxes were still kept, so a box was lost and the trailer count disagreed with the beats sent.
      - high
      - A registered output-space term (at least two free FIFO words) gates the verdict, and one free word the trailer.
      - bench run with long ``m_box_tready`` low stretches during suppression
-     - open
+     - passes: bench run ``backpressure``
    * - DR-12
      - Padding raw INT8 bytes with 0 dropped border peaks whose bytes are negative.
      - low
      - Padding is score 0 (byte -128).
      - model and bench case with peaks on every border and negative bytes
-     - open
+     - passes: bench run ``geometry`` (border case)
    * - DR-13
      - ``vox_sync_ack``, ``vox_done_req`` and ``scan_out`` had no bound in ``func``, so the unconstrained-endpoint check would fail.
      - low
      - Voxelizer outputs get the crossing bound; ``scan_out`` gets a reasoned constraint in ``func``.
      - CI flow check for unconstrained endpoints and ``signoff run --early``
-     - open
+     - passes: ``signoff run --early`` (constrained, exceptions) on the placed database
    * - DR-14
      - At ``T = 0`` every tested pair suppressed, including disjoint boxes whose bounds overlap, so the verdict depended on the prefilter.
      - medium
      - A pair suppresses only when its intersection is above zero and the test holds.
      - model unit test and bench case at ``T = 0`` with disjoint boxes whose bounds overlap
-     - open
+     - passes: model tests at ``T = 0``; bench run ``geometry`` (zero-threshold case)
    * - R2-1
      - Three 3x3 frames behind a 512x512 frame: the middle frame's candidates and record waited in the queue with nothing separating them from the next frame, so it would be decided with the wrong threshold and lose its trailer.
      - high
      - Every frame puts one end-of-frame entry with its record into the candidate queue, even with no candidate. The sorter takes nothing past it until the bank swap, and the input stops when the queue passes its threshold.
      - bench run with three short frames behind a long one, each with its own IoU threshold
-     - open
+     - passes: bench run ``frames`` (short frames case)
    * - R2-2
      - Heading sine and cosine off the unit circle (both 64) shrank the box and its area to half, so two identical boxes were both kept.
      - high
      - The decoder scales sine and cosine to unit length with a reciprocal square-root table (a zero pair means heading 0), and the area comes from the rounded half-axis vectors.
      - model unit test and bench case with non-normalised duplicates
-     - open
+     - passes: model test and bench run ``geometry`` (heading duplicates case)
    * - R2-3
      - An asynchronously asserted reset fed the synchronous resets and the port handshakes, so a beat could be accepted at the edge that reset the logic, and a port output could go metastable.
      - high
      - Both edges of ``rst_n`` are synchronised in each domain; the synchronised reset masks ``s_head_tready`` and ``m_box_tvalid`` one edge before the logic resets; the minimum reset length covers the added edges.
      - bench reset runs in mid-traffic and at the minimum length; crossings check on the netlist
-     - open
+     - passes: bench runs ``reset_traffic`` and ``reset_sweep``; crossings check on the netlist not yet run

@@ -107,9 +107,30 @@ Cases
    * - ``table_sweep``
      - 4
      - every entry of the length, width and height tables, every used entry (64 to 255) of the reciprocal square root table, and a crowded cluster of 64 random boxes with 519 exact pairs that reaches all 256 entries of the reciprocal table
+   * - ``tight_pairs``
+     - 257
+     - a crowded frame of 64 random boxes with 312 exact pairs, then 256 pairs of small, large, axis-aligned and turned boxes in both orders, one pair a frame, each at a threshold where one unit of ``I`` decides the verdict
+   * - ``shared_lines``
+     - 320
+     - edges on the other box's edge lines, or one Q5 unit off them, in the same and in opposite directions, for parallel and perpendicular headings and boxes of different sizes, each pair at the two thresholds either side of its IoU, and touching pairs at ``T = 0``
+   * - ``large_pairs``
+     - 172
+     - 100 pairs of long and wide boxes with random headings, their centers up to the full reach apart, at the two thresholds either side of their IoU, or at ``T = 0`` when they only touch
+   * - ``slivers``
+     - 32
+     - ``T = 0``, where one box reaches 1 to 3 Q5 units into the x bounds of a box whose ``ux`` is negative with bit 2 clear, for that box kept and candidate, on its left and right, axis-aligned and turned
    * - ``workload``
      - 2
      - the throughput frame of the specification, twice back to back
+
+Pairs at the threshold
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench sees only verdicts, so an error in ``I`` shows only where it flips one. For a candidate of area ``a``, a kept box of area ``b`` and a threshold ``T``, the margin ``I * (256 + T) - T * (a + b)`` moves by ``256 + T`` for each unit of ``I``. ``tight_pairs`` takes the largest ``T`` at which a pair still suppresses, and uses the pair only if the margin there is below ``256 + T`` (one unit less of ``I`` keeps it) or the margin at ``T + 1`` is at least ``-(257 + T)`` (one unit more suppresses it). For every pair it writes, the generator checks that the model's verdict flips when ``I`` moves by one unit in that direction. From one threshold to the next the margin moves by ``a + b - I``, so such pairs are rare for large boxes, and the generator tries up to 40 offsets for each pair of shapes.
+
+``shared_lines`` and ``large_pairs`` put each pair at the two thresholds either side of its IoU without that condition. An error in ``I`` that is larger than the distance to the nearer threshold then flips one of the two frames.
+
+``slivers`` covers the bounds rather than ``I``. At ``T = 0`` any intersection suppresses, so a pair whose overlap lies within the outer 4 Q5 units of one box's x bounds is decided only if the prefilter passes it. The generator keeps only pairs that the model suppresses.
 
 Workload
 ~~~~~~~~
@@ -144,10 +165,10 @@ All scripts run from the repository root with ``python3``:
    python3 model/tables.py                                        # rewrites the five table modules in rtl/
    python3 model/gen_cases.py                                     # rewrites tests/cases/ and prints per-frame figures
    python3 model/quay_model.py tests/cases/*.case                 # replays cases against their expect lines
-   python3 -m unittest discover -s model -p test_model.py         # unit tests, about 2 s
+   python3 -m unittest discover -s model -p test_model.py         # unit tests, about 6 s
 
 The unit tests check the table values that the specification states and the committed table modules, the decoder's bounds against its corners, the intersection area against a floating-point polygon clipper, each special pair above, the eviction order (DR-1), the frame record (DR-4), the last row (DR-2), border padding (DR-12), the ``I > 0`` term (DR-14), full truck areas (DR-3), the limit, the frame flags and the trailer layout. They also check that ``table_sweep`` reaches every table entry, replay every committed case, and regenerate ``tests/cases/`` into a temporary folder to show that the committed files are current.
 
 The floating-point comparison allows 0.4% of the larger box's area plus 64 (in Q10 units), which is the accuracy that the specification states for ``I`` with a small margin for slivers.
 
-Each check was seen to fail once on a bad input: the eviction test with the oldest member evicted, the ``T = 0`` tests with the ``I > 0`` term removed, the table test with one entry of ``recip_table`` changed, and the case replay with one expected beat changed. A dedicated test also shows that the floating-point comparison rejects an area computed without one edge term.
+Each check was seen to fail once on a bad input: the eviction test with the oldest member evicted, the ``T = 0`` tests with the ``I > 0`` term removed, the table test with one entry of ``recip_table`` changed, and the case replay with one expected beat changed. The new pair cases were checked the same way in the testbench. Expected beats written by a model whose ``I`` was one unit higher, and again one unit lower, made the ``geometry`` run fail on ``tight_pairs``, and expected beats from a model whose x bounds were 4 Q5 units off for boxes with a negative ``ux`` made it fail on ``slivers``. A model whose ``I`` was one unit higher also made ``geometry`` fail on ``shared_lines`` and ``fast_sys`` fail on ``large_pairs``. A dedicated test also shows that the floating-point comparison rejects an area computed without one edge term.
