@@ -45,3 +45,8 @@ place-report: place
 	echo "write_def $(FLOW_RESULTS)/3_place.def" > $(FLOW_WORK)/write_def.tcl
 	$(OPENROAD_RUN) -db $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_WORK)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/placed.png
+
+.PHONY: global-route
+global-route: place
+	$(ORFS) cts
+	$(ORFS) grt

@@ -41,9 +41,12 @@ opt -purge
 # each new gate is joined to scan_en, as in the RTL's own clock_gate wrapper.
 # The port registers of both streams stay on the free-running clock (DR-8), so their skew to the port is the
 # tree's own and not a gate's.
-select -set port_flops w:u_head_input.port_* w:u_box_output.out_* %u %ci1 t:\$_*DFF* %i
+select -set port_flops w:u_head_input.port_* w:u_box_output.out_* %u %ci1 c:u_head_input.port_* %u c:u_box_output.out_* %u t:\$_*DFF* %i
 select -assert-min 200 @port_flops
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -min_net_size 4 t:\$_*DFF* @port_flops %d
+# clockgate gates nothing on a partial selection, so the port registers lose their enables to a feedback
+# multiplexer first, which leaves clockgate nothing to take there.
+dffunmap -ce-only @port_flops
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -min_net_size 4
 tee -q -o $results/clock_gates.txt select -list t:ICGx1_ASAP7_75t_R
 set gate_file [open $results/clock_gates.txt r]
 set gates [split [string trim [read $gate_file]] "\n"]
