@@ -48,19 +48,19 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - high
      - Macros at the arms' outer ends leave contiguous logic bands next to the elbow; each region at most 60% placed density, hold buffers included.
      - placement run reporting density per region; CI floorplan check
-     - open: run place-2 gives 63.3%, 65.2% and 63.6%; listed in signoff/pending
+     - open: run place-3 gives 62.7%, 64.3% and 63.4%; listed in signoff/pending
    * - DR-7
      - Hold buffering of 1,782 SRAM inputs adds about four points of utilisation, and the stage at which utilisation is measured was not stated.
      - medium
      - Utilisation binds the scan-inserted netlist over the L less the macros; placed and routed figures are reported too; macro pin channels keep room for hold buffers.
      - own utilisation script on the netlist and the placed database; hold-buffer count in the run record
-     - partly: 50.2% on the scan-inserted netlist (place-2); routed figure and hold-buffer count after the tree not yet made
+     - partly: 49.7% on the scan-inserted netlist (place-3); routed figure and hold-buffer count after the tree not yet made
    * - DR-8
      - An own trunk with clock gates leaves gated branches unbalanced, while port registers must sit within 5% of the mean arrival.
      - medium
      - Port registers are not gated; every gated net is balanced by the tree builder; port skew is checked after the tree.
      - signoff clocks check after the first routed run
-     - partly: port registers are excluded from clock gating in synthesis; the clocks check needs a built tree
+     - partly: port registers are kept off the clock gates in synthesis (place-3); the clocks check needs a built tree, and the stock tree step failed (runs/cts-0.rst)
    * - DR-9
      - A clock gate enabled only by the group's function stays closed during reset, so registers behind it keep power-up values.
      - high

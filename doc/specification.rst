@@ -299,7 +299,7 @@ The record is captured at a frame's first cell and travels with it: through the 
 Size and clipping units
 -----------------------
 
-The first synthesis of the whole block, with two clipping units, gave 108,207 cells (12,684 flip-flops) and 12,956 um2 of standard cells, about 22,500 cells of which were each clipping unit. The requirements' 48,000 cells is an estimate, and ``CLIP_UNITS`` is set to the count that comes nearest it, which is one. The workload run of the testbench decided its frames in 21,205 cycles with one unit and in 17,483 with two, both against the limit of 35,000, so one unit meets the throughput. After the clipping unit was re-pipelined to 28 cycles a pair, the one-unit figure is 24,459.
+The first synthesis of the whole block, with two clipping units, gave 108,207 cells (12,684 flip-flops) and 12,956 um2 of standard cells, about 22,500 cells of which were each clipping unit. The requirements' 48,000 cells is an estimate, and ``CLIP_UNITS`` is set to the count that comes nearest it, which is one. The workload run of the testbench decided its frames in 21,205 cycles with one unit and in 17,483 with two, both against the limit of 35,000, so one unit meets the throughput. After the clipping unit was re-pipelined to 28 cycles a pair, the one-unit figure is 24,459. With clock gates inferred in synthesis and logic mapped to LVT, the block synthesises to 55,450 cells (run place-3).
 
 Memories
 --------
@@ -377,23 +377,23 @@ The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``
    :header-rows: 1
 
    * - Quantity
-     - Value (run place-2)
+     - Value (run place-3)
    * - scan-inserted standard-cell area
-     - 7,829.0 um2, 10,386 scan flip-flops
+     - 7,847.3 um2, 10,386 scan flip-flops
    * - macros
      - 14,981.1 um2
    * - ``W``
-     - 201.96 um
+     - 202.50 um
    * - L area
-     - 30,590.9 um2
+     - 30,754.7 um2
    * - free area (L less macros)
-     - 15,609.8 um2
+     - 15,773.6 um2
    * - utilisation
-     - 50.2%
+     - 49.7%
    * - future strip, ``W/20`` by ``W/2``
-     - 10.10 um by 100.98 um, 1,019.8 um2
+     - 10.13 um by 101.25 um, 1,025.2 um2
    * - utilisation after the strip
-     - 53.7%
+     - 53.2%
 
 The macros stand R0 or MY only, because every fakeram has its signal pins on its left edge on M4. They stand in mirrored pairs facing a shared channel, at the arms' outer ends, so the logic keeps contiguous bands next to the elbow.
 
@@ -422,6 +422,6 @@ Clocking
 
 ``clk_core`` (0.909 ns) and ``clk_sys`` (1.25 ns) are unrelated. Each domain has a two-stage reset synchroniser. The crossings are the output FIFO's Gray pointers through two-stage synchronisers, its words, read through a multiplexer selected by the synchronised side, the reset into each domain, and the two voxelizer inputs. Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of 0.9 ns, with ``set_false_path -hold``.
 
-Clock gates come from Yosys ``clockgate`` in synthesis, one ICG for every group of four or more flip-flops that share an enable and have no reset (90 in run place-2), plus the ``clock_gate`` wrapper in ``box_output``. Registers with a synchronous reset are never gated, so a reset always reaches them. Port registers of both streams carry a reset or a feedback path and are not gated. Every ICG's test enable is ``scan_en``.
+Clock gates come from Yosys ``clockgate`` in synthesis, one ICG for every group of four or more flip-flops that share an enable and have no reset (88 in run place-3, whose port registers are kept off the gates), plus the ``clock_gate`` wrapper in ``box_output``. Registers with a synchronous reset are never gated, so a reset always reaches them. Port registers of both streams carry a reset or a feedback path and are not gated. Every ICG's test enable is ``scan_en``.
 
 The ``clk_core`` tree is planned from a trunk from the west pin toward the L's centroid, with the SRAM clock pins joined to the register tree after clock tree synthesis and every gated net balanced by the tree builder. The ``clk_sys`` tree stays near its south-edge pin. Neither tree is built yet.

@@ -15,7 +15,7 @@ What the tools said
    Vt mix               LVT 98.9%  RVT 0.8%  SLVT 0.3%
    region density       northwest 63.3%  elbow 65.2%  southeast 63.6%   (limit 60%)
 
-The 20 worst paths: 17 inside ``gen_clip[0]`` (the multipliers' ``first_high`` and ``first_low`` partial products and the lanes' ``magnitude_plus``), 3 inside ``u_box_decoder`` (the stage-8 products and ``s10_k_first``). The placed picture is ``place-2.png``.
+The 20 worst paths: 17 inside ``gen_clip[0]`` (the multipliers' ``first_high`` and ``first_low`` partial products and the lanes' ``magnitude_plus``), 3 inside ``u_box_decoder`` (the stage-8 products and ``s10_k_first``). The placed picture of this run was replaced by that of run place-3.
 
 Diagnosis
 ---------

@@ -34,3 +34,23 @@ Runs
      - not routed
      - 55,739
      - 7,829 (scan-inserted netlist)
+   * - place-3
+     - 501dc0e
+     - placement and repair
+     - -5.5
+     - -46.9
+     - +30.2 (SS)
+     - not routed
+     - not routed
+     - 55,918
+     - 7,847 (scan-inserted netlist)
+   * - cts-0
+     - 501dc0e
+     - clock tree (stopped in hold repair, RSZ-0060)
+     - -403.2
+     - -31,578
+     - not met (12,833 hold buffers, limit reached)
+     - not routed
+     - not routed
+     - not reported
+     - not reported
