@@ -53,3 +53,10 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS = 1
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+
+# CLOCK TREE
+# The tree step's own repair runs before the SDC can see the tree, so repair comes after it in cts_post.tcl.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export QUAY_SDC = $(PROJECT_ROOT)/constraints/func.sdc
