@@ -54,3 +54,13 @@ Runs
      - not routed
      - not reported
      - not reported
+   * - cts-1
+     - 16a4fb3
+     - clock tree and global route (hold repair still running when recorded)
+     - +0.007 (global route)
+     - 0.0 (setup at global route)
+     - -27.2 during repair at global route (-65.8 after the tree)
+     - 0
+     - not routed
+     - 74,895 (with taps)
+     - not reported

@@ -8,12 +8,12 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the constraints and the flow through placement exist at full size. Clock tree, routing, GDS and the whole `signoff` run have not been made yet. Figures below come from commit 501dc0e: the function figures from `signoff run signoff/quay_nms.toml --only lock,design,bench,mutants,coverage`, the physical ones from run place-3 (`runs/place-3.rst`).
+The block is **not signed off**. The RTL, the testbench, the constraints and the flow through placement exist at full size. A first clock tree with the macros hung on the register tree meets setup after the tree and at global route, with no routing overflow, but hold at the macro pins is open (`runs/cts-1.rst`). Scan chains, detailed routing, GDS and the whole `signoff` run have not been made yet. Figures below come from commit 501dc0e: the function figures from `signoff run signoff/quay_nms.toml --only lock,design,bench,mutants,coverage`, the physical ones from run place-3 (`runs/place-3.rst`).
 
 | Target (specification) | Measured | Source |
 |---|---|---|
 | clk_core 1.1 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | WNS -5.5 ps, TNS -46.9 ps after placement and repair, scan flops and clock gates in, ideal clocks | place-3 |
-| hold also at FF, 10 ps uncertainty | not measured (no clock tree yet); worst hold at SS after placement +30.2 ps; the flow's stock tree step failed in hold repair (runs/cts-0.rst) | place-3 |
+| hold also at FF, 10 ps uncertainty | not measured at FF; at SS after the tree -65.8 ps at macro pins, being repaired at global route (runs/cts-1.rst) | cts-1 |
 | clk_sys 800 MHz, asynchronous | constrained; crossings bounded at 0.9 ns; not timed after a tree | constraints/ |
 | scan shift at 100 MHz, own mode | `shift` mode written; chains not stitched yet | constraints/shift.sdc |
 | port budgets 360 ps (s_head_), 560 ps of clk_sys (m_box_) | written with at_mean_arrival; `signoff --early` passes sdc, constrained and exceptions | early run in CI |
