@@ -345,3 +345,8 @@ Running
      - ``clk_sys`` period in ns
    * - ``+watchdog_ns=X``
      - Watchdog time in ns
+
+Four-state reset check
+----------------------
+
+``tests/xcheck/run_xcheck.sh`` (``make xcheck``) simulates the RTL in Icarus with every register starting unknown. From the fourth ``clk_sys`` edge of a reset it samples ``s_head_tready``, ``vox_sync_ack``, ``vox_done_req``, ``scan_out`` and ``m_box_tvalid`` (with ``m_box_tlast`` and ``m_box_tuser`` while valid) at every edge of their clocks, holds ``m_box_tready`` low for 100 cycles after the release, then sends a 3x3 frame with one peak and a handshake on each voxelizer port. Any unknown sample, or a missing trailer, fails it. On a copy whose ``box_output`` valid register had lost its reset it failed with 79 unknown samples of ``m_box_tvalid``.
