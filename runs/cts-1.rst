@@ -17,7 +17,7 @@ Clock tree step::
    worst slack max 0.03
    worst slack min -65.81
 
-Global route, with the flow's repair after it::
+Global route, with the flow's repair after it (stopped, see below)::
 
    Layer    Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
    Total    2813511    782868   27.83%      0 / 0 / 0
@@ -32,7 +32,7 @@ Diagnosis
 
 - With the macros on the register tree and the port budgets counted from the built tree, setup is met after the tree (+0.03 ps) and after global route (+0.007 ps), where the stock step had fallen to -403 ps.
 - Global route has no overflow and uses 28% of the resources, so the channels between the macros carry the wiring.
-- Hold is the open problem. The tree step's repair stopped with 84 buffers because every further buffer on a macro input cost setup, and the worst misses sit at macro pins (``ce_in``, ``addr_in``), whose 50 ps hold requirement the tree's skew does not cover. Hold repair at global route was still running when this record was written.
+- Hold is the open problem. The tree step's repair stopped with 84 buffers because every further buffer on a macro input cost setup, and the worst misses sit at macro pins (``ce_in``, ``addr_in``), whose 50 ps hold requirement the tree's skew does not cover. Hold repair at global route reached -27.2 ps after 360 iterations and then spent 45 minutes in incremental global routes, switching off the non-default rules of one clock net after another, without a new figure. It was stopped as not converging, so the global-route database was not written.
 
 Next
 ----

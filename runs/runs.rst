@@ -56,7 +56,7 @@ Runs
      - not reported
    * - cts-1
      - 16a4fb3
-     - clock tree and global route (hold repair still running when recorded)
+     - clock tree and global route (hold repair at global route stopped as not converging)
      - +0.007 (global route)
      - 0.0 (setup at global route)
      - -27.2 during repair at global route (-65.8 after the tree)
