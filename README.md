@@ -43,7 +43,6 @@ Open items stand in `signoff/pending`. Known weaknesses:
 - The rtl check finds 111 registers whose next state differs from the RTL, while the final netlist equals the synthesised one and the bench passes on both; the cause has not been found.
 - Hold repair puts a buffer on most scan steps: the repair after the tree adds 3.9% of cell area.
 - The gated clock branches arrive up to 51.5 ps before the ungated ones (typical corner).
-- The locked limits give `cells = 96000`, while the requirements plan about 48,000 cells (`lock_cells` in `signoff/pending`).
 - Three mutants survive the bench in the last mutant run, which still passes its bars (29 of 30, 18 of 20): a kept-bounds bank's read enable stuck at 1 (`rtl/regfile_64x64.v`), an edge lane's register enable stuck at 1 (`rtl/clip_edge_lane.v`), and the trailer's stored count captured on the inverted condition (`rtl/suppressor.v`). No test was found that shows any of them at the ports; simulation of larger scene sets did not, but that is no proof that none exists.
 - The clipping unit's intersection is within about 0.4% of the larger box's area of the true area, not of the smaller one's (doc/specification.rst, "Intersection area").
 - A reset of one clock domain alone cannot be applied, because `rst_n` feeds both domains.
