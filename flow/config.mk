@@ -43,16 +43,21 @@ export REMOVE_ABC_BUFFERS = 1
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+# The router's markers of run signoff-1 gathered on scan_en and where M2 and M3 signal wires meet the supply
+# vias; routability-driven placement spreads the cells where global routing sees those layers full.
+export GPL_ROUTABILITY_DRIVEN = 1
 # Scan chains are stitched by location once global placement has placed the flops.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/release_channels.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 
 # TIMING REPAIR
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
-export TNS_END_PERCENT = 5
+# Repair sees placement parasitics only. For the 300 worst endpoints of run signoff-1 the routed SS slack was
+# 14 ps (median) and 61 ps (90th percentile) below the estimate after the tree, and hold at FF 20 ps (median) and
+# 30 ps (90th percentile) below. These margins are the flow's own and are never written into a sign-off limit.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 30
+export TNS_END_PERCENT = 50
 export SKIP_REPORT_METRICS = 1
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 
@@ -63,14 +68,15 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
-# On eight threads each of the first router iterations took about half an hour at 5,600 violations, so the
-# router gets the whole machine (ROUTE_CORES in flow.mk) and stops after its fourth iteration. Whatever is left
-# is listed by sign-off's routing and drc checks.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The router gets the whole machine (ROUTE_CORES in flow.mk) and runs until it converges.
 
 # CLOCK TREE
 # The tree step's own repair runs before the SDC can see the tree, so repair comes after it in cts_post.tcl.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder treats the 88 clock gates as macro sinks and by default clusters them four at a time over up
+# to 168 um, so gates far apart share one branch and their registers arrive up to 55 ps before the ungated ones.
+# Pairs within 30 um cut the register skew from 128 to 106 ps at placement (slow corner).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 2 -macro_clustering_max_diameter 30
 export QUAY_SDC = $(PROJECT_ROOT)/constraints/flow.sdc

@@ -85,8 +85,13 @@ source $::env(QUAY_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/clock_slew.tcl
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 
 # REPAIR
+# scan_en is held constant in the placement SDC, so the place stage leaves its 10,000 loads unbuffered. The flow
+# SDC frees it, and repair_design builds its tree here before timing repair.
+repair_design_helper
+
 # The platform bars every cell with a fractional drive, the hold buffers HB1xp67 to HB4xp67 among them. Hold
 # repair may use those, since one of them replaces several BUFx2 on the macro inputs and the scan paths.
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]

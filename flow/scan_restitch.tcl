@@ -97,6 +97,17 @@ for {set chain 0} {$chain < 7} {incr chain} {
 lappend chains $sys_order
 
 # STITCH
+# Each chain starts behind its scan_in port's input buffer, which would otherwise lose its last load below.
+proc chain_start {block chain} {
+    set net [$block findNet "scan_in\[$chain\]"]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
 set old_si_nets {}
 foreach members $chains {
     foreach inst $members {
@@ -115,7 +126,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[regexp {(^|[./])stage1(\$|$)} [[lindex $members end] getName]]} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
     }
-    set previous [$block findNet "scan_in\[$chain\]"]
+    set previous [chain_start $block $chain]
     set previous_leaf ""
     set position 0
     foreach inst $members {

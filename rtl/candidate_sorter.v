@@ -51,6 +51,8 @@ reg  [90:0]  fill_record;
 reg          deciding_free;
 wire         swap;
 wire [255:0] fill_bits;
+wire         read_score_set;
+wire         head_score_set;
 wire [7:0]   fill_pick;
 wire         fill_pick_valid;
 wire         fill_idle;
@@ -314,8 +316,13 @@ end
 
 assign evict_score_count = evict_was_set ? fill_list_word[18:9] : 10'd0;
 
-// One bitmap lookup serves both the insert stage and the eviction.
-assign score_was_set = fill_bits[read_valid ? read_score : head_score];
+// BITMAP LOOKUPS
+// The insert stage and the eviction look up their scores in parallel, and read_valid only picks the result, so
+// it no longer selects the index of the 256-bit lookup (the worst setup path of run signoff-1). The pick is
+// written as and-or, because synthesis folds two lookups that feed one multiplexer back into a single one.
+assign read_score_set = fill_bits[read_score];
+assign head_score_set = fill_bits[head_score];
+assign score_was_set = (read_valid & read_score_set) | (~read_valid & head_score_set);
 
 // FILL ACCESS
 always @(*) begin
