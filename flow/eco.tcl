@@ -94,19 +94,67 @@ repair_design -verbose
 repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -max_buffer_percent 10 -verbose
 
 # Cells that the repair left alone are locked while the new and resized ones are legalised, so that their
-# neighbours keep their places and wires.
-set locked {}
+# neighbours keep their places and wires. A cell that finds no legal site frees the locked cells within a small
+# window around it, and the window grows on each try.
+set locked [dict create]
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $placed_before $name]
             && [dict get $placed_before $name] eq "[$inst getLocation] [[$inst getMaster] getName]"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        dict set locked $name $inst
+    } else {
+        lappend changed $inst
     }
 }
-detailed_placement
-foreach inst $locked {
+puts "cells new or resized: [llength $changed], locked: [dict size $locked]"
+set dbu [$block getDbUnitsPerMicron]
+set legal 0
+foreach window {2 4 8 16} {
+    set report $::env(REPORTS_DIR)/eco_placement_failures.rpt
+    file delete -force $report
+    if {![catch {detailed_placement -report_file_name $report} message]} {
+        set legal 1
+        break
+    }
+    puts "legalisation failed: $message"
+    set failed {}
+    if {[file exists $report]} {
+        set text [read [set handle [open $report]]]
+        close $handle
+        foreach inst $changed {
+            if {[string first [$inst getName] $text] >= 0} {
+                lappend failed $inst
+            }
+        }
+    }
+    if {[llength $failed] == 0} {
+        set failed $changed
+    }
+    set freed 0
+    set reach [expr {$window * $dbu}]
+    foreach inst $failed {
+        lassign [$inst getLocation] x y
+        dict for {name other} $locked {
+            lassign [$other getLocation] ox oy
+            if {abs($ox - $x) <= $reach && abs($oy - $y) <= $reach} {
+                $other setPlacementStatus PLACED
+                dict unset locked $name
+                incr freed
+            }
+        }
+    }
+    puts "cells that failed: [llength $failed], locked cells freed within $window um: $freed"
+}
+dict for {name inst} $locked {
     $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+    error "eco: legalisation failed with every window"
 }
 set after [net_signatures]
 set rerouted 0
