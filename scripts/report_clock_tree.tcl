@@ -236,6 +236,16 @@ foreach clock {clk_core clk_sys} {
 
     # Port registers against the mean of all registers
     set register_mean [lindex [statistics $registers] 2]
+
+    # Macros against the mean of all registers
+    # Each macro's own BUFx6f is fed two levels above the leaves, so the macro is meant to be clocked up to
+    # 40 ps before the registers, inside the 50 ps hold that its inputs need.
+    if {[llength [dict get $groups macro]] > 0} {
+        set offsets [lmap value [dict get $groups macro] {expr {$value - $register_mean}}]
+        lassign [statistics $offsets] count low mean high
+        puts [format "  macros against the mean of all registers: mean %+.1f ps, from %+.1f to %+.1f ps (intended -40 to 0 ps)" \
+            $mean $low $high]
+    }
     if {[llength [dict get $groups port]] > 0} {
         set port_offset 0.0
         foreach value [dict get $groups port] {
