@@ -92,9 +92,10 @@ source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 # SDC frees it, and repair_design builds its tree here before timing repair.
 repair_design_helper
 
-# The platform bars every cell with a fractional drive, the hold buffers HB1xp67 to HB4xp67 among them. Hold
-# repair may use those, since one of them replaces several BUFx2 on the macro inputs and the scan paths.
-unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+# The platform bars every cell with a fractional drive, the hold buffers among them. Hold repair may use the two
+# smallest. With all four freed, pass 2 got 9,088 HB4xp67 (927 um2), mostly on scan steps, and 7,718 SI pins then
+# had more than 50 ps of hold slack at FF in run signoff-1.
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_*}]
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

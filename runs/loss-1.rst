@@ -24,6 +24,6 @@ Timing repair in the flow sees placement parasitics only, because repair at glob
 
 The largest setup losses are the two sorter paths from ``u_candidate_sorter.read_valid`` (+28.0 ps estimated, -80.9 ps routed). That path drives a 57-load net behind a BUFx5 whose far loads took 145 ps once routed, and ``read_valid`` selected the index of a 256-bit bitmap lookup. The RTL now looks up both indices in parallel and lets ``read_valid`` pick only the result (``rtl/candidate_sorter.v``, commit 2ab10e7). The clipping unit's losses are mostly clock, as runs/cts-5.rst shows.
 
-The flow's repair margins are set from the table: ``SETUP_SLACK_MARGIN = 30`` and ``HOLD_SLACK_MARGIN = 30`` (ps), with ``TNS_END_PERCENT = 50`` so that the margin reaches more than the worst 5% of endpoints. These margins belong to the flow and change no sign-off limit.
+The flow's setup margin is set from the table: ``SETUP_SLACK_MARGIN = 30`` (ps), with ``TNS_END_PERCENT = 50`` so that the margin reaches more than the worst 5% of endpoints. Hold keeps ``HOLD_SLACK_MARGIN = 15``, below the measured loss, because nearly every scan step is a hold endpoint: the routed pass 2 held 9,132 hold buffers, and in run signoff-1 7,718 of 10,393 SI pins had more than 50 ps of hold slack at FF. The few hold misses with long wires go to the ECO stage. These margins belong to the flow and change no sign-off limit.
 
 The hold endpoints that already failed at the estimate are those where the repair after the tree stopped (RSZ-0064) at -22.7 ps on ``u_row_buffers.heat_data[44]$_DFF_P_/SI``. The ECO stage takes what is left.
