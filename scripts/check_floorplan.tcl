@@ -413,21 +413,18 @@ set share [expr {100.0 * $slvt / [llength $cells]}]
 verdict [expr {$share <= 35.0}] [format "SLVT cells %d of %d (%.1f%%, at most 35%%)" $slvt [llength $cells] $share]
 
 # REGION DENSITIES
-# The density counts every placed logic cell, hold buffers included, over the region's rows less macros and
-# their 1 um row halo. Taps and endcaps are fixed before placement and are shown apart.
+# The density counts every placed logic cell, hold buffers included, over the region less the union of the
+# macros with their 1 um row halo, since the halos of facing macros overlap. Taps and endcaps are fixed before
+# placement and are shown apart.
+source $PROJECT_ROOT/scripts/union_area.tcl
+set halo_boxes {}
+foreach inst $macros {
+    lassign [inst_box $inst] left bottom right top
+    lappend halo_boxes [list [expr {$left - 1.0}] [expr {$bottom - 1.0}] [expr {$right + 1.0}] [expr {$top + 1.0}]]
+}
 dict for {region box} $regions {
     lassign $box x1 y1 x2 y2
-    set free [expr {($x2 - $x1) * ($y2 - $y1)}]
-    foreach inst $macros {
-        lassign [inst_box $inst] left bottom right top
-        set left [expr {max($left - 1.0, $x1)}]
-        set bottom [expr {max($bottom - 1.0, $y1)}]
-        set right [expr {min($right + 1.0, $x2)}]
-        set top [expr {min($top + 1.0, $y2)}]
-        if {$right > $left && $top > $bottom} {
-            set free [expr {$free - ($right - $left) * ($top - $bottom)}]
-        }
-    }
+    set free [expr {($x2 - $x1) * ($y2 - $y1) - [union_area $halo_boxes $x1 $y1 $x2 $y2]}]
     set logic 0.0
     set taps 0.0
     foreach inst [$block getInsts] {
