@@ -41,3 +41,70 @@ Supply
 ------
 
 The block's supply pins are its vertical M7 straps (10.8 um pitch). M8 and M9 belong to the top, whose horizontal M8 straps feed the block where they cross the M7 pins. The block's own static drop is held to 3% per rail from those crossings down, with 2 mW counted for each active SRAM macro, so the top's drop adds to it. The top feeds the block from horizontal M8 straps in VDD and VSS pairs every 21.6 um, twice the pitch of the M7 pins. In block coordinates the VDD strap centres lie at y = 3.956 + 21.6 k um and the VSS centres at y = 6.356 + 21.6 k um (k = 0 to 9), both on the M8 track grid. Each net then has 140 feed points, and no point of an M7 pin is more than 10.8 um from one along its strap. ``scripts/feed_points.tcl`` writes these points into ``signoff/feed_points-base.toml``, which the sign-off configuration includes as the supplies' sources, and CI checks that they still lie on the pins. A static analysis of an earlier placed database at the typical corner, with default activity and 2 mW for each macro, gave 2.4% drop on VDD and 2.1% on VSS at this pitch, against 3.3% and 2.9% at 43.2 um. These are estimates. That analysis also showed the rail on the notch's south wall fed only from the west, so the row under the wall is now cut back to the notch's west wall, and the southeast arm's top rail lies below the wall where the M5 straps reach it.
+
+Views
+-----
+
+Each outline is handed over as a set of views of its routed database. ``make views VARIANT=base`` (or ``VARIANT=strip``) builds them from ``6_final.odb`` and ``6_final.gds`` of that variant into ``build/views/VARIANT/``, in about two minutes. They are build products and are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Made by
+   * - ``quay_nms.gds``
+     - layout
+     - a copy of the final GDS
+   * - ``quay_nms.lef``
+     - abstract
+     - ``write_abstract_lef`` for the pins, with its obstructions replaced by our own
+   * - ``quay_nms_SS.lib``, ``quay_nms_FF.lib``
+     - timing model of ``func``
+     - ``write_timing_model`` on extracted parasitics, one session for each corner
+   * - ``quay_nms_SS.spef``, ``quay_nms_FF.spef``
+     - parasitics
+     - ``extract_parasitics`` with the platform's RCX rules
+   * - ``quay_nms.v``, ``quay_nms_physical.v``
+     - netlist
+     - ``write_verilog``, without and with taps, fill, decap and supply connections
+   * - ``quay_nms_func.sdc``, ``quay_nms_shift.sdc``
+     - boundary constraints
+     - the mode's SDC as read, written out plainly by port group
+   * - ``quay_nms_pins.csv``
+     - pin order
+     - name, edge, layer, pin centre and order along the edge, read from the database
+
+The abstract blocks M1 to M7 over the whole L and leaves the notch open on every layer, and in the strip outline the strip as well. Each pin is cut out of the obstruction with one track pitch of clearance. The supply pins ``VDD`` and ``VSS`` are the block's vertical M7 straps. M8 and M9 carry no obstruction, since they belong to the top's grid. ``make views`` reads the LEF back (``scripts/views/check_abstract.tcl``) and fails if an obstruction or a pin enters the keep-out, if any part of the L away from the pins is left open on M1 to M7, if a supply pin is missing, or if a pin's shape differs from the database. ``tests/checks/run_bad_inputs.sh`` shows it failing on an obstruction in the notch and on a LEF without ``VSS``.
+
+The timing models are written from ``func`` with two changes (``scripts/views/model_func.sdc``):
+
+- No driving cell is set, because ``write_timing_model`` would add the driver's delay to every arc of that input and the top would read hold too optimistically. With ``func`` read unchanged, the FF model's clock-to-output at the ``m_box_`` outputs came out 6.7 ps longer.
+- Clock uncertainty is zero, because the top adds its own to every check against the model.
+
+The block's 5% OCV derates stay in. Each corner is written in a session of its own, since with both corners loaded the FF model takes the SS clock-to-output and hides hold misses at the top. ``make views`` prints the clock-to-output, setup and hold of a few stream ports at both corners (``scripts/views/model_summary.py``) and fails if the FF model's clock-to-output is not below the SS model's. ``tests/checks/run_bad_inputs.sh`` shows that failure on the SS model filed under the FF name. ASAP7 has one extraction rule set, so the SS and FF SPEF files hold the same extraction and the corners differ only in their cell libraries. No TT views are written. The fakeram views are typical only, so every arc through a macro is an estimate at both corners, with the 10% derate of the SDC on it.
+
+The hand-off SDC files give the top's side of each budget as plain delays against ideal clocks. An input delay is the time that the top may take before the pin, and an output delay the time that it has after the pin, both counted from the mean clock arrival at the block's port registers. The driving cell and loads are the ones that the block was closed with.
+
+From the routed database of run signoff-1, which is not signed off, ``make views VARIANT=base`` gave these figures (``build/views/base/logs/``). Clock-to-output is read at 4 fF, and setup and hold are the larger of rise and fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - mean clock arrival at the registers, ``clk_core`` / ``clk_sys``
+     - 309.9 / 80.9 ps
+     - 203.3 / 57.9 ps
+   * - clock to output, ``m_box_tdata[0]`` / ``m_box_tvalid``
+     - 294.9 / 273.3 ps
+     - 167.4 / 161.5 ps
+   * - setup, ``s_head_tdata[0]`` / ``s_head_tvalid``
+     - -10.1 / 108.1 ps
+     - -76.6 / 10.4 ps
+   * - hold, ``s_head_tdata[0]`` / ``s_head_tvalid``
+     - 103.5 / 214.2 ps
+     - 117.7 / 149.4 ps
+
+The strip's views have not been built yet, because its outline has no routed database.
