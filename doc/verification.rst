@@ -325,7 +325,41 @@ The first mutant runs left mutants in the clipping unit and the decoder that sho
 
 The first draw now catches 29 of 30 general and 18 of 20 control mutants, against bars of 26 and 14. The second draw (``--seed 2``) catches 29 of 30 and 20 of 20.
 
-The four survivors change state that the ports do not seem to see. Two of them only alter what a clipping-unit register holds while its enable is low, and none of the 780 new pair frames shows a difference. With its read enable stuck, the kept-bounds bank only reads more often, and no case shows a difference either. The trailer takes the deciding bank's stored count, which the sorter holds until ``bank_release``, so a capture one cycle early gives the same value. ``tight_pairs`` starts with a frame of 64 candidates and 312 exact pairs, so the next frame, with 2 candidates, is complete and waiting when the banks swap, and that trailer was still right with the mutant in. A larger set that was generated the same way but not committed (about 2,440 more pair frames, six crowded frames, and 60 frames of 0 to 64 candidates with limits of 1, 3 and 256) did not show them either, in the ``geometry``, ``basic``, ``frames``, ``backpressure`` and ``reset_traffic`` runs. We found no case that shows any of the four at the ports.
+The four survivors change state that the ports do not see. Earlier scene sets did not show them, which proves nothing, so we worked each of the three survivors of the first draw through the RTL cycle by cycle. Each one either loads a register in cycles whose value no output uses before the next load, or loads the value that the register would hold anyway. If these arguments hold, no test can kill the three, so we give the arguments in place of tests. The second-draw survivor in ``clip_product_pair`` has not been analysed.
+
+Read enable of kept-bounds bank 0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutant ties ``ren`` of ``u_bounds_0`` high, so the bank reads ``read_word`` at every clock edge.
+
+* The prefilter registers ``read_enable``. A read at the edge that ends cycle ``c`` gives ``rdata`` in cycle ``c+1``, ``kept_bounds`` loads it at the end of ``c+1``, and ``found`` is registered at the end of ``c+2`` from ``compare_valid``, which is ``read_enable`` of cycle ``c`` delayed twice.
+* Where ``read_enable`` is high, the mutant reads the same word at the same edge as the design, so ``rdata`` is the same. A read and a write of one word at one edge return the old word in both.
+* Where ``read_enable`` is low, only the held ``rdata`` differs. It reaches ``kept_bounds``, ``overlap`` and ``found_lanes`` one and two cycles later, but ``found`` is then low, and the pair queue stores ``found_lanes`` only on ``push``. Nothing after the bank read stalls, so a held ``rdata`` is never compared.
+
+The mutant therefore changes only reads that no output uses. The mutants check did not set it aside, so it still counts as a survivor there.
+
+Edge lane register enable
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutant loads ``fraction_plus`` of ``u_lane_b`` in every cycle, not only while ``enable`` is high.
+
+* Every lane register is enabled by ``active``, which is ``step != 0``. A pair never stalls: ``step`` counts from 1 to 27 in consecutive cycles, or returns to 0 on ``pair_cancel``. The extra loads therefore happen only while ``step`` is 0.
+* A value loaded at step ``s`` reaches ``low`` and ``high`` at step ``s+1`` and ``edge_fraction`` at step ``s+2``. The edge sums take ``edge_fraction`` only at steps 12 to 19, so they use ``fraction_plus`` as loaded at steps 9 to 16, which the mutant loads exactly as the design does.
+* A value loaded between pairs is taken into ``low`` and ``high`` at step 1 and into ``edge_fraction`` at step 2, and both are overwritten at every later step of the pair, long before step 12.
+
+``pair_done``, ``pair_suppress`` and ``pair_inter`` come from the sequencer, the accumulator and ``inter_value``, which see the lanes only through the edge sums.
+
+Stored count of the trailer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutant loads ``trailer_stored_q`` from ``frame_stored`` in every cycle except the one in which ``trailer_fire`` is high. ``trailer_fire`` is never high in two consecutive cycles, because it clears ``p_valid`` and ``box_ready`` stays low through ``trailer_pulse``. In the cycle of ``trailer_valid`` the mutant therefore shows ``frame_stored`` of the cycle before ``trailer_fire``, and the design shows ``frame_stored`` of the ``trailer_fire`` cycle. ``box_output`` takes ``trailer_word`` into its staging register only in the ``trailer_valid`` cycle. With ``scan_en`` high the staging gate opens in every cycle, but the FIFO is still written only from staged requests.
+
+The two values are always equal. ``frame_stored`` is ``walk_stored`` of the sorter, which changes only at ``swap`` or reset. ``swap`` needs ``deciding_free``, which ``swap`` clears and only ``bank_release`` sets again, two cycles after ``trailer_valid``. The end marker that lets ``trailer_fire`` rise comes from the walk's ``WALK_END`` state, which the walk enters only after the ``swap`` that loaded ``walk_stored``, and the walk offers that marker two cycles after the ``swap`` at the earliest. So no ``swap`` falls between the two cycles that the design and the mutant sample. After a reset ``walk_stored`` is 0 and no trailer is sent until a frame has been swapped in.
+
+Formal attempts
+^^^^^^^^^^^^^^^
+
+We tried to confirm the lane mutant with a tool, on ``clip_unit`` alone with the lane copy altered in a scratch folder. Yosys ``equiv_simple`` and ``equiv_induct`` with ``-seq 6`` had not finished after 10 minutes, and with ``equiv_struct`` first they still had 4,467 of about 10,000 ``$equiv`` cells to prove when we stopped them. An ABC miter of the same two modules, from a start of zeros, ran ``&scorr`` and then ``pdr``, which reached frame 14 and stopped undecided at its 300 s limit. The two suppressor mutants were not given to a tool, because their reasons span the sorter, the decoder and the suppressor. The three arguments above therefore rest on reading the RTL alone.
 
 Running
 ~~~~~~~
