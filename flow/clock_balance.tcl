@@ -35,7 +35,7 @@ proc balance_gate_of {net} {
 
 set added 0
 for {set pass 0} {$pass < 4} {incr pass} {
-    set balance_gate [dict create]
+    set ::balance_gate [dict create]
     set ungated {}
     set gated [dict create]
     foreach pin [all_registers -clock_pins -clock clk_core] {
@@ -96,3 +96,4 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 puts "clock buffers added ahead of clock gates: $added"
 global_connect
+estimate_parasitics -placement

@@ -1,21 +1,28 @@
 # MACRO CLOCK PINS
-# Each macro clock pin gets a clock buffer of its own beside the pin, fed from the register tree of its clock two
-# levels above the leaves (the net with a sink nearest to the pin). The buffer keeps the pin's 25 fF and its wire
+# Each macro clock pin gets a clock buffer of its own beside the pin, fed from the register tree of its clock one
+# level above the leaves (the nearest net of that level with room). The buffer keeps the pin's 25 fF and its wire
 # off the tree's nets, and the macro is clocked a little before the registers around it, which gives its 50 ps
-# hold requirement part of the margin that hold buffers would otherwise have to give. A pin whose clock has no
-# such level is fed from the nearest leaf net.
+# hold requirement part of the margin that hold buffers would otherwise have to give. At most two macro buffers
+# hang on one net: in pass 2 nine of them on one net two levels up slowed its edges, and every leaf below it then
+# missed the slew bound however often its net was split. A pin whose clock has no such level is fed from the
+# nearest leaf net.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set ::macro_taps [dict create]
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc nearest_net {pattern pin_x pin_y} {
+    global macro_taps
     set best ""
     set best_distance -1
     set best_place {}
     foreach net [[ord::get_db_block] getNets] {
         if {![string match $pattern [$net getName]]} {
+            continue
+        }
+        if {[dict exists $macro_taps [$net getName]] && [dict get $macro_taps [$net getName]] >= 2} {
             continue
         }
         foreach sink [$net getITerms] {
@@ -42,7 +49,7 @@ foreach entry $::macro_clock_pins {
     set pin [[$iterm getMTerm] getName]
     lassign [pin_center $iterm] pin_x pin_y
     set best ""
-    foreach pattern [list "clknet_3_*_${root}_regs" "clknet_leaf_*_${root}_regs" "clknet_leaf_*_${root}"] {
+    foreach pattern [list "clknet_4_*_${root}_regs" "clknet_3_*_${root}_regs" "clknet_leaf_*_${root}_regs" "clknet_leaf_*_${root}"] {
         lassign [nearest_net $pattern $pin_x $pin_y] best distance place
         if {$best ne ""} {
             break
@@ -51,6 +58,7 @@ foreach entry $::macro_clock_pins {
     if {$best eq ""} {
         error "no register tree net of $root for [$macro getName]/$pin"
     }
+    dict incr ::macro_taps [$best getName]
 
     # The buffer stands just outside the macro edge that holds the pin; detailed placement legalises it.
     set name "clkbuf_macro_${joined}_$root"
