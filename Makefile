@@ -29,6 +29,28 @@ function:
 
 -include flow/flow.mk
 
+# SIGN-OFF
+# Every level from a clean checkout: the base to GDS with its ECO, the strip outline on the base's database with
+# its own ECO, the whole sign-off of each, the project's own checks on each, and the hand-off views. It takes
+# hours and runs outside CI. A failing build stops it; the checks of both outlines all run, and it fails if any
+# of them fails.
+SIGNOFF_JOBS ?= 12
+OWN_LAYOUT_CHECKS = check-layout clock-tree-report check-feed-points density-report scan-shift
+
+signoff:
+	$(MAKE) final FLOW_VARIANT=base
+	$(MAKE) eco FLOW_VARIANT=base
+	$(MAKE) strip-final
+	$(MAKE) eco FLOW_VARIANT=strip
+	status=0; \
+	$(MAKE) xcheck || status=1; \
+	for variant in base strip; do \
+	    $(MAKE) -k $(OWN_LAYOUT_CHECKS) FLOW_VARIANT=$$variant || status=1; \
+	    signoff run signoff/quay_nms$$( [ $$variant = base ] || echo -$$variant ).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	    $(MAKE) views VARIANT=$$variant || status=1; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 
 test:

@@ -69,7 +69,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
-# The router gets the whole machine (ROUTE_CORES in flow.mk) and runs until it converges.
+# The router gets the whole machine (ROUTE_CORES in flow.mk) and runs until it converges. The platform has no
+# antenna rules, so the repair loop after routing is skipped; its check still runs once.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # CLOCK TREE
 # The tree step's own repair runs before the SDC can see the tree, so repair comes after it in cts_post.tcl.
