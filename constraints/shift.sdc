@@ -44,11 +44,9 @@ set_output_delay {*}$sys_edge -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$sys_edge -min 0 [get_ports {scan_out[7]}]
 
 # VOXELIZER HANDSHAKE
-# These ports are asynchronous. The shift budget gives each a clock, and the bounds in crossings.sdc replace
-# the clocked check.
-set_input_delay {*}$core_edge -max 3000 [get_ports {vox_sync_req vox_done_ack}]
-set_input_delay {*}$core_edge -min 0 [get_ports {vox_sync_req vox_done_ack}]
-set_output_delay {*}$core_edge -max 3000 [get_ports {vox_sync_ack vox_done_req}]
-set_output_delay {*}$core_edge -min 0 [get_ports {vox_sync_ack vox_done_req}]
+# These ports are asynchronous. They get a clock at zero delay, as in func, because the 900 ps bounds of
+# crossings.sdc count the port's external delay too, and the 3 ns shift budget would fail them by 2.6 ns.
+set_input_delay {*}$core_edge 0 [get_ports {vox_sync_req vox_done_ack}]
+set_output_delay {*}$core_edge 0 [get_ports {vox_sync_ack vox_done_req}]
 
 source constraints/crossings.sdc

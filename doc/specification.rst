@@ -314,15 +314,17 @@ The RTL is frozen at the state of the runs place-4 and cts-2 to cts-4. From here
    * - ``CLIP_UNITS``
      - 1
    * - Cells after synthesis
-     - 55,450 (88 clock gates)
+     - 56,185 (88 clock gates), 55,450 before the sorter change below
    * - Scan-inserted standard-cell area
-     - 7,867.4 um2 (49.9% of the free L)
+     - 7,945.9 um2 (50.4% of the free L), 7,867.4 um2 before the sorter change
    * - Die outline ``W`` by ``H``
      - 202.5 um by 202.5 um, with the northeast quarter (101.25 um by 101.25 um) notched out
    * - Die area of the L
      - 30,754.7 um2 (41,006.25 um2 for the bounding square)
    * - Macro area
      - 14,981.1 um2 (23 macros)
+
+One change was made after the freeze. In run signoff-1 the worst setup path (-80.9 ps at SS) ran from ``u_candidate_sorter.read_valid``, which selected the index of the 256-bit bitmap lookup, through a 57-load net to ``evict_was_set`` (runs/loss-1.rst). The sorter now looks up both scores in parallel and ``read_valid`` picks only the result. The bench gives the same figures (24,459 cycles), and the outline stays as frozen, since ``W`` still rounds to 202.5 um.
 
 Memories
 --------
@@ -400,9 +402,9 @@ The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``
    :header-rows: 1
 
    * - Quantity
-     - Value (run place-3)
+     - Value (run pass-3)
    * - scan-inserted standard-cell area
-     - 7,847.3 um2, 10,386 scan flip-flops
+     - 7,945.9 um2, 10,386 scan flip-flops
    * - macros
      - 14,981.1 um2
    * - ``W``
@@ -412,11 +414,18 @@ The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``
    * - free area (L less macros)
      - 15,773.6 um2
    * - utilisation
-     - 49.7%
-   * - future strip, ``W/20`` by ``W/2``
-     - 10.13 um by 101.25 um, 1,025.2 um2
-   * - utilisation after the strip
-     - 53.2%
+     - 50.4%
+   * - strip, by ``W/2``
+     - 10.80 um by 101.25 um, 1,093.5 um2 (54.1% with the frozen netlist of run pass-3)
+
+For the next stepping the voxelizer also takes a strip west of the notch, along its full height. The strip gets the notch's treatment: no rows, a hard placement blockage, a routing blockage on every layer and no straps. The rows whose top reaches the notch's south wall end at the strip's west wall. The strip's width is the larger of ``W/20`` and the width that brings the frozen scan-inserted netlist (7,945.9 um2, run pass-3) to 54% of the new L less the macros, put on the site and strap grids. We derive it as follows:
+
+* ``W/20`` is 10.125 um.
+* At 54% the netlist needs 7,945.9 / 0.54 = 14,714.6 um2 of free area. The strip then takes 1,059.0 um2 of the 15,773.6 um2, which is 10.46 um over the notch's height of 101.25 um.
+* The heatmap row buffers of slot 2 end at x = 90.125 um, and the macros keep their base places, so the strip can be at most 11.125 um wide.
+* The only multiple of the M5 strap pitch (2.7 um) between 10.46 um and 11.125 um is 10.8 um. It is also one M7 pitch, two M6 pitches, 200 sites and 225 tracks of the M4 and M5 pins, so the moved wall meets the grid exactly as the notch wall does, and the ``vox_`` pins stay on their tracks.
+
+The strip is therefore 10.8 um wide, with its west wall at x = 90.45 um. The free area becomes 14,680.1 um2 and the utilisation of the frozen netlist 54.1%. The four ``vox_`` pins move west with the walls by the same 10.8 um, so each keeps its offset from the inner corner, and every other pin keeps its base place.
 
 The macros stand R0 or MY only, because every fakeram has its signal pins on its left edge on M4. They stand in mirrored pairs facing a shared channel, at the arms' outer ends, so the logic keeps contiguous bands next to the elbow.
 

@@ -81,8 +81,52 @@ clock-tree-report:
 	        | tee $(FLOW_REPORTS)/clock_tree_$$corner.txt || exit 1; \
 	done
 
+# The density report is a report only. The 60% region rule is held by check_floorplan.tcl.
+.PHONY: density-report
+DENSITY_DIR = $(FLOW_REPORTS)/density_$(LAYOUT_STAGE)
+density-report:
+	mkdir -p $(DENSITY_DIR)
+	set -o pipefail; LAYOUT_ODB=$(FLOW_RESULTS)/$(LAYOUT_STAGE).odb VARIANT=$(FLOW_VARIANT) DENSITY_DIR=$(DENSITY_DIR) \
+	    openroad -exit -no_init -threads 1 scripts/report_density.tcl | tee $(DENSITY_DIR)/report.txt
+	$(PYTHON_EXE) scripts/density_map.py $(DENSITY_DIR)
+
 check-bad-inputs:
 	bash tests/checks/run_bad_inputs.sh
+
+# HAND-OFF VIEWS
+# VARIANT from the command line names the outline as it does for sign-off, otherwise FLOW_VARIANT does. The
+# two corners run side by side, each in its own session, since with both loaded the FF model gets the SS
+# clock-to-output.
+VIEW_VARIANT = $(if $(filter command line,$(origin VARIANT)),$(VARIANT),$(FLOW_VARIANT))
+VIEW_RESULTS = $(FLOW_WORK)/results/asap7/quay_nms/$(VIEW_VARIANT)
+VIEW_DIR = build/views/$(VIEW_VARIANT)
+VIEW_RUN = VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) FLOW_HOME=$(FLOW_HOME) \
+	openroad -exit -no_init -threads 2
+.PHONY: views
+views:
+	test -f $(VIEW_RESULTS)/6_final.odb -a -f $(VIEW_RESULTS)/6_final.gds
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)/logs
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/quay_nms.gds
+	$(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' > $(VIEW_DIR)/logs/libs_SS.txt
+	$(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p' > $(VIEW_DIR)/logs/libs_FF.txt
+	test -s $(VIEW_DIR)/logs/libs_SS.txt -a -s $(VIEW_DIR)/logs/libs_FF.txt
+	pids=""; for corner in SS FF; do \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$(cat $(VIEW_DIR)/logs/libs_$$corner.txt)" $(VIEW_RUN) \
+	        scripts/views/timing_views.tcl > $(VIEW_DIR)/logs/timing_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	grep -h "^timing_views: .* complete" $(VIEW_DIR)/logs/timing_SS.log $(VIEW_DIR)/logs/timing_FF.log
+	$(VIEW_RUN) scripts/views/layout_views.tcl > $(VIEW_DIR)/logs/layout.log 2>&1
+	for mode in func shift; do \
+	    VIEW_MODE=$$mode VIEW_LIBS="$$(cat $(VIEW_DIR)/logs/libs_SS.txt)" $(VIEW_RUN) \
+	        scripts/views/handoff_sdc.tcl > $(VIEW_DIR)/logs/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	set -o pipefail; LAYOUT_ODB=$(VIEW_RESULTS)/6_final.odb ABSTRACT_LEF=$(VIEW_DIR)/quay_nms.lef \
+	    openroad -exit -no_init -threads 2 scripts/views/check_abstract.tcl | tee $(VIEW_DIR)/logs/check_abstract.txt
+	set -o pipefail; $(PYTHON) scripts/views/model_summary.py $(VIEW_DIR)/quay_nms_SS.lib $(VIEW_DIR)/quay_nms_FF.lib \
+	    | tee $(VIEW_DIR)/logs/model_summary.txt
+	grep -h "^mean arrival" $(VIEW_DIR)/logs/timing_SS.log $(VIEW_DIR)/logs/timing_FF.log
 
 # SCAN SHIFT
 SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
@@ -99,3 +143,51 @@ scan-broken-chain:
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) do-6_report do-gds
+
+# STRIP VARIANT
+# The strip is an ECO on the base's database after the tree. Its stages call the flow's do- targets, which
+# neither check nor rebuild the synthesis and floorplan results that the strip takes over from the base.
+STRIP_BASE = $(FLOW_WORK)/results/asap7/quay_nms/base
+STRIP_RESULTS = $(FLOW_WORK)/results/asap7/quay_nms/strip
+STRIP_REPORTS = $(FLOW_WORK)/reports/asap7/quay_nms/strip
+STRIP_ORFS = $(ORFS) FLOW_VARIANT=strip
+STRIP_TAKEN = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt \
+	clock_gates.txt 2_1_floorplan.odb 2_1_floorplan.sdc 2_floorplan.sdc
+.PHONY: strip-floorplan strip-place strip-place-report strip-cts strip-global-route strip-route strip-final
+
+strip-floorplan: $(STRIP_RESULTS)/2_floorplan.odb
+$(STRIP_RESULTS)/2_floorplan.odb: $(STRIP_BASE)/4_cts.odb $(STRIP_BASE)/2_floorplan.odb flow/strip_floorplan.tcl \
+		flow/strip_outline.tcl flow/outline.tcl flow/pdn.tcl
+	mkdir -p $(STRIP_RESULTS) $(STRIP_REPORTS) $(FLOW_WORK)/objects/asap7/quay_nms
+	cp -p $(addprefix $(STRIP_BASE)/,$(STRIP_TAKEN)) $(STRIP_RESULTS)/
+	cp -p $(FLOW_WORK)/reports/asap7/quay_nms/base/synth_stat.txt $(STRIP_REPORTS)/
+	rm -rf $(FLOW_WORK)/objects/asap7/quay_nms/strip
+	cp -rp $(FLOW_WORK)/objects/asap7/quay_nms/base $(FLOW_WORK)/objects/asap7/quay_nms/strip
+	$(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strip_floorplan.tcl RUN_LOG_NAME_STEM=2_strip_floorplan
+
+strip-place: $(STRIP_RESULTS)/3_place.odb
+$(STRIP_RESULTS)/3_place.odb: $(STRIP_RESULTS)/2_floorplan.odb
+	$(STRIP_ORFS) do-place
+	$(STRIP_ORFS) do-3_6_place_repair_timing
+
+strip-place-report: strip-place
+	PLACED_ODB=$(STRIP_RESULTS)/3_6_place_repair_timing.odb $(OPENROAD_RUN) scripts/report_timing_units.tcl \
+	    | tee $(STRIP_REPORTS)/placed_timing.txt
+	set -o pipefail; LAYOUT_ODB=$(STRIP_RESULTS)/3_6_place_repair_timing.odb VARIANT=strip \
+	    $(OPENROAD_RUN) scripts/check_layout.tcl | tee $(STRIP_REPORTS)/placed_layout.txt
+
+strip-cts: $(STRIP_RESULTS)/4_cts.odb
+$(STRIP_RESULTS)/4_cts.odb: $(STRIP_RESULTS)/3_place.odb flow/strip_cts_post.tcl
+	$(STRIP_ORFS) do-cts
+
+strip-global-route: $(STRIP_RESULTS)/5_1_grt.odb
+$(STRIP_RESULTS)/5_1_grt.odb: $(STRIP_RESULTS)/4_cts.odb
+	$(STRIP_ORFS) do-grt
+
+strip-route: $(STRIP_RESULTS)/5_route.odb
+$(STRIP_RESULTS)/5_route.odb: $(STRIP_RESULTS)/5_1_grt.odb
+	$(STRIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES)
+
+strip-final: $(STRIP_RESULTS)/6_final.odb
+$(STRIP_RESULTS)/6_final.odb: $(STRIP_RESULTS)/5_route.odb
+	$(STRIP_ORFS) do-finish do-gds

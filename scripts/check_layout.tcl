@@ -2,8 +2,12 @@ read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set PROJECT_ROOT [file normalize [file join [file dirname [info script]] ..]]
-source $PROJECT_ROOT/flow/outline.tcl
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+if {$variant eq "strip"} {
+    source $PROJECT_ROOT/flow/strip_outline.tcl
+} else {
+    source $PROJECT_ROOT/flow/outline.tcl
+}
 
 # A miss whose key stands in signoff/pending is printed as open and does not fail the check.
 set pending {}
@@ -63,7 +67,7 @@ proc master_area {insts} {
 # In the strip variant the voxelizer also takes the strip west of the notch, along its full height.
 set keep_out_x $notch_x
 if {$variant eq "strip"} {
-    set keep_out_x $strip_x
+    set keep_out_x $strip_wall
 }
 set keep_out [list $keep_out_x $notch_y $die_width $die_height]
 puts [format "%s: die %.2f x %.2f um, keep-out from (%.2f, %.2f), %d cells, %d macros" \
@@ -77,6 +81,29 @@ set free_area [expr {$l_area - [master_area $macros]}]
 set cell_area [master_area $cells]
 verdict [expr {$free_area > 0 && $cell_area > 0}] [format "cells %.1f um2 over the free L of %.1f um2: %.1f%%" \
     $cell_area $free_area [expr {100.0 * $cell_area / max(1e-9, $free_area)}]]
+
+# The strip's 54% binds the frozen scan-inserted netlist, which the base's first floorplan database holds.
+if {$variant eq "strip"} {
+    set netlist_odb [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : \
+        [file join [file dirname $::env(LAYOUT_ODB)] 2_1_floorplan.odb]}]
+    if {[file exists $netlist_odb]} {
+        set netlist_db [odb::dbDatabase_create]
+        odb::read_db $netlist_db $netlist_odb
+        set netlist_cells {}
+        foreach inst [[[$netlist_db getChip] getBlock] getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                lappend netlist_cells $inst
+            }
+        }
+        set netlist_area [master_area $netlist_cells]
+        set utilisation [expr {100.0 * $netlist_area / $free_area}]
+        verdict [expr {abs($utilisation - 54.0) <= 1.0}] [format \
+            "scan-inserted netlist %.1f um2 is %.1f%% of the free L with the strip (target 54%%)" $netlist_area $utilisation]
+        odb::dbDatabase_destroy $netlist_db
+    } else {
+        verdict 0 "scan-inserted netlist $netlist_odb not found, so the 54% target is unchecked"
+    }
+}
 
 # VT MIX
 set slvt_cells {}
@@ -225,6 +252,56 @@ if {$routed_nets == 0} {
     puts "note  no net has detailed routing, so only instances, pins and supply shapes were checked"
 } else {
     puts "note  $routed_nets nets with detailed routing checked"
+}
+
+# STRIP WALL PINS AND REGION DENSITIES
+# The vox_ pins follow the moved walls. The northwest arm ends at the strip wall, and each region's placed
+# density counts every logic cell, hold buffers included, over the region less the union of the macros with
+# their 1 um halo, as check_floorplan.tcl counts it.
+if {$variant eq "strip"} {
+    set misplaced {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match vox_* $name]} continue
+        lassign [shape_box [$bterm getBBox]] left bottom right top
+        if {[string match vox_sync_* $name]} {
+            set on_wall [expr {abs($right - $strip_wall) < 0.001 && $bottom >= $notch_y}]
+        } else {
+            set on_wall [expr {abs($top - $notch_y) < 0.001 && $left >= $strip_wall}]
+        }
+        if {!$on_wall} {
+            lappend misplaced $name
+        }
+    }
+    verdict [expr {[llength $misplaced] == 0}] "vox_ pins on the moved notch walls (off: [count_and_names $misplaced])"
+
+    set regions [dict create \
+        northwest [list 0 $notch_y $strip_wall $die_height] \
+        elbow [list 0 0 $notch_x $notch_y] \
+        southeast [list $notch_x 0 $die_width $notch_y]]
+    source $PROJECT_ROOT/scripts/union_area.tcl
+    set halo_boxes {}
+    foreach inst $macros {
+        lassign [shape_box [$inst getBBox]] left bottom right top
+        lappend halo_boxes [list [expr {$left - 1.0}] [expr {$bottom - 1.0}] [expr {$right + 1.0}] [expr {$top + 1.0}]]
+    }
+    dict for {region box} $regions {
+        lassign $box x1 y1 x2 y2
+        set free [expr {($x2 - $x1) * ($y2 - $y1) - [union_area $halo_boxes $x1 $y1 $x2 $y2]}]
+        set logic 0.0
+        foreach inst $cells {
+            if {![$inst isPlaced]} continue
+            lassign [shape_box [$inst getBBox]] left bottom right top
+            set x [expr {($left + $right) / 2}]
+            set y [expr {($bottom + $top) / 2}]
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                set logic [expr {$logic + ($right - $left) * ($top - $bottom)}]
+            }
+        }
+        set density [expr {100.0 * $logic / $free}]
+        verdict [expr {$density <= 60.0}] [format "%s density %.1f%% (%.1f of %.1f um2, at most 60%%)" \
+            $region $density $logic $free] floorplan_density
+    }
 }
 
 if {$failures > 0} {

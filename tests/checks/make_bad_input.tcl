@@ -156,6 +156,56 @@ switch $fault {
         }
         puts "removed $removed VDD M7 strap shapes under the pin at x = [ord::dbu_to_microns [$pin xMin]] um"
     }
+    cell_in_strip {
+        source [file join [file dirname [info script]] .. .. flow strip_outline.tcl]
+        set inst [lindex [standard_cells] 0]
+        $inst setLocation [ord::microns_to_dbu [expr {($strip_wall + $notch_x) / 2}]] $notch_center_y
+        puts "moved [$inst getName] into the strip"
+    }
+    wire_in_strip {
+        source [file join [file dirname [info script]] .. .. flow strip_outline.tcl]
+        set strip_center_x [ord::microns_to_dbu [expr {($strip_wall + $notch_x) / 2}]]
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} break
+        }
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath [$tech findLayer M3] ROUTED
+        $encoder addPoint $strip_center_x $notch_center_y
+        $encoder addPoint $strip_center_x [expr {$notch_center_y + 2000}]
+        foreach via [$tech getVias] {
+            if {[$via getBottomLayer] eq [$tech findLayer M3]} break
+        }
+        $encoder addTechVia $via
+        $encoder end
+        puts "routed [$net getName] on M3 with a [$via getName] in the strip"
+    }
+    vox_pin_on_notch_wall {
+        source [file join [file dirname [info script]] .. .. flow strip_outline.tcl]
+        set bterm [$block findBTerm vox_sync_req]
+        set bpin [lindex [$bterm getBPins] 0]
+        set box [lindex [$bpin getBoxes] 0]
+        set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        set shift [ord::microns_to_dbu $strip_width]
+        lassign $shape layer x1 y1 x2 y2
+        odb::dbBox_create $bpin $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2
+        $bpin setPlacementStatus FIRM
+        puts "moved vox_sync_req back to the notch's own west wall"
+    }
+    netlist_shrunk {
+        set removed 0
+        set index 0
+        foreach inst [standard_cells] {
+            if {[incr index] % 10 == 0} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        puts "removed $removed cells from the netlist"
+    }
     default {
         error "unknown fault $fault"
     }

@@ -66,6 +66,27 @@ expect_fail layout_via_in_notch "^FAIL  special wires and vias in the keep-out: 
 expect_fail layout_slvt_swap "^FAIL  SLVT cells" \
     LAYOUT_ODB=$work/inputs/slvt_swap.odb $openroad_run scripts/check_layout.tcl
 
+# CHECK_LAYOUT ON THE STRIP
+strip_results=build/flow/results/asap7/quay_nms/strip
+cp "${STRIP_PLACED_ODB:-$strip_results/3_place.odb}" "$work/inputs/strip_placed.odb" || exit 1
+cp "$strip_results/2_1_floorplan.odb" "$work/inputs/strip_netlist.odb" || exit 1
+for fault in cell_in_strip wire_in_strip vox_pin_on_notch_wall; do
+    make_bad $fault "$work/inputs/strip_placed.odb"
+done
+make_bad netlist_shrunk "$work/inputs/strip_netlist.odb"
+strip_layout="VARIANT=strip FLOORPLAN_ODB=$work/inputs/strip_netlist.odb"
+expect_pass layout_strip_placed "^check_layout: passed" $strip_layout \
+    LAYOUT_ODB=$work/inputs/strip_placed.odb $openroad_run scripts/check_layout.tcl
+expect_fail layout_cell_in_strip "^FAIL  instances in the keep-out: 1 " $strip_layout \
+    LAYOUT_ODB=$work/inputs/cell_in_strip.odb $openroad_run scripts/check_layout.tcl
+expect_fail layout_wire_in_strip "^FAIL  signal and clock wires and vias in the keep-out: 1 and 1" $strip_layout \
+    LAYOUT_ODB=$work/inputs/wire_in_strip.odb $openroad_run scripts/check_layout.tcl
+expect_fail layout_vox_pin_on_notch_wall "^FAIL  vox_ pins on the moved notch walls \(off: 1 " $strip_layout \
+    LAYOUT_ODB=$work/inputs/vox_pin_on_notch_wall.odb $openroad_run scripts/check_layout.tcl
+expect_fail layout_strip_netlist_shrunk "^FAIL  scan-inserted netlist .* of the free L with the strip \\(target 54%\\)" VARIANT=strip \
+    FLOORPLAN_ODB=$work/inputs/netlist_shrunk.odb LAYOUT_ODB=$work/inputs/strip_placed.odb \
+    $openroad_run scripts/check_layout.tcl
+
 # SCAN CHAINS IN CHECK_FLOORPLAN
 for fault in chain_crossed chain_on_first_stage; do
     make_bad $fault "$work/inputs/placed.odb"
@@ -106,6 +127,42 @@ expect_fail clock_tree_pin_open "^FAIL  no clock reaches 1 register clock pins" 
     CORNER=slow LAYOUT_ODB=$work/inputs/clock_pin_open.odb $openroad_run scripts/report_clock_tree.tcl
 expect_fail clock_tree_unknown_corner "CORNER must be slow, typical or fast" \
     CORNER=nominal LAYOUT_ODB=$work/inputs/cts.odb $openroad_run scripts/report_clock_tree.tcl
+
+# CHECK_ABSTRACT
+# The abstract comes from make views on the base outline. Its pins and keep-out are those of the placed copy.
+if cp build/views/base/quay_nms.lef "$work/inputs/abstract.lef"; then
+    # A 1 um obstruction on M3 at the notch's centre, and the VSS pin taken out.
+    awk '/^  SIZE/ { width = $2; height = $4 } { print }
+        /^    LAYER M3 ;/ && !done { printf "      RECT %.3f %.3f %.3f %.3f ;\n", width * 0.75, height * 0.75, width * 0.75 + 1, height * 0.75 + 1; done = 1 }' \
+        "$work/inputs/abstract.lef" >"$work/inputs/abstract_obstruction_in_notch.lef"
+    awk '/^  PIN VSS$/ { skip = 1 } !skip { print } /^  END VSS$/ { skip = 0 }' \
+        "$work/inputs/abstract.lef" >"$work/inputs/abstract_vss_removed.lef"
+    expect_pass abstract_base "^check_abstract: passed" \
+        LAYOUT_ODB=$work/inputs/placed.odb ABSTRACT_LEF=$work/inputs/abstract.lef $openroad_run scripts/views/check_abstract.tcl
+    expect_fail abstract_obstruction_in_notch "^FAIL  obstructions in the keep-out: 1 " \
+        LAYOUT_ODB=$work/inputs/placed.odb ABSTRACT_LEF=$work/inputs/abstract_obstruction_in_notch.lef \
+        $openroad_run scripts/views/check_abstract.tcl
+    expect_fail abstract_vss_removed "^FAIL  supply pin VSS is missing" \
+        LAYOUT_ODB=$work/inputs/placed.odb ABSTRACT_LEF=$work/inputs/abstract_vss_removed.lef \
+        $openroad_run scripts/views/check_abstract.tcl
+else
+    echo "MISS  check_abstract: no abstract to test (make views VARIANT=base)"
+    misses=$((misses + 1))
+fi
+
+# MODEL_SUMMARY
+# The SS model under the FF model's name stands for a fast view written with the slow corner loaded.
+mkdir -p "$work/inputs/models" "$work/inputs/models_slow_fast"
+if cp build/views/base/quay_nms_SS.lib build/views/base/quay_nms_FF.lib "$work/inputs/models/"; then
+    cp build/views/base/quay_nms_SS.lib "$work/inputs/models_slow_fast/quay_nms_FF.lib"
+    expect_pass models_base "^model_summary: complete" \
+        python3 scripts/views/model_summary.py "$work/inputs/models/quay_nms_SS.lib" "$work/inputs/models/quay_nms_FF.lib"
+    expect_fail models_slow_fast "^FAIL  the FF model's clock-to-output is not below the SS model's" \
+        python3 scripts/views/model_summary.py "$work/inputs/models/quay_nms_SS.lib" "$work/inputs/models_slow_fast/quay_nms_FF.lib"
+else
+    echo "MISS  model_summary: no models to test (make views VARIANT=base)"
+    misses=$((misses + 1))
+fi
 
 if [ $misses -gt 0 ]; then
     echo "run_bad_inputs: $misses misses"
