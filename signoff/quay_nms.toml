@@ -105,3 +105,7 @@ reason = "unit0_shift[2] and unit1_shift[0] load the same step == 24 compare, an
 [[retimed]]
 registers = ["u_suppressor.u_prefilter.last_lanes*", "u_suppressor.u_prefilter.read_lanes*", "u_suppressor.u_prefilter.data_lanes*", "u_suppressor.u_prefilter.compare_lanes*"]
 reason = "bit 0 of the prefilter's lane masks is loaded with 1 at every write, and synthesis ties it to 1"
+
+[[retimed]]
+registers = ["u_box_decoder.s10_k_second*"]
+reason = "bit 23 of the second K product is a copy of its sign bit 22, and synthesis keeps one register for both"
