@@ -124,3 +124,53 @@ Runs
      - not reached
      - not written
      - not written
+   * - cts-5
+     - e7b5778 (pass 2 placement), trial sessions
+     - clock tree alone, six settings
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 1,213 clock buffers in the kept setting
+     - not reported
+   * - loss-1
+     - e7b5778 (pass 2)
+     - pass 2 after the tree against signoff-1
+     - 13.7 median loss to routing, 108.9 largest
+     - not applicable
+     - 20.3 median loss at FF
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - rtl-1
+     - 2ab10e7 (synthesis only)
+     - rtl check on two synthesised netlists
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 56,185 and 57,684 after synthesis
+     - not applicable
+   * - signoff-2 (pass 3)
+     - 84a2aeb (layout), db53019 (sign-off)
+     - GDS, whole sign-off in func and shift
+     - -27.2 (SS, extracted)
+     - -93.1
+     - -12.4 (FF)
+     - 0
+     - 0 router markers, 0 deck markers in 89 windows
+     - 65,600 placed
+     - 9,522 (61.5% of the free L)
+   * - strip-1
+     - 6f7279c, on the base of pass 2
+     - strip outline through the tree; global route failed (GRT-0116)
+     - +24.5 (placement parasitics)
+     - 0
+     - +15.0 after repair
+     - 376, 371 of it in the southwest corner
+     - not routed
+     - not reported
+     - 53.6% of the strip's free L (pass 2 netlist)
