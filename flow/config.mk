@@ -63,10 +63,11 @@ export SKIP_REPORT_METRICS = 1
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 
 # GLOBAL ROUTE
-# Repair with global-route parasitics re-routes the dirty nets after every buffer, one thread at a time, and
-# did not end within 20 minutes here. Timing is repaired after the tree with placement parasitics, and what
-# is left after detailed routing goes to the ECO stage.
+# The flow's own repair at global route re-routed the dirty nets after every buffer, one thread at a time, and
+# did not end within 20 minutes when thousands of endpoints failed. Timing is repaired after the tree, and the
+# few misses left then are repaired with global-route parasitics in flow/grt_repair.tcl.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_repair.tcl
 
 # DETAILED ROUTE
 # The router gets the whole machine (ROUTE_CORES in flow.mk) and runs until it converges. The platform has no

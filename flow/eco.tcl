@@ -26,6 +26,13 @@ puts "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "slew misses $slew_misses, capacitance misses $cap_misses"
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+    puts "eco: nothing to repair, the routed database is kept"
+    exit 0
+}
 
 # The pins and places of every net, to find the nets that the repair touches.
 proc net_signatures {} {
@@ -160,15 +167,20 @@ set after [net_signatures]
 set rerouted 0
 dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
         incr rerouted
     }
 }
-puts "nets to route again: $rerouted"
+puts "nets changed by the ECO: $rerouted"
 global_route -end_incremental
+
+# The detailed router takes every net that has a guide, and after the incremental global route every net has
+# one, so wires left in place would meet their own new copies (847,096 markers in the first pass of eco-2).
+# Every signal wire goes, and the router works from the updated guides.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 # DETAILED ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
