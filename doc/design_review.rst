@@ -115,3 +115,58 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - Both edges of ``rst_n`` are synchronised in each domain; the synchronised reset masks ``s_head_tready`` and ``m_box_tvalid`` one edge before the logic resets; the minimum reset length covers the added edges.
      - bench reset runs in mid-traffic and at the minimum length; crossings check on the netlist
      - passes: bench runs ``reset_traffic`` and ``reset_sweep``; sign-off's crossings check on the final netlist of run signoff-1, with the reset listed as its own scheme, passes (``--only structure,crossings``)
+
+Strip outline
+-------------
+
+The strip outline change was reviewed by a reviewer who had no part in it, working concrete cases through the scripts, the sign-off configuration and the strip's databases up to global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S-1
+     - Sign-off's ``[frozen]`` check fails ``pin_order`` on the strip although every kept pin is where the base has it. It reports ``s_head_tdata[83]``, ``[105]`` and ``[107]`` as changed, each now following a ``vox_`` pin. The check appears to give each pin the die edge nearest to it. In the base ``vox_sync_req`` at (101.154, 105.276) um is nearer the north edge (97.22 um) than the west edge (101.15 um), and ``vox_done_req`` at (105.276, 101.154) um is nearest the east edge. After the 10.8 um move they are nearer the west edge, so the four ``vox_`` pins fall between ``s_head_tdata[104]`` and ``[105]`` (y = 105.228 and 105.420 um), ``[106]`` and ``[107]``, and ``[82]`` and ``[83]`` (y = 101.004 and 101.196 um). The miss stands in no pending row, and runs/strip-1.rst refers to a runs/strip-2.rst that is not in the repository.
+     - high
+     - This is a real defect of the sign-off state, not of the layout. The except list stays as it is, since listing the three ``s_head_`` pins would also take their places out of the ``pins`` item. Add a ``tool:`` row for ``quay_nms-strip:frozen:pin_order`` to signoff/pending that says what was seen, and let the hand-off pin order of ``make views``, which puts the ``vox_`` pins on the notch walls, stand in for the west and south edges against the base's. Write the strip-2 record or remove the reference to it.
+     - sign-off ``frozen`` on the strip's final database; pin order from ``make views`` for both outlines
+     - open: sign-off's ``frozen`` check on the strip's floorplan, placed and tree databases gives ``logic`` and ``pins`` 0 changes and ``pin_order`` 3 changes each time. A comparison of every pin's layer and box between the base's final database and the strip's ``2_floorplan``, ``4_cts`` and ``5_1_grt`` databases finds the 284 west and south pins identical and only the four ``vox_`` pins moved
+   * - S-2
+     - The strip's scan shift test does not hold the chains to the base's order. ``tests/scan/run_scan_shift.sh`` looks for ``scan_chains.txt`` beside the database, but the strip's results hold none, because the strip never stitches and ``STRIP_TAKEN`` in flow/flow.mk does not copy the base's list. The test then prints a note and takes the expected lengths from the netlist trace alone, so a chain reordered by the strip flow would still pass.
+     - medium
+     - Add ``scan_chains.txt`` to ``STRIP_TAKEN``. The base's list is written by the restitch after the tree, which is the order that the strip keeps.
+     - ``make scan-shift FLOW_VARIANT=strip`` with the base's chain list
+     - open, found by reading flow/flow.mk and the test. Not run, because the strip has no final database yet. A trace of every scan flop's predecessor through buffers finds all 10,386 unchanged from the base's final database in the strip's ``4_cts`` and ``5_1_grt`` databases, so the order is right today
+   * - S-3
+     - The strip width is a constant (10.8 um in flow/strip_outline.tcl), and ``scripts/check_layout.tcl`` accepts any utilisation from 53.0% to 55.0%. Nothing holds the ``W/20`` floor. A strip one M5 pitch narrower (8.1 um, below ``W/20`` = 10.125 um) would leave 14,953.5 um2 of free area and 53.1%, and the check would pass it.
+     - low
+     - The layout check holds the rule itself: the width is at least ``W/20``, the frozen netlist is at least 54.0% of the free L, and one M5 pitch less would fail one of the two.
+     - ``make check-layout FLOW_VARIANT=strip``
+     - open. The rule holds for the current netlist: ``check_layout.tcl`` on the strip's ``4_cts`` database prints 7,945.9 um2 and 54.1% (ok). The 8.1 um case was computed by hand, not run
+   * - S-4
+     - The strip's results do not depend on every script that builds them. ``4_cts.odb`` depends on flow/strip_cts_post.tcl but not on flow/cts_post.tcl, whose text it runs. No strip result depends on flow/config.mk, flow/release_channels.tcl, flow/connect_supplies.tcl or flow/grt_repair.tcl. After an edit to any of them ``make strip-final`` keeps the old results. The flow's own targets run with ``FLOW_VARIANT=strip`` (for example ``make place FLOW_VARIANT=strip``) would also rebuild steps 2_2 to 2_4 from the copied ``2_1_floorplan.odb`` and overwrite the strip's floorplan with one that has no strip.
+     - low
+     - List those scripts and flow/config.mk as prerequisites of the matching strip results, and make the flow's own floorplan and place targets stop when ``FLOW_VARIANT`` is ``strip``. A clean checkout is not affected, since ``make signoff`` builds the base to its ECO before ``strip-final``.
+     - a rebuild after touching flow/cts_post.tcl
+     - open, found by reading flow/flow.mk and the flow's Makefile. Not run
+   * - S-5
+     - The southwest corner cap and the channel caps steer global placement only, and flow/release_channels.tcl removes them before legalisation. The tree's repair then adds its buffers with no cap. The pending ``floorplan_density`` row gives the base's figures only, while the strip after the tree stands at 65.7% (northwest), 78.7% (elbow) and 75.8% (southeast), with bins of 98% in the elbow.
+     - low
+     - Add the strip's figures to the ``floorplan_density`` row. The corner cap itself needs no change, because global routing now has no overflow.
+     - ``make density-report FLOW_VARIANT=strip`` on the routed strip
+     - partly: the strip floorplan copied 9 caps from the base, none reaching the strip, and detailed placement released 10 (the 9 and the corner). Global routing of the strip ends with 0 overflow against 376 in run strip-1. ``report_density.tcl`` on the strip's ``4_cts`` database gives the densities above
+
+These cases were worked and found sound:
+
+* The width follows the rule with the frozen netlist. ``W/20`` is 10.125 um, 54% needs 10.46 um, and the slot-2 heatmap macros (R0, pins on their west edge) end at x = 90.125 um, which allows at most 11.125 um. The only M5 strap multiple between is 10.8 um, which is also one M7 pitch, two M6 pitches, 200 sites and 225 M4 and M5 tracks.
+* The ``vox_`` pins keep their layers and their offsets from the inner corner (4.026 um and 4.410 um, on M4 up the west wall and on M5 along the south wall), as in the base.
+* No row, instance or supply shape lies in the strip in the strip's ``2_floorplan``, ``4_cts`` and ``5_1_grt`` databases. Every routing layer is obstructed from the wall (M1 and M2 from 0.054 um above the south wall, as at the base's notch), and the hard blockage survives the release of the caps, so no tree or hold buffer can be legalised there. No routing guide lies wholly in the strip. Detailed wires were not checked, since routing is still running.
+* The row under the south wall ends at the strip wall and the row below it runs full width. The M5 and M7 straps that cross the wall stop at it exactly as at the base's notch wall, so the strip has five VDD and five VSS feed points fewer, and signoff/feed_points-strip.toml lists the same points.
+* The ``[frozen]`` except list holds exactly the four ``vox_`` pins, and its reason is right.
+* With ``FLOW_VARIANT`` at ``base`` the strip block of flow/config.mk and the strip targets do nothing. The strip's commit also changed one file that the base uses, constraints/shift.sdc, which gives the voxelizer ports zero delay in shift. It mends the 2.59 ns shift miss of run signoff-2, but no sign-off run has checked it yet.

@@ -152,7 +152,7 @@ STRIP_RESULTS = $(FLOW_WORK)/results/asap7/quay_nms/strip
 STRIP_REPORTS = $(FLOW_WORK)/reports/asap7/quay_nms/strip
 STRIP_ORFS = $(ORFS) FLOW_VARIANT=strip
 STRIP_TAKEN = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt \
-	clock_gates.txt 2_1_floorplan.odb 2_1_floorplan.sdc 2_floorplan.sdc
+	clock_gates.txt 2_1_floorplan.odb 2_1_floorplan.sdc 2_floorplan.sdc scan_chains.txt
 .PHONY: strip-floorplan strip-place strip-place-report strip-cts strip-global-route strip-route strip-final
 
 strip-floorplan: $(STRIP_RESULTS)/2_floorplan.odb

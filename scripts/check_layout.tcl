@@ -68,6 +68,8 @@ proc master_area {insts} {
 set keep_out_x $notch_x
 if {$variant eq "strip"} {
     set keep_out_x $strip_wall
+    verdict [expr {$strip_width >= $die_width / 20.0 - 0.001}] \
+        [format "strip %.2f um wide, at least W/20 = %.3f um" $strip_width [expr {$die_width / 20.0}]]
 }
 set keep_out [list $keep_out_x $notch_y $die_width $die_height]
 puts [format "%s: die %.2f x %.2f um, keep-out from (%.2f, %.2f), %d cells, %d macros" \
@@ -97,8 +99,10 @@ if {$variant eq "strip"} {
         }
         set netlist_area [master_area $netlist_cells]
         set utilisation [expr {100.0 * $netlist_area / $free_area}]
-        verdict [expr {abs($utilisation - 54.0) <= 1.0}] [format \
-            "scan-inserted netlist %.1f um2 is %.1f%% of the free L with the strip (target 54%%)" $netlist_area $utilisation]
+        # The width is rounded up to the strap pitch, which can add at most one point to the 54%.
+        verdict [expr {$utilisation >= 54.0 && $utilisation <= 55.0}] [format \
+            "scan-inserted netlist %.1f um2 is %.1f%% of the free L with the strip (target 54%%, at most 55%%)" \
+            $netlist_area $utilisation]
         odb::dbDatabase_destroy $netlist_db
     } else {
         verdict 0 "scan-inserted netlist $netlist_odb not found, so the 54% target is unchecked"

@@ -83,7 +83,7 @@ expect_fail layout_wire_in_strip "^FAIL  signal and clock wires and vias in the 
     LAYOUT_ODB=$work/inputs/wire_in_strip.odb $openroad_run scripts/check_layout.tcl
 expect_fail layout_vox_pin_on_notch_wall "^FAIL  vox_ pins on the moved notch walls \(off: 1 " $strip_layout \
     LAYOUT_ODB=$work/inputs/vox_pin_on_notch_wall.odb $openroad_run scripts/check_layout.tcl
-expect_fail layout_strip_netlist_shrunk "^FAIL  scan-inserted netlist .* of the free L with the strip \\(target 54%\\)" VARIANT=strip \
+expect_fail layout_strip_netlist_shrunk "^FAIL  scan-inserted netlist .* of the free L with the strip \\(target 54%, at most 55%\\)" VARIANT=strip \
     FLOORPLAN_ODB=$work/inputs/netlist_shrunk.odb LAYOUT_ODB=$work/inputs/strip_placed.odb \
     $openroad_run scripts/check_layout.tcl
 
