@@ -191,3 +191,13 @@ $(STRIP_RESULTS)/5_route.odb: $(STRIP_RESULTS)/5_1_grt.odb
 strip-final: $(STRIP_RESULTS)/6_final.odb
 $(STRIP_RESULTS)/6_final.odb: $(STRIP_RESULTS)/5_route.odb
 	$(STRIP_ORFS) do-finish do-gds
+
+# PIN ORDER OF THE TWO OUTLINES
+# The strip keeps every pin but the four vox_ pins exactly where the base has them (make views writes both tables).
+PIN_TABLE_BASE ?= build/views/base/quay_nms_pins.csv
+PIN_TABLE_STRIP ?= build/views/strip/quay_nms_pins.csv
+.PHONY: check-pin-order
+check-pin-order:
+	test -s $(PIN_TABLE_BASE) -a -s $(PIN_TABLE_STRIP)
+	diff <(grep -v '^vox_' $(PIN_TABLE_BASE)) <(grep -v '^vox_' $(PIN_TABLE_STRIP))
+	@echo "check-pin-order: $$(tail -n +2 $(PIN_TABLE_STRIP) | grep -vc '^vox_') pins of the strip equal the base's"

@@ -164,6 +164,19 @@ else
     misses=$((misses + 1))
 fi
 
+# PIN ORDER
+# Two west-edge pins that trade places stand for a kept pin moved by the strip.
+if [ -s build/views/base/quay_nms_pins.csv ]; then
+    awk -F, 'NR == 4 {row = $0; next} NR == 5 {print; print row; next} {print}' build/views/base/quay_nms_pins.csv \
+        > "$work/inputs/pins_swapped.csv"
+    expect_pass pin_order_same "^check-pin-order: .* pins of the strip equal the base's" \
+        make -s check-pin-order PIN_TABLE_STRIP=build/views/base/quay_nms_pins.csv
+    expect_fail pin_order_swapped "^[<>] " make -s check-pin-order PIN_TABLE_STRIP="$work/inputs/pins_swapped.csv"
+else
+    echo "MISS  pin order: no base pin table (make views VARIANT=base)"
+    misses=$((misses + 1))
+fi
+
 if [ $misses -gt 0 ]; then
     echo "run_bad_inputs: $misses misses"
     exit 1
