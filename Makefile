@@ -49,6 +49,8 @@ signoff:
 	    signoff run signoff/quay_nms$$( [ $$variant = base ] || echo -$$variant ).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	    $(MAKE) views VARIANT=$$variant || status=1; \
 	done; \
+	$(MAKE) check-pin-order || status=1; \
+	$(MAKE) check-bad-inputs || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
