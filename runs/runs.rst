@@ -174,3 +174,33 @@ Runs
      - not routed
      - not reported
      - 53.6% of the strip's free L (pass 2 netlist)
+   * - eco-2
+     - 33d06c8 (flow/eco.tcl), on pass 3 (variant eco3)
+     - ECO session and detailed route (stopped at 847,096 markers)
+     - +0.39 estimated
+     - 0 estimated
+     - +5.1 estimated
+     - 0
+     - stopped
+     - not written
+     - not written
+   * - signoff-3 (pass 4)
+     - f52788c (layout), 383462d (sign-off)
+     - GDS, whole sign-off in func and shift
+     - -6.1 (SS, extracted)
+     - -20.0
+     - -7.2 (FF)
+     - 0
+     - 0 router markers, 0 deck markers in 89 windows
+     - see runs/signoff.csv
+     - see runs/signoff.csv
+   * - strip-2
+     - f52788c, on the base of pass 3
+     - detailed route (killed at 10 markers, out of memory)
+     - -0.18 (global route)
+     - -0.18
+     - +5.05 (global route)
+     - 0
+     - not finished
+     - not reported
+     - 54.1% of the strip's free L
