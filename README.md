@@ -2,51 +2,54 @@
 
 Quay-NMS is the rotated 3-D box decode and non-maximum suppression block of the lidar perception chip. It takes the detection head's bird's-eye-view maps on a 128-bit AXI4-Stream, one cell per cycle at 1.1 GHz, picks the 3x3 local maxima of three class heatmaps, keeps the best 512 candidates of a frame in score buckets, decodes each into a rotated box, and runs greedy suppression with an exact rotated intersection. Kept boxes leave on a second stream in the fusion cluster's 800 MHz clock, with one trailer per frame. It is implemented flat in ASAP7 with 23 fakeram macros, in an L-shaped outline whose northeast quarter belongs to the voxelizer.
 
-![Routed layout, run signoff-1](runs/signoff-1.png)
+![Routed base layout, run signoff-3](runs/signoff-3.png)
 
-The design is one level: there is no hierarchy of hardened blocks, so there is no flat-versus-hierarchical timing to compare.
+The design is one level: there is no hierarchy of hardened blocks, so there is no flat-versus-hierarchical timing to compare. It comes in two outlines with the same frozen netlist: `quay_nms-base`, and `quay_nms-strip`, whose notch is 10.8 um wider to the west (doc/integration.rst, "Two outlines").
 
 ## Status
 
-The block is **not signed off**: the first whole `signoff` run on the routed GDS ends in SIGNOFF FAIL, with every miss listed in `signoff/pending` (`runs/signoff-1.rst`). RTL, testbench, constraints and the flow exist at full size, and the RTL is frozen (see below). Scan chains are stitched and flushed on the final database, the clock tree carries the macros on the register tree, global routing has no overflow, and IR drop, power, gate-level simulation, equivalence, coverage and mutants pass sign-off. Open: setup at SS (-80.9 ps), hold at FF (-28.0 ps), an unbuffered scan_en, clock slew at 28 pins, 167 router markers with 11 shorts, and the rtl check. The ECO stage that addresses the first four repaired setup, hold and scan_en in its own session, but stopped in incremental global routing because legalisation had moved the neighbours of the new buffers (`runs/eco-1.rst`); with unchanged cells locked and clock ports left alone, a second try failed to legalise one slew buffer among the locked cells, so the ECO is still open. Figures name their run: sign-off figures come from run signoff-1 (layout of commit 55c1870, configuration e7b5778), the function figures from `make function` at commit 129bafa, the tree figures from runs cts-2 to cts-4 (`runs/cts-2.rst`).
+Version 1.0, figures from commit f52788c (layout) and the runs named below. Neither outline is signed off.
 
-| Target (specification) | Measured | Source |
-|---|---|---|
-| clk_core 1.1 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | -80.9 ps at SS (162 endpoints, TNS -3.40 ns), +152 ps at TT, +244 ps at FF, extracted; **open** | signoff-1 |
-| hold at SS and FF, 10 ps uncertainty | -28.0 ps at FF (34 endpoints), -17.5 ps at SS (1 endpoint); **open** | signoff-1 |
-| clk_sys 800 MHz, asynchronous | crossings listed in the configuration after signoff-1; `signoff --only structure,crossings` on the signoff-1 database passes (7 of 7 crossing items); clk_sys skew 18.9 ps (slow) | signoff-1 database |
-| scan: eight chains, 0 to 6 on clk_core, 7 on clk_sys | stitched after global placement and again by leaf net after the tree; the flush passes on all eight chains of the final database; shift mode has the scan_en miss | signoff-1, `tests/scan` |
-| port registers within 5% of the period of the mean clock arrival | 46.9 ps at SS against 45.5 ps (15 of 125 registers); **open** | signoff-1 |
-| clock pin slew at most 60 ps at typical | 106.2 ps worst, 28 of 10,390 pins over; **open** | signoff-1 |
-| SLVT at most 35% of cells | 1.9% (1,299 of 67,079 cells) | signoff-1 database, `scripts/check_layout.tcl` |
-| utilisation 50% at base | 49.9% of the L less macros (W = 202.50 um), scan-inserted netlist; 62.0% on the routed database | place-4, signoff-1 |
-| utilisation 54% after the strip | 53.2% computed for the same netlist; strip outline not built | doc/specification.rst |
-| region density at most 60% (plan, DR-6) | 63.0% (northwest), 64.4% (elbow), 62.6% (southeast), **open** | place-4, signoff/pending |
-| signals on M1 to M7, M8 and M9 to the top | routed on M2 to M7, no wire on M8 or M9 | signoff-1 |
-| static IR drop 3% per rail, fed at the top's M8 crossings | 2.31% (16.2 mV) at 144.1 mW, fed at 140 points a net at a 21.6 um M8 pitch | signoff-1 |
-| workload decided within 35,000 cycles | 24,459 cycles (`bench_decide_cycles`) | bench, workload run |
-| no input stall on the workload | 0 cycles (`bench_input_stall_cycles`) | bench, workload run |
-| about 48,000 cells | 55,450 after synthesis with `CLIP_UNITS = 1` | synthesis |
-| bench, coverage, mutants | 12 runs pass; coverage 99.84% of lines, 99.89% of branches; mutants 29 of 30 and 18 of 20, survivors below | `make function`, commit 129bafa |
+- **quay_nms-base** is routed to GDS with zero router markers, and 26 of sign-off's checks pass on it (run signoff-3, `runs/eco-2.rst`), among them routing, LVS, DRC, clocks, crossings, equiv, rtl, gatesim, power, IR, coverage and mutants. Open: setup -6.1 ps at SS on 5 endpoints, hold -7.2 ps at FF on 4 endpoints, and one pin 4.3 ps over the slew limit. The ECO stage meant for them was stopped before its detailed route ended. The run signoff-4 repeats signoff-3 on the same layout with `--record` (`runs/signoff.csv`).
+- **quay_nms-strip** reached global routing with no overflow, setup -0.18 ps and hold +5.05 ps (run strip-2). Its detailed router was killed out of memory at 10 markers, while three runs shared the machine, and was started again alone. It has no routed database and no sign-off run.
+- Release 1.0 is this commit. `make signoff` was not run in one piece from a clean checkout. Its stages were run one by one in this session (`runs/runs.rst`), so this table is not yet shown to be reproduced by it.
+
+| Target (specification) | base | strip | Source |
+|---|---|---|---|
+| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | -6.1 ps at SS (5 endpoints, TNS -20.0 ps), extracted; **open** | -0.18 ps at global route; not routed | signoff-3, strip-2 |
+| hold at SS and FF, 10 ps uncertainty | -7.2 ps at FF (4 endpoints); **open** | +5.05 ps at global route | signoff-3, strip-2 |
+| shift mode, setup and hold | setup met; hold -7.2 ps (same endpoints as func) | not run | signoff-3 |
+| clock skew and port registers within 5% of the mean arrival | clocks check passes (82.7 ps skew, port registers within 32.2 ps against 45.5 ps in pass 3) | not run | signoff-3, signoff-2 |
+| clock pin slew at most 60 ps at typical | passes (54.2 ps worst in pass 3) | not run | signoff-3, signoff-2 |
+| slew, capacitance | one pin at 324.3 ps against 320 ps; **open** | not run | signoff-3 |
+| routing, LVS, DRC | 0 router markers, LVS and DRC pass (DRC in 89 of 441 windows) | router killed at 10 markers | signoff-3, strip-2 |
+| utilisation 50% at base, 54% after the strip | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
+| region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/66.8%; **open** | 65.7/78.7/75.8% at global route; **open** | `make density-report` |
+| static IR drop 3% per rail, fed at the top's M8 crossings | IR check passes (2.32% in pass 3), 144.7 mW | not run | signoff-3, signoff-2 |
+| strip free of cells, wires and vias; kept pins unchanged | not applicable | free after global route; 284 kept pins equal the base's | `scripts/check_layout.tcl`, design review S-1 |
+| workload decided within 35,000 cycles, no input stall | 24,459 cycles, 0 stall cycles | same netlist | bench |
+| about 48,000 cells | 56,185 after synthesis with `CLIP_UNITS = 1` | same netlist | synthesis |
+| bench, coverage, mutants, rtl, equiv, gatesim | all pass; coverage 99.84% of lines, 99.89% of branches; three mutants survive, argued in doc/verification.rst | not run | signoff-3 |
 
 ## RTL freeze
 
-The RTL is frozen from commit 129bafa (RTL last changed at 82de138). From here an RTL change needs a reason from a report, a review or a failing test. The frozen figures: `CLIP_UNITS = 1`, 55,450 cells after synthesis, an outline of W = H = 202.5 um with the northeast quarter (101.25 um square) notched out, a die area of 30,754.7 um2 for the L (41,006.25 um2 for the bounding square), 14,981.1 um2 of macros, and 7,867.4 um2 of scan-inserted standard cells (49.9% of the free L).
+The RTL is frozen from commit 129bafa. One change was made since, with its reason from run signoff-1: the sorter's bitmap lookups run in parallel (commit 2ab10e7, doc/specification.rst, "RTL freeze"). The frozen figures: `CLIP_UNITS = 1`, 56,185 cells after synthesis, an outline of W = H = 202.5 um with the northeast quarter notched out, a die area of 30,754.7 um2 for the L (41,006.25 um2 for the bounding square), 14,981.1 um2 of macros, and 7,945.9 um2 of scan-inserted standard cells (50.4% of the free L).
 
 ## Open items and weaknesses
 
 Open items stand in `signoff/pending`. Known weaknesses:
 
-- Region densities are above the plan's 60% in all three regions, because the flip-flops are half of the scan-inserted cell area and the outline is sized for 50% utilisation.
-- The detailed router stops after four iterations (`DETAILED_ROUTE_END_ITERATION = 3`) because each iteration took about half an hour on eight threads with 5,600 violations left after the second, mostly end-of-line and spacing on M2 and M3. It left 259 markers of its own; sign-off counts 167 and LVS 11 shorts at them.
-- The flow's own antenna checks after routing take about 15 minutes each, though ASAP7 has no antenna rules.
-- The rtl check finds 111 registers whose next state differs from the RTL, while the final netlist equals the synthesised one and the bench passes on both; the cause has not been found.
-- Hold repair puts a buffer on most scan steps: the repair after the tree adds 3.9% of cell area.
-- The gated clock branches arrive up to 51.5 ps before the ungated ones (typical corner).
-- Three mutants survive the bench in the last mutant run, which still passes its bars (29 of 30, 18 of 20): a kept-bounds bank's read enable stuck at 1 (`rtl/regfile_64x64.v`), an edge lane's register enable stuck at 1 (`rtl/clip_edge_lane.v`), and the trailer's stored count captured on the inverted condition (`rtl/suppressor.v`). No test was found that shows any of them at the ports; simulation of larger scene sets did not, but that is no proof that none exists.
+- The base misses setup by 6.1 ps and hold by 7.2 ps on a few endpoints. The ECO stage that should take them now routes every signal net again from the updated guides, which costs a full detailed route, and it has not yet run to its end.
+- The strip outline has no routed database: its router was killed out of memory.
+- Region densities are above the plan's 60% in both outlines, most in the elbow. The base routes clean at them.
+- Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row); `make check-pin-order` stands in.
+- The macro clock buffers are meant to clock each macro up to 40 ps before the registers; they arrive 14 to 21 ps after the registers' mean (`scripts/report_clock_tree.tcl`), and most remaining hold misses are inputs of one store macro.
+- Three mutants survive. doc/verification.rst argues from the RTL that none can reach the ports; the formal attempts on one of them were undecided.
+- The rtl check rests 237 to 359 compare points on random cycles, and the moved registers are listed under `[[retimed]]` (`runs/rtl-1.rst`).
 - The clipping unit's intersection is within about 0.4% of the larger box's area of the true area, not of the smaller one's (doc/specification.rst, "Intersection area").
 - A reset of one clock domain alone cannot be applied, because `rst_n` feeds both domains.
 - The scan flush test has no delays; shift timing is left to sign-off's `shift` mode. Capture with `scan_en` low is not tested.
+- The SRAM timing views are typical-only, so paths through the macros are estimates.
 
 ## Layout of the repository
 
@@ -58,8 +61,8 @@ Open items stand in `signoff/pending`. Known weaknesses:
 | `tests/` | generated test scenes (`tests/cases/`), unit tests of the RTL units, the four-state reset check, the scan flush test (`tests/scan/`), bad inputs for the own checks (`tests/checks/`) |
 | `constraints/` | SDC for the modes `func` and `shift`, by clock and interface |
 | `flow/` | synthesis, die sizing, floorplan, pins, macros, power grid, scan swap and stitching, clock tree hooks, the ECO stage, and the make rules |
-| `scripts/` | own checks (floorplan and scan chains, layout and notch, clock tree, supply feed points, placed timing by unit) and the layout picture |
-| `signoff/` | the signoff configuration, the locked limits and the pending list |
+| `scripts/` | own checks (floorplan and scan chains, layout, notch and strip, clock tree, supply feed points, density, placed timing by unit), the hand-off views (`scripts/views/`) and the layout picture |
+| `signoff/` | the sign-off configurations of both outlines, their feed points, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -73,11 +76,14 @@ The project needs the `signoff` command (the sign-off judge), OpenROAD with Open
 |---|---|
 | `make test` | the CI run (`.ci/run`): model tests, unit tests, four-state reset check, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early`, the floorplan, scan chain and layout checks, the feed points, and a scan flush on the placed database |
 | `make function` | `signoff run signoff/quay_nms.toml --only lock,design,bench,coverage,mutants` |
-| `make final` | the whole flow to `6_final.odb` and `6_final.gds` (synthesis to GDS, about three hours on this machine) |
+| `make signoff` | every level from a clean checkout: the base to GDS with its ECO, the strip with its ECO, the own checks and `signoff run --record` on each, the views, the pin-order comparison and the bad inputs (hours) |
+| `make final` | the base from synthesis to `6_final.odb` and `6_final.gds` (about 90 minutes on this machine) |
 | `make eco` | timing repair on the routed database, then the final report and GDS again |
-| `signoff run signoff/quay_nms.toml` | the whole sign-off on the final database and GDS, both modes |
-| `make check-layout`, `make clock-tree-report`, `make scan-shift` | own checks on the final database |
-| `make check-bad-inputs` | shows that each own layout check fails on a bad copy of a database |
+| `make strip-final` | the strip outline from the base's database after the tree to GDS |
+| `signoff run signoff/quay_nms.toml`, `signoff run signoff/quay_nms-strip.toml` | the whole sign-off of each outline, both modes |
+| `make views VARIANT=base` (or `strip`) | GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode and the pin table in `build/views/` |
+| `make check-layout`, `make clock-tree-report`, `make density-report`, `make scan-shift`, `make check-pin-order` | own checks on the final databases |
+| `make check-bad-inputs` | shows that each own check fails on a bad copy of its input |
 | `make place-report` | synthesis, floorplan, placement and repair, placed timing by unit, the floorplan check and the layout picture |
 | `make cases` | regenerates `tests/cases/` from the model |
 
