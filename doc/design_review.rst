@@ -48,7 +48,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - high
      - Macros at the arms' outer ends leave contiguous logic bands next to the elbow; each region at most 60% placed density, hold buffers included.
      - placement run reporting density per region; CI floorplan check
-     - open: run place-4 gives 63.0%, 64.4% and 62.6%; listed in signoff/pending
+     - open: with the macro halos merged, the base's placed densities are 57.3%, 64.3% and 57.4% and its routed ones 68.9%, 72.9% and 66.8% (run signoff-3, ``make density-report``); the strip's are 65.7%, 78.7% and 75.8% after global route (run strip-2). The base routes with zero router markers at these densities; the strip's router had not finished. Listed in signoff/pending
    * - DR-7
      - Hold buffering of 1,782 SRAM inputs adds about four points of utilisation, and the stage at which utilisation is measured was not stated.
      - medium
@@ -60,7 +60,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - medium
      - Port registers are not gated; every gated net is balanced by the tree builder; port skew is checked after the tree.
      - signoff clocks check after the first routed run
-     - partly: port registers are kept off the clock gates in synthesis (place-3); after the tree the port registers sit within 34.8 ps of the mean arrival at the typical corner (limit 45.5 ps), and gated branches are up to 51.5 ps earlier than the ungated mean (``scripts/report_clock_tree.tcl``, runs/cts-2.rst); on the routed layout sign-off's clocks check finds the port registers 46.9 ps from the mean at SS against 45.5 ps (open, runs/signoff-1.rst)
+     - passes: port registers are kept off the clock gates in synthesis; gate clusters of two within 30 um and buffers ahead of early gates (``flow/clock_balance.tcl``, runs/cts-5.rst) took the register skew from 160 to 82.7 ps and the port registers to within 32.2 ps of the mean arrival against 45.5 ps (run signoff-2); sign-off's clocks check passes on the base (runs signoff-2 and signoff-3)
    * - DR-9
      - A clock gate enabled only by the group's function stays closed during reset, so registers behind it keep power-up values.
      - high
