@@ -10,7 +10,7 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 
 Version 1.0, figures from commit f52788c (layout) and the runs named below. Neither outline is signed off.
 
-- **quay_nms-base** is routed to GDS with zero router markers, and 26 of sign-off's checks pass on it (run signoff-3, `runs/eco-2.rst`), among them routing, LVS, DRC, clocks, crossings, equiv, rtl, gatesim, power, IR, coverage and mutants. Open: setup -6.1 ps at SS on 5 endpoints, hold -7.2 ps at FF on 4 endpoints, and one pin 4.3 ps over the slew limit. The ECO stage meant for them was stopped before its detailed route ended. The run signoff-4 repeats signoff-3 on the same layout with `--record` (`runs/signoff.csv`).
+- **quay_nms-base** is routed to GDS with zero router markers, and 26 of sign-off's checks pass on it (run signoff-3, `runs/eco-2.rst`), among them routing, LVS, DRC, clocks, crossings, equiv, rtl, gatesim, power, IR, coverage and mutants. Open: setup -6.1 ps at SS on 5 endpoints, hold -7.2 ps at FF on 4 endpoints, and one pin 4.3 ps over the slew limit. The ECO stage meant for them was stopped before its detailed route ended. Run signoff-4 repeated it on the same layout with `--record` (`runs/signoff.csv`) and ends in SIGNOFF OPEN: every check passes but slack and electrical, whose misses stand in `signoff/pending`.
 - **quay_nms-strip** reached global routing with no overflow, setup -0.18 ps and hold +5.05 ps (run strip-2). Its detailed router was killed out of memory at 10 markers, while three runs shared the machine, and was started again alone. It has no routed database and no sign-off run.
 - Release 1.0 is this commit. `make signoff` was not run in one piece from a clean checkout. Its stages were run one by one in this session (`runs/runs.rst`), so this table is not yet shown to be reproduced by it.
 
@@ -19,13 +19,13 @@ Version 1.0, figures from commit f52788c (layout) and the runs named below. Neit
 | clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | -6.1 ps at SS (5 endpoints, TNS -20.0 ps), extracted; **open** | -0.18 ps at global route; not routed | signoff-3, strip-2 |
 | hold at SS and FF, 10 ps uncertainty | -7.2 ps at FF (4 endpoints); **open** | +5.05 ps at global route | signoff-3, strip-2 |
 | shift mode, setup and hold | setup met; hold -7.2 ps (same endpoints as func) | not run | signoff-3 |
-| clock skew and port registers within 5% of the mean arrival | clocks check passes (82.7 ps skew, port registers within 32.2 ps against 45.5 ps in pass 3) | not run | signoff-3, signoff-2 |
-| clock pin slew at most 60 ps at typical | passes (54.2 ps worst in pass 3) | not run | signoff-3, signoff-2 |
+| clock skew and port registers within 5% of the mean arrival | clocks check passes (87.5 ps skew at SS, port registers within 30.1 ps against 45.5 ps) | not run | signoff-4 |
+| clock pin slew at most 60 ps at typical | passes (54.4 ps worst) | not run | signoff-4 |
 | slew, capacitance | one pin at 324.3 ps against 320 ps; **open** | not run | signoff-3 |
 | routing, LVS, DRC | 0 router markers, LVS and DRC pass (DRC in 89 of 441 windows) | router killed at 10 markers | signoff-3, strip-2 |
 | utilisation 50% at base, 54% after the strip | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
 | region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/66.8%; **open** | 65.7/78.7/75.8% at global route; **open** | `make density-report` |
-| static IR drop 3% per rail, fed at the top's M8 crossings | IR check passes (2.32% in pass 3), 144.7 mW | not run | signoff-3, signoff-2 |
+| static IR drop 3% per rail, fed at the top's M8 crossings | 2.32% at 144.7 mW | not run | signoff-4 |
 | strip free of cells, wires and vias; kept pins unchanged | not applicable | free after global route; 284 kept pins equal the base's | `scripts/check_layout.tcl`, design review S-1 |
 | workload decided within 35,000 cycles, no input stall | 24,459 cycles, 0 stall cycles | same netlist | bench |
 | about 48,000 cells | 56,185 after synthesis with `CLIP_UNITS = 1` | same netlist | synthesis |
