@@ -30,4 +30,4 @@ The router went from 34,365 violations to 10 in its first iterations and then he
    [INFO DRT-0199]   Number of violations = 10.
    Command terminated by signal 9
 
-So the strip has no routed database and no sign-off run. The router was started again alone from the same global route. Sign-off's ``[frozen]`` check, run alone on the strip's floorplan, placed and tree databases before, passed logic and pins and failed pin order, which is a fault of the check on an L-shaped block (``signoff/pending``, row ``quay_nms-strip:frozen:pin_order``).
+So the strip has no routed database and no sign-off run. The router was started again alone from the same global route on 14 threads, and that run did not end within the session. Sign-off's ``[frozen]`` check, run alone on the strip's floorplan, placed and tree databases before, passed logic and pins and failed pin order, which is a fault of the check on an L-shaped block (``signoff/pending``, row ``quay_nms-strip:frozen:pin_order``).

@@ -11,7 +11,7 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 Version 1.0, figures from commit f52788c (layout) and the runs named below. Neither outline is signed off.
 
 - **quay_nms-base** is routed to GDS with zero router markers, and 26 of sign-off's checks pass on it (run signoff-3, `runs/eco-2.rst`), among them routing, LVS, DRC, clocks, crossings, equiv, rtl, gatesim, power, IR, coverage and mutants. Open: setup -6.1 ps at SS on 5 endpoints, hold -7.2 ps at FF on 4 endpoints, and one pin 4.3 ps over the slew limit. The ECO stage meant for them was stopped before its detailed route ended. Run signoff-4 repeated it on the same layout with `--record` (`runs/signoff.csv`) and ends in SIGNOFF OPEN: every check passes but slack and electrical, whose misses stand in `signoff/pending`.
-- **quay_nms-strip** reached global routing with no overflow, setup -0.18 ps and hold +5.05 ps (run strip-2). Its detailed router was killed out of memory at 10 markers, while three runs shared the machine, and was started again alone. It has no routed database and no sign-off run.
+- **quay_nms-strip** reached global routing with no overflow, setup -0.18 ps and hold +5.05 ps (run strip-2). Its detailed router was killed out of memory at 10 markers, while three runs shared the machine. A second start alone on 14 threads did not end before this release, so the strip has no routed database and no sign-off run.
 - Release 1.0 is this commit. `make signoff` was not run in one piece from a clean checkout. Its stages were run one by one in this session (`runs/runs.rst`), so this table is not yet shown to be reproduced by it.
 
 | Target (specification) | base | strip | Source |
