@@ -68,6 +68,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies
 # few misses left then are repaired with global-route parasitics in flow/grt_repair.tcl.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_repair.tcl
+export GRT_REPAIR_MARGIN = 5
 
 # DETAILED ROUTE
 # The router gets the whole machine (ROUTE_CORES in flow.mk) and runs until it converges. The platform has no

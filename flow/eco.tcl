@@ -9,7 +9,10 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(QUAY_SDC)
 set_propagated_clock [all_clocks]
-unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+# The same delay cells as the main flow (flow/cts_post.tcl). With HB3 and HB4 free as well, run eco-3 put 111
+# HB4 cells (140 to 190 ps each at SS) on hold paths, two of them on one setup path to a macro, which then
+# missed setup by 19 ps after routing (runs/eco-3.rst).
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_*}]
 
 # PARASITICS
 # The platform has one set of extraction rules, so both corners read the same SPEF.
@@ -59,9 +62,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Every input port drives a buffer of its own. The second stitching of the chains can leave a scan_in port on
-# a flop's SI alone.
-# Clock ports are left alone: their buffer is the tree's root.
+# Every input port drives a buffer (sign-off's electrical check). The second stitching of the chains once left
+# a scan_in port on a flop's SI alone (run signoff-1), so a port none of whose sinks is a buffer or a hold
+# buffer gets one. Clock ports are left alone: their buffer is the tree's root.
+# Names carry no brackets: a bracket in an instance or net name made here is escaped by write_spef and is then
+# not found by read_spef, which left 190 port nets without parasitics in run eco-3.
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -75,17 +80,24 @@ foreach bterm [$block getBTerms] {
     }
     set net [$bterm getNet]
     set sinks [$net getITerms]
-    if {[llength $sinks] == 1 && [regexp {^BUF} [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
-        continue
-    }
     if {[llength $sinks] == 0} {
         continue
     }
-    set buffer [odb::dbInst_create $block $port_master "eco_port_buffer_[$bterm getName]"]
+    set buffered 0
+    foreach sink $sinks {
+        if {[regexp {^(BUF|HB)} [[[$sink getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set port_name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $port_master "eco_port_buffer_$port_name"]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "eco_port_net_[$bterm getName]"]
+    set output [odb::dbNet_create $block "eco_port_net_$port_name"]
     foreach sink $sinks {
         $sink disconnect
         $sink connect $output
@@ -98,7 +110,8 @@ foreach bterm [$block getBTerms] {
 # scan_en left the flow unbuffered, because placement repair saw it held at 0 by func.sdc. repair_design now
 # builds its tree and mends every other slew and capacitance miss.
 repair_design -verbose
-repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -max_buffer_percent 10 -verbose
+# Every signal wire is routed again below, so each net's delay changes a little; the margins leave room for it.
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -max_buffer_percent 10 -verbose
 
 # Cells that the repair left alone are locked while the new and resized ones are legalised, so that their
 # neighbours keep their places and wires. A cell that finds no legal site frees the locked cells within a small
@@ -188,11 +201,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the extraction below. extract_parasitics rewrites every wire in order, and
+# drops the router's patch rectangles on the way: pass 4's routed database has 106,844 of them in its DEF, and
+# none once extracted. Run eco-3, written after its extraction, went to sign-off with 14,215 M2 min-area
+# markers, and with 9 short wire ends that the GDS writer drew 6 nm shorter than the database (runs/eco-3.rst).
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 extract_both_corners $::env(RESULTS_DIR)/eco_after.spef
 puts "after the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

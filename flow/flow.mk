@@ -181,7 +181,7 @@ $(STRIP_RESULTS)/4_cts.odb: $(STRIP_RESULTS)/3_place.odb flow/strip_cts_post.tcl
 	$(STRIP_ORFS) do-cts
 
 strip-global-route: $(STRIP_RESULTS)/5_1_grt.odb
-$(STRIP_RESULTS)/5_1_grt.odb: $(STRIP_RESULTS)/4_cts.odb
+$(STRIP_RESULTS)/5_1_grt.odb: $(STRIP_RESULTS)/4_cts.odb flow/grt_repair.tcl
 	$(STRIP_ORFS) do-grt
 
 strip-route: $(STRIP_RESULTS)/5_route.odb
