@@ -92,4 +92,8 @@ export QUAY_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
 ifeq ($(FLOW_VARIANT),strip)
 export POST_GLOBAL_PLACE_TCL =
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/strip_cts_post.tcl
+# The strip's router held at 10 markers from about its seventh iteration to its seventeenth in runs strip-2 and
+# strip-4: shorts of one net with the notch's routing obstruction at y = 101.25 um, and M4 spacing beside the
+# pins of the two list macros (runs/strip-4.rst). It stops after 12 iterations with those markers listed.
+export DETAILED_ROUTE_END_ITERATION = 12
 endif

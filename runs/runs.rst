@@ -204,3 +204,33 @@ Runs
      - not finished
      - not reported
      - 54.1% of the strip's free L
+   * - eco-3
+     - 089486e, on pass 4
+     - ECO to GDS (set aside: database written after extraction)
+     - -19.0 (SS, extracted)
+     - -19.0
+     - +5.96 (FF, in the session)
+     - 0
+     - 0 router markers; sign-off read 14,215 M2 min-area markers
+     - not reported
+     - not reported
+   * - strip-3
+     - 089486e, 15 ps margin at global route; repeat at 5 ps
+     - global route
+     - -80.9; repeat -0.18 (global route)
+     - -928; repeat -0.18
+     - +5.14; repeat +5.05
+     - 0
+     - not routed in this run
+     - not reported
+     - 54.1% of the strip's free L
+   * - strip-4
+     - 55e0ea7, from strip-3's repeat
+     - detailed route, stopped in iteration 17
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 10 router markers from iteration 4 to 16
+     - not reported
+     - 54.1% of the strip's free L
