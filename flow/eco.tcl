@@ -1,6 +1,7 @@
-# TIMING ECO ON THE ROUTED DATABASE (make -f flow/flow.mk eco)
-# The last setup and hold misses are repaired with extracted parasitics on 6_1_fill.odb, the changed nets are
-# routed again, and the result replaces 6_1_fill.odb, from which the final report and the GDS are made again.
+# TIMING ECO ON THE ROUTED DATABASE (make -f flow/flow.mk eco, second session)
+# The last setup and hold misses are repaired with extracted parasitics on 6_1_fill.odb (from
+# flow/eco_extract.tcl), only the nets that the repair changes are routed again, and the result replaces
+# 6_1_fill.odb, from which the final report and the GDS are made again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -9,22 +10,18 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(QUAY_SDC)
 set_propagated_clock [all_clocks]
-# The same delay cells as the main flow (flow/cts_post.tcl). With HB3 and HB4 free as well, run eco-3 put 111
-# HB4 cells (140 to 190 ps each at SS) on hold paths, two of them on one setup path to a macro, which then
-# missed setup by 19 ps after routing (runs/eco-3.rst).
+# The flow's cell list and the same delay cells as the main flow (flow/cts_post.tcl). load_design sets no
+# dont-use cells: the flow's own steps each call set_dont_use. Without it, runs eco-3 and eco-4 could use every
+# cell of the library, and all their hold buffers were HB4xp67 (140 to 200 ps each at SS), two of them on one
+# setup path to a macro, which then missed setup by 19.0 and 12.9 ps after routing (runs/eco-3.rst, eco-4.rst).
+set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_*}]
 
 # PARASITICS
 # The platform has one set of extraction rules, so both corners read the same SPEF.
-proc extract_both_corners {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
 }
-extract_both_corners $::env(RESULTS_DIR)/eco_before.spef
 puts "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -37,7 +34,8 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_
     exit 0
 }
 
-# The pins and places of every net, to find the nets that the repair touches.
+# The pins, places, cells and orientations of every net, to find the nets that the repair touches: a resized
+# cell's pins have new shapes, so its nets are routed again too.
 proc net_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -46,7 +44,8 @@ proc net_signatures {} {
         }
         set pins {}
         foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]:[$inst getOrient]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -186,14 +185,20 @@ dict for {name pins} $after {
 puts "nets changed by the ECO: $rerouted"
 global_route -end_incremental
 
-# The detailed router takes every net that has a guide, and after the incremental global route every net has
-# one, so wires left in place would meet their own new copies (847,096 markers in the first pass of eco-2).
-# Every signal wire goes, and the router works from the updated guides.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Only the changed nets lose their wires; every other net keeps the wires of the routed database. In run eco-3
+# every signal wire was routed again, and the new wiring cost up to 19 ps of setup on paths the repair had not
+# touched; in eco-4 12.9 ps (runs/eco-4.rst).
+set destroyed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
     }
 }
+puts "wires removed from changed nets: $destroyed"
 
 # DETAILED ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
@@ -208,7 +213,12 @@ check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
-extract_both_corners $::env(RESULTS_DIR)/eco_after.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_after.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
+}
 puts "after the ECO"
 report_worst_slack -max
 report_worst_slack -min

@@ -234,3 +234,13 @@ Runs
      - 10 router markers from iteration 4 to 16
      - not reported
      - 54.1% of the strip's free L
+   * - eco-4
+     - 55e0ea7, on pass 4
+     - ECO to GDS, every signal net routed again
+     - -12.9 (SS, extracted)
+     - -12.9
+     - met (FF)
+     - 0
+     - 0 router markers, routing, LVS and DRC pass
+     - not reported
+     - not reported
