@@ -185,20 +185,51 @@ dict for {name pins} $after {
 puts "nets changed by the ECO: $rerouted"
 global_route -end_incremental
 
-# Only the changed nets lose their wires; every other net keeps the wires of the routed database. In run eco-3
-# every signal wire was routed again, and the new wiring cost up to 19 ps of setup on paths the repair had not
-# touched; in eco-4 12.9 ps (runs/eco-4.rst).
-set destroyed 0
+# Only the changed nets and the nets around the changed cells lose their wires; every other net keeps the wires
+# of the routed database. In runs eco-3 and eco-4 every signal wire was routed again, and the new wiring cost
+# 19.0 and 12.9 ps of setup on one path that the repair had judged met (runs/eco-4.rst). In the first start of
+# eco-5, with only the changed nets freed, the router stopped with DRT-1231 on the SI pin of a flip-flop whose
+# old wires left it no access point beside a new cell; so every net of every cell within 2 um of a new,
+# resized or moved cell is routed again as well.
+set window [expr {round(2.0 * $dbu)}]
+set freed_nets [dict create]
 dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
+        dict set freed_nets $name 1
+    }
+}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]
+            || [dict get $placed_before $name] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
+        lappend touched [$inst getBBox]
+    }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach t $touched {
+        if {[$box xMax] >= [$t xMin] - $window && [$box xMin] <= [$t xMax] + $window
+                && [$box yMax] >= [$t yMin] - $window && [$box yMin] <= [$t yMax] + $window} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set freed_nets [$net getName] 1
+                }
+            }
+            break
         }
     }
 }
-puts "wires removed from changed nets: $destroyed"
+set destroyed 0
+foreach name [dict keys $freed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "nets freed around [llength $touched] new, resized or moved cells: [dict size $freed_nets], wires removed: $destroyed"
 
 # DETAILED ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
