@@ -48,7 +48,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - high
      - Macros at the arms' outer ends leave contiguous logic bands next to the elbow; each region at most 60% placed density, hold buffers included.
      - placement run reporting density per region; CI floorplan check
-     - open: with the macro halos merged, the base's placed densities are 57.3%, 64.3% and 57.4% and its routed ones 68.9%, 72.9% and 66.8% (run signoff-3, ``make density-report``); the strip's are 65.7%, 78.7% and 75.8% after global route (run strip-2). The base routes with zero router markers at these densities; the strip's router had not finished. Listed in signoff/pending
+     - open: with the macro halos merged, the base's placed densities are 57.3%, 64.3% and 57.4% and its routed ones 68.9%, 72.9% and 66.8% (run signoff-3, ``make density-report``); the strip's are 65.7%, 78.7% and 75.8% after global route (run strip-2). The base routes with zero router markers at these densities. The strip's router held at 10 markers in runs strip-2 and strip-4, and both kinds sit where the strip is densest: one net along the notch's south wall and M4 wires at the list macros' pin edge in the southeast region (runs/strip-4.rst). The strip's runs therefore support the specification's 60%, and the rule stands. Listed in signoff/pending
    * - DR-7
      - Hold buffering of 1,782 SRAM inputs adds about four points of utilisation, and the stage at which utilisation is measured was not stated.
      - medium
