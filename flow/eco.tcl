@@ -1,7 +1,6 @@
-# TIMING ECO ON THE ROUTED DATABASE (make -f flow/flow.mk eco, second session)
-# The last setup and hold misses are repaired with extracted parasitics on 6_1_fill.odb (from
-# flow/eco_extract.tcl), only the nets that the repair changes are routed again, and the result replaces
-# 6_1_fill.odb, from which the final report and the GDS are made again.
+# TIMING ECO ON THE ROUTED DATABASE (make -f flow/flow.mk eco)
+# The last setup and hold misses are repaired with extracted parasitics on 6_1_fill.odb, the changed nets are
+# routed again, and the result replaces 6_1_fill.odb, from which the final report and the GDS are made again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -19,9 +18,15 @@ unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_*}]
 
 # PARASITICS
 # The platform has one set of extraction rules, so both corners read the same SPEF.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+proc extract_both_corners {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
+extract_both_corners $::env(RESULTS_DIR)/eco_before.spef
 puts "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -34,8 +39,7 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_
     exit 0
 }
 
-# The pins, places, cells and orientations of every net, to find the nets that the repair touches: a resized
-# cell's pins have new shapes, so its nets are routed again too.
+# The pins and places of every net, to find the nets that the repair touches.
 proc net_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -44,8 +48,7 @@ proc net_signatures {} {
         }
         set pins {}
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]:[$inst getOrient]"
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -185,51 +188,14 @@ dict for {name pins} $after {
 puts "nets changed by the ECO: $rerouted"
 global_route -end_incremental
 
-# Only the changed nets and the nets around the changed cells lose their wires; every other net keeps the wires
-# of the routed database. In runs eco-3 and eco-4 every signal wire was routed again, and the new wiring cost
-# 19.0 and 12.9 ps of setup on one path that the repair had judged met (runs/eco-4.rst). In the first start of
-# eco-5, with only the changed nets freed, the router stopped with DRT-1231 on the SI pin of a flip-flop whose
-# old wires left it no access point beside a new cell; so every net of every cell within 2 um of a new,
-# resized or moved cell is routed again as well.
-set window [expr {round(2.0 * $dbu)}]
-set freed_nets [dict create]
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        dict set freed_nets $name 1
-    }
-}
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed_before $name]
-            || [dict get $placed_before $name] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
-        lappend touched [$inst getBBox]
-    }
-}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach t $touched {
-        if {[$box xMax] >= [$t xMin] - $window && [$box xMin] <= [$t xMax] + $window
-                && [$box yMax] >= [$t yMin] - $window && [$box yMin] <= [$t yMax] + $window} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set freed_nets [$net getName] 1
-                }
-            }
-            break
-        }
-    }
-}
-set destroyed 0
-foreach name [dict keys $freed_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+# The detailed router takes every net that has a guide, and after the incremental global route every net has
+# one, so wires left in place would meet their own new copies (847,096 markers in the first pass of eco-2).
+# Every signal wire goes, and the router works from the updated guides.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr destroyed
     }
 }
-puts "nets freed around [llength $touched] new, resized or moved cells: [dict size $freed_nets], wires removed: $destroyed"
 
 # DETAILED ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
@@ -244,12 +210,7 @@ check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_after.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
-}
+extract_both_corners $::env(RESULTS_DIR)/eco_after.spef
 puts "after the ECO"
 report_worst_slack -max
 report_worst_slack -min

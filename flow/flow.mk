@@ -141,7 +141,6 @@ scan-broken-chain:
 # Repairs what is left on the routed database (flow/eco.tcl), then makes the final report and GDS again.
 .PHONY: eco
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) do-6_report do-gds
 

@@ -48,4 +48,4 @@ The one miss is the same endpoint in eco-3 and eco-4, ``u_candidate_sorter.evict
 
 Two HB4xp67 cells in eco-4 too, although the ECO freed only HB1 and HB2: ``load_design`` sets no dont-use cells (each of the flow's own steps calls ``set_dont_use`` itself), so the ECO sessions could use every cell of the library, and the repair took the slowest delay cell for all 113 hold buffers. The netlist of eco-4 differs from pass 4 in HB4xp67 (113 new) and in threshold-voltage swaps; no other cell of the flow's dont-use list appeared. The ECO now calls ``set_dont_use`` with the flow's list before freeing HB1 and HB2.
 
-The second cause of the miss is the full reroute: every net got new wires, and the repair had judged setup before routing. The ECO was therefore split into two sessions (``flow/eco_extract.tcl`` writes the SPEF; ``flow/eco.tcl`` loads the routed database untouched, reads it, repairs, and removes the wires of the changed nets only), so that the router keeps every other net's wires. Run eco-5 is that ECO on pass 4.
+The second cause of the miss is the full reroute: every net got new wires, and the repair had judged setup before routing. Run eco-5 tried an ECO that keeps the untouched wires and stopped three times in its router (runs/eco-5.rst); run eco-6 is eco-4's form with ``set_dont_use``.

@@ -244,3 +244,23 @@ Runs
      - 0 router markers, routing, LVS and DRC pass
      - not reported
      - not reported
+   * - signoff-5 (eco-4)
+     - 800945c (sign-off), layout of eco-4
+     - GDS, whole sign-off in func and shift, recorded
+     - -12.9 (SS, extracted)
+     - -12.9
+     - +4.7 (FF)
+     - 0
+     - 0 router markers, 0 deck markers in 89 windows
+     - 65,822 placed
+     - 9,541.9
+   * - eco-5
+     - 4851ffe, 800945c, on pass 4
+     - ECO keeping untouched wires; router stopped three times (DRT-1231)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not finished
+     - not reported
+     - not reported

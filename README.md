@@ -2,34 +2,37 @@
 
 Quay-NMS is the rotated 3-D box decode and non-maximum suppression block of the lidar perception chip. It takes the detection head's bird's-eye-view maps on a 128-bit AXI4-Stream, one cell per cycle at 1.1 GHz, picks the 3x3 local maxima of three class heatmaps, keeps the best 512 candidates of a frame in score buckets, decodes each into a rotated box, and runs greedy suppression with an exact rotated intersection. Kept boxes leave on a second stream in the fusion cluster's 800 MHz clock, with one trailer per frame. It is implemented flat in ASAP7 with 23 fakeram macros, in an L-shaped outline whose northeast quarter belongs to the voxelizer.
 
-![Routed base layout, run signoff-3](runs/signoff-3.png)
+![Routed base layout, run signoff-5 (ECO run eco-4)](runs/signoff-5.png)
 
 The design is one level: there is no hierarchy of hardened blocks, so there is no flat-versus-hierarchical timing to compare. It comes in two outlines with the same frozen netlist: `quay_nms-base`, and `quay_nms-strip`, whose notch is 10.8 um wider to the west (doc/integration.rst, "Two outlines").
 
 ## Status
 
-Version 1.0, figures from commit f52788c (layout) and the runs named below. Neither outline is signed off.
+Version 1.0. The base's figures come from run signoff-5 (recorded with `--record` in `runs/signoff.csv`), made by signoff 1.6d at commit 800945c on the layout of ECO run eco-4: pass 4 of the flow (commit f52788c) and the ECO stage as it stood at commit 55e0ea7. Neither outline is signed off.
 
-- **quay_nms-base** is routed to GDS with zero router markers, and 26 of sign-off's checks pass on it (run signoff-3, `runs/eco-2.rst`), among them routing, LVS, DRC, clocks, crossings, equiv, rtl, gatesim, power, IR, coverage and mutants. Open: setup -6.1 ps at SS on 5 endpoints, hold -7.2 ps at FF on 4 endpoints, and one pin 4.3 ps over the slew limit. The ECO stage meant for them was stopped before its detailed route ended. Run signoff-4 repeated it on the same layout with `--record` (`runs/signoff.csv`) and ends in SIGNOFF OPEN: every check passes but slack and electrical, whose misses stand in `signoff/pending`.
-- **quay_nms-strip** reached global routing with no overflow, setup -0.18 ps and hold +5.05 ps (run strip-2). Its detailed router was killed out of memory at 10 markers, while three runs shared the machine. A second start alone on 14 threads did not end before this release, so the strip has no routed database and no sign-off run.
-- Release 1.0 is this commit. `make signoff` was not run in one piece from a clean checkout. Its stages were run one by one in this session (`runs/runs.rst`), so this table is not yet shown to be reproduced by it.
+- **quay_nms-base** ends in SIGNOFF OPEN: 27 checks pass, among them routing (0 router markers), LVS, DRC, parasitics, clocks, electrical, crossings, equiv, rtl, gatesim, power, IR, coverage and mutants. One miss is left, in `signoff/pending`: setup at SS is -12.9 ps on one endpoint of 22,452, a macro write-data input behind two HB4xp67 hold buffers that the ECO session could use because it set no dont-use cells (`runs/eco-4.rst`). Hold is met (+4.7 ps at FF).
+- The ECO stage in this commit adds that missing `set_dont_use` to the form of eco-4 (run eco-6). An ECO that keeps the untouched wires stopped three times with DRT-1231 on one flip-flop pin (`runs/eco-5.rst`).
+- **quay_nms-strip** has no routed database. Its global route is clean (setup -0.18 ps, hold +5.05 ps, run strip-3). Its router held at 10 markers in runs strip-2 and strip-4, along the notch's south wall and beside the pin edge of the two list macros, where the strip's placement is densest (`runs/strip-4.rst`). The router now stops after 12 iterations for the strip. The last strip run was stopped to give the base's ECO the memory, so the strip has no sign-off run and no views.
+- Release 1.0 is this commit. `make signoff` was not run in one piece from a clean checkout, and this table is not shown to be reproduced by it: each stage was run on its own (`runs/runs.rst`), and the ECO stage committed here is not the one that made eco-4.
 
 | Target (specification) | base | strip | Source |
 |---|---|---|---|
-| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | -6.1 ps at SS (5 endpoints, TNS -20.0 ps), extracted; **open** | -0.18 ps at global route; not routed | signoff-3, strip-2 |
-| hold at SS and FF, 10 ps uncertainty | -7.2 ps at FF (4 endpoints); **open** | +5.05 ps at global route | signoff-3, strip-2 |
-| shift mode, setup and hold | setup met; hold -7.2 ps (same endpoints as func) | not run | signoff-3 |
-| clock skew and port registers within 5% of the mean arrival | clocks check passes (87.5 ps skew at SS, port registers within 30.1 ps against 45.5 ps) | not run | signoff-4 |
-| clock pin slew at most 60 ps at typical | passes (54.4 ps worst) | not run | signoff-4 |
-| slew, capacitance | one pin at 324.3 ps against 320 ps; **open** | not run | signoff-3 |
-| routing, LVS, DRC | 0 router markers, LVS and DRC pass (DRC in 89 of 441 windows) | router killed at 10 markers | signoff-3, strip-2 |
+| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | -12.9 ps at SS on 1 endpoint, extracted; **open** | -0.18 ps at global route; not routed | signoff-5, strip-3 |
+| hold at SS and FF, 10 ps uncertainty | met: +4.7 ps at FF, +28.1 ps at SS | +5.05 ps at global route | signoff-5, strip-3 |
+| shift mode, setup and hold | met: setup +410 ps at SS, hold +4.7 ps at FF | not run | signoff-5 |
+| clock skew and port registers within 5% of the mean arrival | clocks check passes (91.0 ps skew at SS, port registers within 31.0 ps against 45.5 ps) | not run | signoff-5 |
+| clock pin slew at most 60 ps at typical | passes (52.7 ps worst) | not run | signoff-5 |
+| slew, capacitance | pass | not run | signoff-5 |
+| routing, LVS, DRC | 0 router markers, LVS and DRC pass (DRC in 89 of 441 windows) | router held at 10 markers | signoff-5, strip-4 |
 | utilisation 50% at base, 54% after the strip | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
-| region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/66.8%; **open** | 65.7/78.7/75.8% at global route; **open** | `make density-report` |
-| static IR drop 3% per rail, fed at the top's M8 crossings | 2.32% at 144.7 mW | not run | signoff-4 |
+| region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.1%; **open** | 65.7/78.7/75.8% at global route; **open** | `make density-report` (signoff-5 layout) |
+| static IR drop 3% per rail, fed at the top's M8 crossings | 2.32% at 144.7 mW | not run | signoff-5 |
 | strip free of cells, wires and vias; kept pins unchanged | not applicable | free after global route; 284 kept pins equal the base's | `scripts/check_layout.tcl`, design review S-1 |
 | workload decided within 35,000 cycles, no input stall | 24,459 cycles, 0 stall cycles | same netlist | bench |
 | about 48,000 cells | 56,185 after synthesis with `CLIP_UNITS = 1` | same netlist | synthesis |
-| bench, coverage, mutants, rtl, equiv, gatesim | all pass; coverage 99.84% of lines, 99.89% of branches; three mutants survive, argued in doc/verification.rst | not run | signoff-3 |
+| bench, coverage, mutants, rtl, equiv, gatesim | all pass; coverage 99.84% of lines, 99.89% of branches; three mutants survive, argued in doc/verification.rst | not run | signoff-5 |
+
+The own checks on the signoff-5 layout pass (`make check-layout clock-tree-report check-feed-points density-report scan-shift`, all 8 chains flushed), except that the region densities stay above 60%.
 
 ## RTL freeze
 
@@ -39,11 +42,14 @@ The RTL is frozen from commit 129bafa. One change was made since, with its reaso
 
 Open items stand in `signoff/pending`. Known weaknesses:
 
-- The base misses setup by 6.1 ps and hold by 7.2 ps on a few endpoints. The ECO stage that should take them now routes every signal net again from the updated guides, which costs a full detailed route, and it has not yet run to its end.
-- The strip outline has no routed database: its router was killed out of memory.
-- Region densities are above the plan's 60% in both outlines, most in the elbow. The base routes clean at them.
-- Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row); `make check-pin-order` stands in.
-- The macro clock buffers are meant to clock each macro up to 40 ps before the registers; they arrive 14 to 21 ps after the registers' mean (`scripts/report_clock_tree.tcl`), and most remaining hold misses are inputs of one store macro.
+- The base misses setup by 12.9 ps on one macro input (run signoff-5). The ECO stage routes every signal net again, which costs a full detailed route (about 45 minutes on 12 threads) and changes the wiring of paths that the repair did not touch; the form that keeps untouched wires stopped with DRT-1231, cause not found (`runs/eco-5.rst`).
+- The ECO stage as committed (eco-4's form with `set_dont_use`) has not yet given a sign-off run of its own.
+- The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
+- The strip outline has no routed database: its router holds at 10 markers where its placement is densest, and the cure (a lower density cap under the notch wall and in the southeast channel) needs the strip's placement again.
+- Region densities are above the plan's 60% in both outlines, most in the elbow. The base routes clean at them; the strip does not.
+- Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
+- The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-5 layout they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`).
+- The hand-off views were built from the pass-2 database; they have not been rebuilt from signoff-5's layout (see doc/integration.rst).
 - Three mutants survive. doc/verification.rst argues from the RTL that none can reach the ports; the formal attempts on one of them were undecided.
 - The rtl check rests 237 to 359 compare points on random cycles, and the moved registers are listed under `[[retimed]]` (`runs/rtl-1.rst`).
 - The clipping unit's intersection is within about 0.4% of the larger box's area of the true area, not of the smaller one's (doc/specification.rst, "Intersection area").
