@@ -49,7 +49,7 @@ Open items stand in `signoff/pending`. Known weaknesses:
 - Region densities are above the plan's 60% in both outlines, most in the elbow. The base routes clean at them; the strip does not.
 - Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
 - The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-5 layout they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`).
-- The hand-off views were built from the pass-2 database; they have not been rebuilt from signoff-5's layout (see doc/integration.rst).
+- The hand-off views of the base were rebuilt from signoff-5's layout (figures in doc/integration.rst); the strip has none.
 - Three mutants survive. doc/verification.rst argues from the RTL that none can reach the ports; the formal attempts on one of them were undecided.
 - The rtl check rests 237 to 359 compare points on random cycles, and the moved registers are listed under `[[retimed]]` (`runs/rtl-1.rst`).
 - The clipping unit's intersection is within about 0.4% of the larger box's area of the true area, not of the smaller one's (doc/specification.rst, "Intersection area").
