@@ -264,3 +264,13 @@ Runs
      - not finished
      - not reported
      - not reported
+   * - eco-6
+     - 4b8b651, on pass 4
+     - ECO, detailed route not finished at the release
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 3,980 markers after the router's third pass
+     - not reported
+     - not reported

@@ -11,7 +11,7 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 Version 1.0. The base's figures come from run signoff-5 (recorded with `--record` in `runs/signoff.csv`), made by signoff 1.6d at commit 800945c on the layout of ECO run eco-4: pass 4 of the flow (commit f52788c) and the ECO stage as it stood at commit 55e0ea7. Neither outline is signed off.
 
 - **quay_nms-base** ends in SIGNOFF OPEN: 27 checks pass, among them routing (0 router markers), LVS, DRC, parasitics, clocks, electrical, crossings, equiv, rtl, gatesim, power, IR, coverage and mutants. One miss is left, in `signoff/pending`: setup at SS is -12.9 ps on one endpoint of 22,452, a macro write-data input behind two HB4xp67 hold buffers that the ECO session could use because it set no dont-use cells (`runs/eco-4.rst`). Hold is met (+4.7 ps at FF).
-- The ECO stage in this commit adds that missing `set_dont_use` to the form of eco-4 (run eco-6). An ECO that keeps the untouched wires stopped three times with DRT-1231 on one flip-flop pin (`runs/eco-5.rst`).
+- The ECO stage in this commit adds that missing `set_dont_use` to the form of eco-4. Its run on pass 4 (eco-6, `runs/eco-6.rst`) had not finished its detailed route when this release was made, so it has no sign-off figures. An ECO that keeps the untouched wires stopped three times with DRT-1231 on one flip-flop pin (`runs/eco-5.rst`).
 - **quay_nms-strip** has no routed database. Its global route is clean (setup -0.18 ps, hold +5.05 ps, run strip-3). Its router held at 10 markers in runs strip-2 and strip-4, along the notch's south wall and beside the pin edge of the two list macros, where the strip's placement is densest (`runs/strip-4.rst`). The router now stops after 12 iterations for the strip. The last strip run was stopped to give the base's ECO the memory, so the strip has no sign-off run and no views.
 - Release 1.0 is this commit. `make signoff` was not run in one piece from a clean checkout, and this table is not shown to be reproduced by it: each stage was run on its own (`runs/runs.rst`), and the ECO stage committed here is not the one that made eco-4.
 
