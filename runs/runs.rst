@@ -264,13 +264,13 @@ Runs
      - not finished
      - not reported
      - not reported
-   * - eco-6
-     - 4b8b651, on pass 4
-     - ECO, detailed route not finished at the release
-     - not reached
-     - not reached
-     - not reached
+   * - signoff-6 (eco-6)
+     - bff603e (sign-off), ECO stage of 4b8b651 on pass 4
+     - GDS, whole sign-off in func and shift, recorded
+     - +6.2 (SS, extracted)
      - 0
-     - 3,980 markers after the router's third pass
-     - not reported
-     - not reported
+     - +6.0 (FF)
+     - 0
+     - 0 router markers, LVS and DRC pass; 19 pins over the slew limit at FF
+     - 65,823 placed
+     - 9,538.7

@@ -2,37 +2,35 @@
 
 Quay-NMS is the rotated 3-D box decode and non-maximum suppression block of the lidar perception chip. It takes the detection head's bird's-eye-view maps on a 128-bit AXI4-Stream, one cell per cycle at 1.1 GHz, picks the 3x3 local maxima of three class heatmaps, keeps the best 512 candidates of a frame in score buckets, decodes each into a rotated box, and runs greedy suppression with an exact rotated intersection. Kept boxes leave on a second stream in the fusion cluster's 800 MHz clock, with one trailer per frame. It is implemented flat in ASAP7 with 23 fakeram macros, in an L-shaped outline whose northeast quarter belongs to the voxelizer.
 
-![Routed base layout, run signoff-5 (ECO run eco-4)](runs/signoff-5.png)
+![Routed base layout, run signoff-6 (ECO run eco-6)](runs/signoff-6.png)
 
 The design is one level: there is no hierarchy of hardened blocks, so there is no flat-versus-hierarchical timing to compare. It comes in two outlines with the same frozen netlist: `quay_nms-base`, and `quay_nms-strip`, whose notch is 10.8 um wider to the west (doc/integration.rst, "Two outlines").
 
 ## Status
 
-Version 1.0. The base's figures come from run signoff-5 (recorded with `--record` in `runs/signoff.csv`), made by signoff 1.6d at commit 800945c on the layout of ECO run eco-4: pass 4 of the flow (commit f52788c) and the ECO stage as it stood at commit 55e0ea7. Neither outline is signed off.
+Version 1.0. The base's figures come from run signoff-6 (signoff 1.6d, recorded with `--record` in `runs/signoff.csv`, started at commit bff603e) on the layout of ECO run eco-6: pass 4 of the flow (commit f52788c) and the ECO stage of this release. Neither outline is signed off.
 
-- **quay_nms-base** ends in SIGNOFF OPEN: 27 checks pass, among them routing (0 router markers), LVS, DRC, parasitics, clocks, electrical, crossings, equiv, rtl, gatesim, power, IR, coverage and mutants. One miss is left, in `signoff/pending`: setup at SS is -12.9 ps on one endpoint of 22,452, a macro write-data input behind two HB4xp67 hold buffers that the ECO session could use because it set no dont-use cells (`runs/eco-4.rst`). Hold is met (+4.7 ps at FF).
-- The ECO stage in this commit adds that missing `set_dont_use` to the form of eco-4. Its run on pass 4 (eco-6, `runs/eco-6.rst`) had not finished its detailed route when this release was made, so it has no sign-off figures. An ECO that keeps the untouched wires stopped three times with DRT-1231 on one flip-flop pin (`runs/eco-5.rst`).
+- **quay_nms-base**: setup and hold are met in both modes at every corner (setup +6.2 ps at SS, hold +6.0 ps at FF), and routing, LVS, DRC, parasitics, clocks, crossings, equiv, rtl, gatesim, power, IR, coverage, mutants and goals pass. signoff-6 ends SIGNOFF FAIL on two items: 19 pins over the 320 ps slew limit at FF (worst 324.9 ps, now in `signoff/pending`), and the slack row of `signoff/pending`, which the run read before it was removed since nothing failed under it. The own checks pass on this layout (`make check-layout clock-tree-report check-feed-points density-report scan-shift`), except that region densities stay above 60%.
+- The run before it, signoff-5 on eco-4, passed electrical and missed setup by 12.9 ps on one endpoint behind HB4xp67 hold buffers (`runs/eco-4.rst`); the ECO stage now sets the flow's dont-use list. An ECO that keeps untouched wires stopped three times with DRT-1231 (`runs/eco-5.rst`).
 - **quay_nms-strip** has no routed database. Its global route is clean (setup -0.18 ps, hold +5.05 ps, run strip-3). Its router held at 10 markers in runs strip-2 and strip-4, along the notch's south wall and beside the pin edge of the two list macros, where the strip's placement is densest (`runs/strip-4.rst`). The router now stops after 12 iterations for the strip. The last strip run was stopped to give the base's ECO the memory, so the strip has no sign-off run and no views.
-- Release 1.0 is this commit. `make signoff` was not run in one piece from a clean checkout, and this table is not shown to be reproduced by it: each stage was run on its own (`runs/runs.rst`), and the ECO stage committed here is not the one that made eco-4.
+- Release 1.0 is this commit. `make signoff` was not run in one piece from a clean checkout, so this table is not shown to be reproduced by it; each stage was run on its own (`runs/runs.rst`).
 
 | Target (specification) | base | strip | Source |
 |---|---|---|---|
-| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | -12.9 ps at SS on 1 endpoint, extracted; **open** | -0.18 ps at global route; not routed | signoff-5, strip-3 |
-| hold at SS and FF, 10 ps uncertainty | met: +4.7 ps at FF, +28.1 ps at SS | +5.05 ps at global route | signoff-5, strip-3 |
-| shift mode, setup and hold | met: setup +410 ps at SS, hold +4.7 ps at FF | not run | signoff-5 |
-| clock skew and port registers within 5% of the mean arrival | clocks check passes (91.0 ps skew at SS, port registers within 31.0 ps against 45.5 ps) | not run | signoff-5 |
-| clock pin slew at most 60 ps at typical | passes (52.7 ps worst) | not run | signoff-5 |
-| slew, capacitance | pass | not run | signoff-5 |
-| routing, LVS, DRC | 0 router markers, LVS and DRC pass (DRC in 89 of 441 windows) | router held at 10 markers | signoff-5, strip-4 |
+| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: +6.2 ps at SS, extracted | -0.18 ps at global route; not routed | signoff-6, strip-3 |
+| hold at SS and FF, 10 ps uncertainty | met: +6.0 ps at FF, +29.5 ps at SS | +5.05 ps at global route | signoff-6, strip-3 |
+| shift mode, setup and hold | met: setup +412.6 ps at SS, hold +6.0 ps at FF | not run | signoff-6 |
+| clock skew and port registers within 5% of the mean arrival | clocks check passes (88.2 ps skew at SS, port registers within 30.1 ps against 45.5 ps) | not run | signoff-6 |
+| clock pin slew at most 60 ps at typical | passes (51.3 ps worst) | not run | signoff-6 |
+| slew, capacitance | 19 pins at FF up to 324.9 ps against 320 ps; **open** | not run | signoff-6 |
+| routing, LVS, DRC | 0 router markers, LVS and DRC pass (DRC in 89 of 441 windows) | router held at 10 markers | signoff-6, strip-4 |
 | utilisation 50% at base, 54% after the strip | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
-| region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.1%; **open** | 65.7/78.7/75.8% at global route; **open** | `make density-report` (signoff-5 layout) |
-| static IR drop 3% per rail, fed at the top's M8 crossings | 2.32% at 144.7 mW | not run | signoff-5 |
+| region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.1%; **open** | 65.7/78.7/75.8% at global route; **open** | `make density-report` (signoff-6 layout) |
+| static IR drop 3% per rail, fed at the top's M8 crossings | 2.32% at 144.7 mW | not run | signoff-6 |
 | strip free of cells, wires and vias; kept pins unchanged | not applicable | free after global route; 284 kept pins equal the base's | `scripts/check_layout.tcl`, design review S-1 |
 | workload decided within 35,000 cycles, no input stall | 24,459 cycles, 0 stall cycles | same netlist | bench |
 | about 48,000 cells | 56,185 after synthesis with `CLIP_UNITS = 1` | same netlist | synthesis |
-| bench, coverage, mutants, rtl, equiv, gatesim | all pass; coverage 99.84% of lines, 99.89% of branches; three mutants survive, argued in doc/verification.rst | not run | signoff-5 |
-
-The own checks on the signoff-5 layout pass (`make check-layout clock-tree-report check-feed-points density-report scan-shift`, all 8 chains flushed), except that the region densities stay above 60%.
+| bench, coverage, mutants, rtl, equiv, gatesim | all pass; coverage 99.84% of lines, 99.89% of branches; three mutants survive, argued in doc/verification.rst | not run | signoff-6 |
 
 ## RTL freeze
 
@@ -42,14 +40,13 @@ The RTL is frozen from commit 129bafa. One change was made since, with its reaso
 
 Open items stand in `signoff/pending`. Known weaknesses:
 
-- The base misses setup by 12.9 ps on one macro input (run signoff-5). The ECO stage routes every signal net again, which costs a full detailed route (about 45 minutes on 12 threads) and changes the wiring of paths that the repair did not touch; the form that keeps untouched wires stopped with DRT-1231, cause not found (`runs/eco-5.rst`).
-- The ECO stage as committed (eco-4's form with `set_dont_use`) has not yet given a sign-off run of its own.
+- The base has 19 pins 4.9 ps over the slew limit at FF after its ECO (run signoff-6), cause not yet read. The ECO stage routes every signal net again, which costs a full detailed route (about 45 minutes on 12 threads) and changes the wiring of paths that the repair did not touch; the form that keeps untouched wires stopped with DRT-1231, cause not found (`runs/eco-5.rst`).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
 - The strip outline has no routed database: its router holds at 10 markers where its placement is densest, and the cure (a lower density cap under the notch wall and in the southeast channel) needs the strip's placement again.
 - Region densities are above the plan's 60% in both outlines, most in the elbow. The base routes clean at them; the strip does not.
 - Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
-- The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-5 layout they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`).
-- The hand-off views of the base were rebuilt from signoff-5's layout (figures in doc/integration.rst); the strip has none.
+- The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-5 and signoff-6 layouts they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`).
+- The hand-off views of the base were rebuilt from signoff-5's layout (figures in doc/integration.rst), not yet from signoff-6's; the strip has none.
 - Three mutants survive. doc/verification.rst argues from the RTL that none can reach the ports; the formal attempts on one of them were undecided.
 - The rtl check rests 237 to 359 compare points on random cycles, and the moved registers are listed under `[[retimed]]` (`runs/rtl-1.rst`).
 - The clipping unit's intersection is within about 0.4% of the larger box's area of the true area, not of the smaller one's (doc/specification.rst, "Intersection area").
