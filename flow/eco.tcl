@@ -110,8 +110,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # scan_en left the flow unbuffered, because placement repair saw it held at 0 by func.sdc. repair_design now
-# builds its tree and mends every other slew and capacitance miss.
-repair_design -verbose
+# builds its tree and mends every other slew and capacitance miss. Every signal wire is routed again below, so
+# a net's slew changes a little after the repair: run signoff-6, whose repair had no margin, found 19 pins up to
+# 324.9 ps against the 320 ps limit at FF after the reroute. The repair therefore keeps 10% of the slew and
+# capacitance limits in hand.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Every signal wire is routed again below, so each net's delay changes a little; the margins leave room for it.
 repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -max_buffer_percent 10 -verbose
 
@@ -215,3 +218,5 @@ puts "after the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+report_check_types -max_slew -max_capacitance -violators
