@@ -274,3 +274,13 @@ Runs
      - 0 router markers, LVS and DRC pass; 19 pins over the slew limit at FF
      - 65,823 placed
      - 9,538.7
+   * - strip-5
+     - f4096ec with the caps of runs/strip-5.rst, on the base rebuilt from a clean build folder
+     - global route, stopped by GRT-0116
+     - +22.8 (after the tree)
+     - 0 (after the tree)
+     - +15.0 (after the tree)
+     - 12 (M4 10, M2 1, M6 1)
+     - not routed
+     - not reported
+     - not reported
