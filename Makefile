@@ -39,12 +39,12 @@ OWN_LAYOUT_CHECKS = check-layout clock-tree-report check-feed-points density-rep
 
 # The router and the placer give the same result only at the same thread count, so each stage runs at the
 # count that made the recorded layouts (runs/runs.rst): the base at 8 with its router at 8, the ECOs at 12, the
-# strip at 6 to its global route and 12 for its router.
+# strip at 6 to its tree, 3 for global routing and 12 for its router.
 signoff:
 	$(MAKE) final FLOW_VARIANT=base NUM_CORES=8 ROUTE_CORES=8
 	$(MAKE) eco FLOW_VARIANT=base NUM_CORES=12
 	$(MAKE) strip-cts NUM_CORES=6
-	$(MAKE) strip-global-route NUM_CORES=6
+	$(MAKE) strip-global-route NUM_CORES=3
 	$(MAKE) strip-final NUM_CORES=8 ROUTE_CORES=12
 	$(MAKE) eco FLOW_VARIANT=strip NUM_CORES=12
 	status=0; \

@@ -201,7 +201,12 @@ foreach net [$block getNets] {
 }
 
 # DETAILED ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The strip's router stops after DETAILED_ROUTE_END_ITERATION iterations, as in its main flow (flow/config.mk).
+set route_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -159,30 +159,6 @@ set corner [odb::dbBlockage_create $block [ord::microns_to_dbu 1.08] [ord::micro
     [ord::microns_to_dbu 21.6] [ord::microns_to_dbu 21.6]]
 $corner setMaxDensity 60
 
-# WALL BAND
-# The strip's router held at 10 markers in runs strip-2 and strip-4 (runs/strip-4.rst), among them M3 ends of one
-# net reaching into the notch's routing obstruction from the row under its south wall, at x = 90.9 and 116.96 um,
-# where the strip has lengthened that row. Global placement may fill the eight rows under the wall to 40% only,
-# from the strip wall to the east edge of the list macros. A cap of 50% on the whole channel north of the list
-# macros and u_store_b0_m0 as well (run strip-5) overflowed global routing inside that channel (12 edges, at
-# y = 94 um): the channel carries the east-west wiring between the macros and the elbow, and the cap pushed the
-# cells that serve the macros away from them, so it is not used.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set band_bottom [expr {$notch_bottom - 8 * $row_height}]
-set band_east 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match *u_list_b0* [$inst getName]]} {
-        set band_east [[$inst getBBox] xMax]
-    }
-}
-if {$band_east <= $wall} {
-    error "list macro u_list_b0 not found east of the strip wall"
-}
-set wall_band [odb::dbBlockage_create $block $wall $band_bottom $band_east $notch_bottom]
-$wall_band setMaxDensity 40
-puts [format "wall band %.3f um high from x = %.3f to %.3f um at 40%%" \
-    [ord::dbu_to_microns [expr {$notch_bottom - $band_bottom}]] $strip_wall [ord::dbu_to_microns $band_east]]
-
 # NOTCH WALL PINS
 # The vox_ pins keep their offset from the inner corner, which moves west by the strip width.
 set shift [ord::microns_to_dbu $strip_width]

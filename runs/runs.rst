@@ -284,3 +284,13 @@ Runs
      - not routed
      - not reported
      - not reported
+   * - strip-6
+     - 8bbef1a (the wall band alone), on the same base tree as strip-5
+     - global route and its repair
+     - -73.9 (global route, SS)
+     - -327
+     - +2.6 (FF)
+     - 0
+     - not routed
+     - not reported
+     - not reported
