@@ -294,3 +294,33 @@ Runs
      - not routed
      - not reported
      - not reported
+   * - pass 5
+     - f4096ec, from an empty build folder
+     - GDS (make final, 8 threads, router on 8)
+     - +3.5 (global route, SS)
+     - 0 (global route)
+     - +3.9 (global route, FF)
+     - 0
+     - 0 router markers
+     - not reported
+     - not reported
+   * - eco-7
+     - f450128, on pass 5
+     - ECO to GDS, every signal net routed again, slew margin 10%
+     - +3.8 (SS, extracted in the session)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router markers
+     - not reported
+     - not reported
+   * - signoff-7 (eco-7)
+     - 8e99f97 (sign-off), layout of eco-7
+     - GDS, whole sign-off in func and shift, recorded: SIGNOFF PASS
+     - +3.8 (SS, extracted)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router markers, LVS and DRC pass, no slew or capacitance miss
+     - 65,839 placed
+     - 9,540.1

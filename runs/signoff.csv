@@ -1,19 +1,19 @@
 name,figure,value
 quay_nms-base,bench_decide_cycles,24459
 quay_nms-base,bench_input_stall_cycles,0
-quay_nms-base,cell_area_um2,9538.73
+quay_nms-base,cell_area_um2,9540.1
 quay_nms-base,core_area_um2,40136.1
 quay_nms-base,die_area_um2,41006.2
 quay_nms-base,excepted_endpoints,524
 quay_nms-base,exceptions,13
-quay_nms-base,hold_slack_ns,0.005951
+quay_nms-base,hold_slack_ns,0.005781
 quay_nms-base,max_delays_ns,0.9
 quay_nms-base,period_ns,0.909
-quay_nms-base,power_mw,144.689
-quay_nms-base,setup_slack_ns,0.006177
+quay_nms-base,power_mw,144.693
+quay_nms-base,setup_slack_ns,0.003824
 quay_nms-base,synth_cells,56162
 quay_nms-base,timed_endpoints,45180
-quay_nms-base,wire_length_um,441920
+quay_nms-base,wire_length_um,441844
 quay_nms-strip,bench_decide_cycles,24459
 quay_nms-strip,bench_input_stall_cycles,0
 quay_nms-strip,synth_cells,56162
