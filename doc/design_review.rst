@@ -48,7 +48,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - high
      - Macros at the arms' outer ends leave contiguous logic bands next to the elbow; each region at most 60% placed density, hold buffers included.
      - placement run reporting density per region; CI floorplan check
-     - open: with the macro halos merged, the base's placed densities are 57.3%, 64.3% and 57.4% and its routed ones 68.9%, 72.9% and 66.8% (run signoff-3, ``make density-report``); the strip's are 65.7%, 78.7% and 75.8% after global route (run strip-2). The base routes with zero router markers at these densities. The strip's router held at 10 markers in runs strip-2 and strip-4, and both kinds sit where the strip is densest: one net along the notch's south wall and M4 wires at the list macros' pin edge in the southeast region (runs/strip-4.rst). The strip's runs therefore support the specification's 60%, and the rule stands. Listed in signoff/pending
+     - open: with the macro halos merged, the base's placed densities are 57.3%, 64.3% and 57.4% and its routed ones 68.9%, 72.9% and 67.0% (run signoff-7, ``make density-report``); the strip's are 65.7%, 78.7% and 75.8% after global route (runs strip-2 and strip-7). The base routes with zero router markers at these densities and signs off (run signoff-7). The strip's router held at 10 markers in runs strip-2 and strip-4, and both kinds sit where the strip is densest: one net along the notch's south wall and M4 wires at the list macros' pin edge in the southeast region (runs/strip-4.rst). Two caps for the strip's global placement were tried against them: the wall band with the channel north of the list macros overflowed global routing inside that channel (run strip-5), and the wall band alone left setup 74 ps short after global route (run strip-6). The strip's runs support the specification's 60%, and the rule stands. Listed in signoff/pending
    * - DR-7
      - Hold buffering of 1,782 SRAM inputs adds about four points of utilisation, and the stage at which utilisation is measured was not stated.
      - medium
@@ -60,7 +60,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - medium
      - Port registers are not gated; every gated net is balanced by the tree builder; port skew is checked after the tree.
      - signoff clocks check after the first routed run
-     - passes: port registers are kept off the clock gates in synthesis; gate clusters of two within 30 um and buffers ahead of early gates (``flow/clock_balance.tcl``, runs/cts-5.rst) took the register skew from 160 to 82.7 ps and the port registers to within 32.2 ps of the mean arrival against 45.5 ps (run signoff-2); sign-off's clocks check passes on the base (runs signoff-2 and signoff-3)
+     - passes: port registers are kept off the clock gates in synthesis; gate clusters of two within 30 um and buffers ahead of early gates (``flow/clock_balance.tcl``, runs/cts-5.rst) took the register skew from 160 to 82.7 ps and the port registers to within 32.2 ps of the mean arrival against 45.5 ps (run signoff-2); sign-off's clocks check passes on the base (runs signoff-2, signoff-3 and signoff-7, the last with 89.3 ps of skew and the port registers within 31.6 ps at SS)
    * - DR-9
      - A clock gate enabled only by the group's function stays closed during reset, so registers behind it keep power-up values.
      - high

@@ -118,7 +118,7 @@ The block's 5% OCV derates stay in. Each corner is written in a session of its o
 
 The hand-off SDC files give the top's side of each budget as plain delays against ideal clocks. An input delay is the time that the top may take before the pin, and an output delay the time that it has after the pin, both counted from the mean clock arrival at the block's port registers. The driving cell and loads are the ones that the block was closed with.
 
-From the routed database of run signoff-5 (ECO run eco-4), which is not signed off, ``make views VARIANT=base`` gave these figures (``build/views/base/logs/``). Clock-to-output is read at 4 fF, and setup and hold are the larger of rise and fall.
+From the routed database of run signoff-7 (ECO run eco-7, signed off), ``make views VARIANT=base`` gave these figures (``build/views/base/logs/``). Clock-to-output is read at 4 fF, and setup and hold are the larger of rise and fall.
 
 .. list-table::
    :header-rows: 1
@@ -127,17 +127,17 @@ From the routed database of run signoff-5 (ECO run eco-4), which is not signed o
      - SS
      - FF
    * - mean clock arrival at the registers, ``clk_core`` / ``clk_sys``
-     - 350.7 / 78.1 ps
-     - 229.8 / 54.3 ps
+     - 351.0 / 77.8 ps
+     - 230.1 / 54.0 ps
    * - clock to output, ``m_box_tdata[0]`` / ``m_box_tvalid``
-     - 211.0 / 261.9 ps
-     - 124.1 / 150.5 ps
+     - 210.8 / 264.1 ps
+     - 123.6 / 148.4 ps
    * - setup, ``s_head_tdata[0]`` / ``s_head_tvalid``
-     - -162.2 / 30.1 ps
-     - -133.1 / -13.6 ps
+     - -162.2 / 29.3 ps
+     - -133.3 / -14.5 ps
    * - hold, ``s_head_tdata[0]`` / ``s_head_tvalid``
      - 205.7 / 210.3 ps
-     - 160.5 / 164.7 ps
+     - 160.8 / 164.5 ps
 
 A negative setup figure is a pin whose capture register the clock reaches later than the pin's data; the top counts it from the block's clock pin, with the mean arrival above. The abstract's read-back passed (19 M7 straps for each supply, every port in the LEF, no pin in the keep-out).
 
