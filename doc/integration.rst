@@ -141,4 +141,23 @@ From the routed database of run signoff-7 (ECO run eco-7, signed off), ``make vi
 
 A negative setup figure is a pin whose capture register the clock reaches later than the pin's data; the top counts it from the block's clock pin, with the mean arrival above. The abstract's read-back passed (19 M7 straps for each supply, every port in the LEF, no pin in the keep-out).
 
-The strip's views have not been built yet, because its outline has no routed database.
+The strip's views were built from its routed database of run strip-7, which is not signed off (run signoff-strip-1: 10 router markers, setup -11.3 ps, hold -2.9 ps, slew and clock-slew misses, runs/strip-7.rst). They are for floorplanning the top and are not a hand-off: ``make views VARIANT=strip`` passed, with the abstract's read-back, and ``make check-pin-order`` found the 284 kept pins equal to the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (strip-7)
+     - SS
+     - FF
+   * - mean clock arrival at the registers, ``clk_core`` / ``clk_sys``
+     - 358.5 / 76.7 ps
+     - 235.9 / 53.6 ps
+   * - clock to output, ``m_box_tdata[0]`` / ``m_box_tvalid``
+     - 198.7 / 265.3 ps
+     - 114.1 / 152.2 ps
+   * - setup, ``s_head_tdata[0]`` / ``s_head_tvalid``
+     - -177.2 / 21.9 ps
+     - -139.2 / -27.2 ps
+   * - hold, ``s_head_tdata[0]`` / ``s_head_tvalid``
+     - 222.1 / 215.2 ps
+     - 166.2 / 161.6 ps

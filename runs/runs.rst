@@ -324,3 +324,23 @@ Runs
      - 0 router markers, LVS and DRC pass, no slew or capacitance miss
      - 65,839 placed
      - 9,540.1
+   * - strip-7
+     - f4096ec strip floorplan, on pass 5
+     - GDS; router held at 10 markers to its 12th iteration
+     - -0.18 (global route, SS)
+     - -0.18 (global route)
+     - +5.05 (global route, FF)
+     - 0
+     - 10 router markers (2 M3 shorts, 8 M4)
+     - 65,647 placed
+     - 9,485.5
+   * - signoff-strip-1 (strip-7)
+     - f12cc63, layout of strip-7 without ECO
+     - GDS, whole sign-off of the strip, recorded: SIGNOFF FAIL
+     - -11.3 (SS, extracted)
+     - -15.5
+     - -2.9 (FF)
+     - 0
+     - 10 router markers; LVS and DRC pass; 65 slew pins; clock slew 91.1 ps
+     - 65,647 placed
+     - 9,485.5
