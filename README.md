@@ -2,35 +2,34 @@
 
 Quay-NMS is the rotated 3-D box decode and non-maximum suppression block of the lidar perception chip. It takes the detection head's bird's-eye-view maps on a 128-bit AXI4-Stream, one cell per cycle at 1.1 GHz, picks the 3x3 local maxima of three class heatmaps, keeps the best 512 candidates of a frame in score buckets, decodes each into a rotated box, and runs greedy suppression with an exact rotated intersection. Kept boxes leave on a second stream in the fusion cluster's 800 MHz clock, with one trailer per frame. It is implemented flat in ASAP7 with 23 fakeram macros, in an L-shaped outline whose northeast quarter belongs to the voxelizer.
 
-![Routed base layout, run signoff-6 (ECO run eco-6)](runs/signoff-6.png)
+![Routed base layout, run signoff-7 (ECO run eco-7)](runs/signoff-7.png)
 
 The design is one level: there is no hierarchy of hardened blocks, so there is no flat-versus-hierarchical timing to compare. It comes in two outlines with the same frozen netlist: `quay_nms-base`, and `quay_nms-strip`, whose notch is 10.8 um wider to the west (doc/integration.rst, "Two outlines").
 
 ## Status
 
-Version 1.0. The base's figures come from run signoff-6 (signoff 1.6d, recorded with `--record` in `runs/signoff.csv`, started at commit bff603e) on the layout of ECO run eco-6: pass 4 of the flow (commit f52788c) and the ECO stage of this release. Neither outline is signed off.
+Version 1.0. **quay_nms-base is signed off**: run signoff-7 (signoff 1.6d, recorded with `--record` in `runs/signoff.csv`, sign-off files of commit 8e99f97) gave SIGNOFF PASS, 28 checks passed, on the layout of ECO run eco-7. That layout is pass 5 of the flow (commit f4096ec) with the ECO stage of commit f450128, both built from an empty build folder on a new machine, stage by stage as `make signoff` runs them (`runs/eco-7.rst`). **quay_nms-strip is not signed off**: run signoff-strip-1 (recorded, commit f12cc63) on the layout of strip-7 ended SIGNOFF FAIL (`runs/strip-7.rst`).
 
-- **quay_nms-base**: setup and hold are met in both modes at every corner (setup +6.2 ps at SS, hold +6.0 ps at FF), and routing, LVS, DRC, parasitics, clocks, crossings, equiv, rtl, gatesim, power, IR, coverage, mutants and goals pass. signoff-6 ends SIGNOFF FAIL on two items: 19 pins over the 320 ps slew limit at FF (worst 324.9 ps, now in `signoff/pending`), and the slack row of `signoff/pending`, which the run read before it was removed since nothing failed under it. The own checks pass on this layout (`make check-layout clock-tree-report check-feed-points density-report scan-shift`), except that region densities stay above 60%.
-- The run before it, signoff-5 on eco-4, passed electrical and missed setup by 12.9 ps on one endpoint behind HB4xp67 hold buffers (`runs/eco-4.rst`); the ECO stage now sets the flow's dont-use list. An ECO that keeps untouched wires stopped three times with DRT-1231 (`runs/eco-5.rst`).
-- **quay_nms-strip** has no routed database. Its global route is clean (setup -0.18 ps, hold +5.05 ps, run strip-3). Its router held at 10 markers in runs strip-2 and strip-4, along the notch's south wall and beside the pin edge of the two list macros, where the strip's placement is densest (`runs/strip-4.rst`). The router now stops after 12 iterations for the strip. The last strip run was stopped to give the base's ECO the memory, so the strip has no sign-off run and no views.
-- Release 1.0 is this commit. `make signoff` was not run in one piece from a clean checkout, so this table is not shown to be reproduced by it; each stage was run on its own (`runs/runs.rst`).
+- **quay_nms-base**: setup and hold are met in both modes at every corner (setup +3.8 ps at SS, hold +5.8 ps at FF), and no pin is over the slew or capacitance limit. Routing, LVS, DRC, parasitics, clocks, crossings, equiv, rtl, gatesim, power, IR, coverage, mutants and goals pass. The own checks pass on this layout (`make check-layout clock-tree-report check-feed-points density-report scan-shift`), and only the plan's 60% region density stays open (`signoff/pending`). The base views were built from this layout (`make views VARIANT=base`).
+- **quay_nms-strip**: its router holds at 10 markers, the same in runs strip-2, strip-4 and strip-7: two M3 shorts with the notch's obstruction under its south wall, and eight M4 markers at the list macros' east edge, both where its placement is densest. Density caps for the strip's global placement were tried (strip-5: global route overflowed in the capped channel; strip-6: setup 74 ps short after global route). Without the ECO stage, which was not yet run on the strip, it misses setup by 11.3 ps and hold by 2.9 ps on three endpoints each, and 65 pins exceed the slew limit; 26 register clock pins are up to 91.1 ps against the 60 ps clock slew limit. Its views were built for floorplanning, not as a hand-off.
+- `make signoff` was not run as one command. Its stages were each run on their own in this order from an empty build folder, except the strip's ECO (`runs/runs.rst`).
 
 | Target (specification) | base | strip | Source |
 |---|---|---|---|
-| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: +6.2 ps at SS, extracted | -0.18 ps at global route; not routed | signoff-6, strip-3 |
-| hold at SS and FF, 10 ps uncertainty | met: +6.0 ps at FF, +29.5 ps at SS | +5.05 ps at global route | signoff-6, strip-3 |
-| shift mode, setup and hold | met: setup +412.6 ps at SS, hold +6.0 ps at FF | not run | signoff-6 |
-| clock skew and port registers within 5% of the mean arrival | clocks check passes (88.2 ps skew at SS, port registers within 30.1 ps against 45.5 ps) | not run | signoff-6 |
-| clock pin slew at most 60 ps at typical | passes (51.3 ps worst) | not run | signoff-6 |
-| slew, capacitance | 19 pins at FF up to 324.9 ps against 320 ps; **open** | not run | signoff-6 |
-| routing, LVS, DRC | 0 router markers, LVS and DRC pass (DRC in 89 of 441 windows) | router held at 10 markers | signoff-6, strip-4 |
+| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: +3.8 ps at SS, extracted | -11.3 ps, 3 endpoints; **open** | signoff-7, signoff-strip-1 |
+| hold at SS and FF, 10 ps uncertainty | met: +5.8 ps at FF, +29.4 ps at SS | -2.9 ps at FF, 3 endpoints; **open** | signoff-7, signoff-strip-1 |
+| shift mode, setup and hold | met: setup +413.6 ps at SS, hold +5.8 ps at FF | setup +402.4 ps; hold -2.9 ps at FF | signoff-7, signoff-strip-1 |
+| clock skew and port registers within 5% of the mean arrival | passes (89.3 ps skew at SS, port registers within 31.6 ps against 45.5 ps) | port registers within 42.6 ps; skew 81.2 ps | signoff-7, signoff-strip-1 |
+| clock pin slew at most 60 ps at typical | passes (55.5 ps worst) | 91.1 ps at 26 pins; **open** | signoff-7, signoff-strip-1 |
+| slew, capacitance | passes (worst 291.5 ps at SS against 320 ps) | 65 pins at SS up to 376.0 ps; **open** | signoff-7, signoff-strip-1 |
+| routing, LVS, DRC | 0 router markers, LVS and DRC pass | 10 router markers (**open**); LVS and DRC pass | signoff-7, signoff-strip-1 |
 | utilisation 50% at base, 54% after the strip | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
-| region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.1%; **open** | 65.7/78.7/75.8% at global route; **open** | `make density-report` (signoff-6 layout) |
-| static IR drop 3% per rail, fed at the top's M8 crossings | 2.32% at 144.7 mW | not run | signoff-6 |
-| strip free of cells, wires and vias; kept pins unchanged | not applicable | free after global route; 284 kept pins equal the base's | `scripts/check_layout.tcl`, design review S-1 |
-| workload decided within 35,000 cycles, no input stall | 24,459 cycles, 0 stall cycles | same netlist | bench |
-| about 48,000 cells | 56,185 after synthesis with `CLIP_UNITS = 1` | same netlist | synthesis |
-| bench, coverage, mutants, rtl, equiv, gatesim | all pass; coverage 99.84% of lines, 99.89% of branches; three mutants survive, argued in doc/verification.rst | not run | signoff-6 |
+| region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.7/78.7/75.8% routed; **open** | `make density-report` (signoff-7 and strip-7 layouts) |
+| static IR drop 3% per rail, fed at the top's M8 crossings | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-7, signoff-strip-1 |
+| strip free of cells, wires and vias; kept pins unchanged | not applicable | 2 wires and 2 vias of one net in the keep-out (**open**, the M3 shorts); 284 kept pins equal the base's | `scripts/check_layout.tcl`, `make check-pin-order` (strip-7) |
+| workload decided within 35,000 cycles, no input stall | 24,459 cycles, 0 stall cycles | same netlist | bench (signoff-7) |
+| about 48,000 cells | 56,185 after synthesis with `CLIP_UNITS = 1` | same netlist | synthesis (pass 5) |
+| bench, coverage, mutants, rtl, equiv, gatesim | all pass; coverage 99.84% of lines, 99.89% of branches; three mutants survive, argued in doc/verification.rst | all pass | signoff-7, signoff-strip-1 |
 
 ## RTL freeze
 
@@ -40,13 +39,12 @@ The RTL is frozen from commit 129bafa. One change was made since, with its reaso
 
 Open items stand in `signoff/pending`. Known weaknesses:
 
-- The base has 19 pins 4.9 ps over the slew limit at FF after its ECO (run signoff-6), cause not yet read. The ECO stage routes every signal net again, which costs a full detailed route (about 45 minutes on 12 threads) and changes the wiring of paths that the repair did not touch; the form that keeps untouched wires stopped with DRT-1231, cause not found (`runs/eco-5.rst`).
+- The strip is not signed off: 10 router markers where its placement is densest, and setup, hold, slew and clock-slew misses that its ECO stage has not yet been run against (`runs/strip-7.rst`). The strip's tree is not sized for leaf slew (91.1 ps at 26 pins).
+- The ECO stage routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7) and changes the wiring of paths that the repair did not touch; the form that keeps untouched wires stopped with DRT-1231, cause not found (`runs/eco-5.rst`).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
-- The strip outline has no routed database: its router holds at 10 markers where its placement is densest, and the cure (a lower density cap under the notch wall and in the southeast channel) needs the strip's placement again.
-- Region densities are above the plan's 60% in both outlines, most in the elbow. The base routes clean at them; the strip does not.
+- Region densities are above the plan's 60% in both outlines, most in the elbow. The base routes clean and signs off at them; the strip does not route clean.
 - Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
-- The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-5 and signoff-6 layouts they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`).
-- The hand-off views of the base were rebuilt from signoff-5's layout (figures in doc/integration.rst), not yet from signoff-6's; the strip has none.
+- The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-7 layout they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`), on strip-7's +12.3 ps.
 - Three mutants survive. doc/verification.rst argues from the RTL that none can reach the ports; the formal attempts on one of them were undecided.
 - The rtl check rests 237 to 359 compare points on random cycles, and the moved registers are listed under `[[retimed]]` (`runs/rtl-1.rst`).
 - The clipping unit's intersection is within about 0.4% of the larger box's area of the true area, not of the smaller one's (doc/specification.rst, "Intersection area").
@@ -80,7 +78,7 @@ The project needs the `signoff` command (the sign-off judge), OpenROAD with Open
 | `make test` | the CI run (`.ci/run`): model tests, unit tests, four-state reset check, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early`, the floorplan, scan chain and layout checks, the feed points, and a scan flush on the placed database |
 | `make function` | `signoff run signoff/quay_nms.toml --only lock,design,bench,coverage,mutants` |
 | `make signoff` | every level from a clean checkout: the base to GDS with its ECO, the strip with its ECO, the own checks and `signoff run --record` on each, the views, the pin-order comparison and the bad inputs (hours) |
-| `make final` | the base from synthesis to `6_final.odb` and `6_final.gds` (about 90 minutes on this machine) |
+| `make final` | the base from synthesis to `6_final.odb` and `6_final.gds` (112 minutes in pass 5 on eight threads) |
 | `make eco` | timing repair on the routed database, then the final report and GDS again |
 | `make strip-final` | the strip outline from the base's database after the tree to GDS |
 | `signoff run signoff/quay_nms.toml`, `signoff run signoff/quay_nms-strip.toml` | the whole sign-off of each outline, both modes |
