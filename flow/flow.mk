@@ -17,8 +17,12 @@ synth:
 	$(ORFS) synth
 	grep -E " cells$$|Chip area" $(FLOW_REPORTS)/synth_stat.txt
 
+# The die size follows the synthesised netlist; it is worked out again only when that netlist is newer, so that
+# a second make in the same build folder (the strip's stages beside the base's router) never sees it rewritten.
 floorplan: synth
-	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb DIE_MK=$(FLOW_WORK)/die.mk $(OPENROAD_RUN) flow/size_die.tcl
+	if [ ! -s $(FLOW_WORK)/die.mk -o $(FLOW_RESULTS)/1_synth.odb -nt $(FLOW_WORK)/die.mk ]; then \
+	    SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb DIE_MK=$(FLOW_WORK)/die.mk $(OPENROAD_RUN) flow/size_die.tcl; \
+	fi
 	$(ORFS) floorplan
 
 place-global: floorplan

@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# make signoff: every level from a clean checkout, the hand-off views and the project's own checks.
+#
+# Two chains share the machine. The base runs to GDS and through its ECO; the strip outline starts from the
+# base's database after the tree and routes while the base is signed off. Only one detailed router runs at a
+# time, since each takes 21 to 27 GB (runs/runs.rst), so the order is:
+#   1. base to global route
+#   2. base route and GDS          | strip floorplan, placement, tree and global route
+#   3. base ECO
+#   4. strip route, GDS and ECO    | base own checks, sign-off (--record) and views, xcheck, bad-input check
+#   5. strip own checks, sign-off (--record) and views, then the pin-order check of the two outlines
+# Each stage runs at the thread count that made the recorded layouts, since the placer and the router give the
+# same result only at the same count. A failing build stops its chain; every check of a built outline runs, and
+# the command fails if any of them fails. The sign-off that overlaps the strip's router has a raised OOM score,
+# so that a shortage of memory ends a check (which then fails) and never the router.
+set -u
+cd "$(dirname "$0")/.."
+MAKE=${MAKE:-make}
+LOGS=build/signoff_logs
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-12}
+SIGNOFF_JOBS_SHARED=${SIGNOFF_JOBS_SHARED:-4}
+OWN_LAYOUT_CHECKS=${OWN_LAYOUT_CHECKS:-check-layout clock-tree-report check-feed-points density-report scan-shift}
+
+stamp() { echo "signoff: $(date -u +%FT%TZ) $*"; }
+
+# step NAME COMMAND...: runs a command into its own log and reports its end.
+step() {
+    local name=$1
+    shift
+    stamp "start $name"
+    if "$@" >"$LOGS/$name.log" 2>&1; then
+        stamp "done $name"
+    else
+        stamp "FAILED $name (log $LOGS/$name.log)"
+        return 1
+    fi
+}
+
+toml() { [ "$1" = base ] && echo signoff/quay_nms.toml || echo "signoff/quay_nms-$1.toml"; }
+
+# checks VARIANT JOBS: the own checks, the recorded sign-off run and the views of one routed outline.
+checks() {
+    local variant=$1 jobs=$2 status=0
+    step "own_checks_$variant" $MAKE -k $OWN_LAYOUT_CHECKS FLOW_VARIANT=$variant || status=1
+    step "signoff_$variant" signoff run "$(toml $variant)" -j "$jobs" --record || status=1
+    grep -E "^SIGNOFF " "$LOGS/signoff_$variant.log" | tail -n 1 | grep . || stamp "no verdict line for $variant"
+    step "views_$variant" $MAKE views VARIANT=$variant || status=1
+    return $status
+}
+
+status=0
+base_built=0
+strip_built=0
+
+if step base_global_route $MAKE global-route FLOW_VARIANT=base NUM_CORES=8; then
+    step base_final $MAKE final FLOW_VARIANT=base NUM_CORES=8 ROUTE_CORES=8 &
+    base_pid=$!
+    ( step strip_tree $MAKE strip-cts NUM_CORES=6 && step strip_global_route $MAKE strip-global-route NUM_CORES=3 ) &
+    strip_pid=$!
+    wait $base_pid && base_routed=1 || base_routed=0
+    wait $strip_pid && strip_placed=1 || strip_placed=0
+    if [ $base_routed = 1 ] && step base_eco $MAKE eco FLOW_VARIANT=base NUM_CORES=12; then
+        base_built=1
+    fi
+    if [ $base_built = 1 ]; then
+        ( echo 1000 >/proc/self/oom_score_adj
+          s=0
+          checks base "$SIGNOFF_JOBS_SHARED" || s=1
+          step xcheck $MAKE xcheck || s=1
+          step check_bad_inputs $MAKE check-bad-inputs || s=1
+          exit $s ) &
+        checks_pid=$!
+    fi
+    if [ $strip_placed = 1 ] && [ $base_routed = 1 ] \
+        && step strip_final $MAKE strip-final NUM_CORES=8 ROUTE_CORES=12 \
+        && step strip_eco $MAKE eco FLOW_VARIANT=strip NUM_CORES=12; then
+        strip_built=1
+    fi
+    if [ $base_built = 1 ]; then
+        wait $checks_pid || status=1
+    fi
+    if [ $strip_built = 1 ]; then
+        checks strip "$SIGNOFF_JOBS" || status=1
+    fi
+fi
+
+[ $base_built = 1 ] || { stamp "the base was not built"; status=1; }
+[ $strip_built = 1 ] || { stamp "the strip outline was not built"; status=1; }
+if [ $base_built = 1 ] && [ $strip_built = 1 ]; then
+    step check_pin_order $MAKE check-pin-order || status=1
+fi
+for variant in base strip; do
+    [ -f "$LOGS/signoff_$variant.log" ] && echo "quay_nms-$variant: $(grep -E '^SIGNOFF ' "$LOGS/signoff_$variant.log" | tail -n 1)"
+done
+stamp "end, status $status"
+exit $status
