@@ -34,7 +34,11 @@ report_tns
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "slew misses $slew_misses, capacitance misses $cap_misses"
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+source $::env(PROJECT_ROOT)/flow/eco_clock_slew.tcl
+set slow_clock_nets [slow_clock_nets $clock_slew_bound]
+puts "clock nets with a sink over $clock_slew_bound ps at the slow corner: [dict size $slow_clock_nets]"
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_misses == 0 && $cap_misses == 0
+        && [dict size $slow_clock_nets] == 0} {
     puts "eco: nothing to repair, the routed database is kept"
     exit 0
 }
@@ -108,6 +112,9 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $output
     puts "input buffer added on [$bterm getName]"
 }
+
+# Clock leaf nets whose routed wire makes their sinks' edges too slow (flow/eco_clock_slew.tcl).
+puts "clock nets split for slew: [split_clock_nets $slow_clock_nets]"
 
 # scan_en left the flow unbuffered, because placement repair saw it held at 0 by func.sdc. repair_design now
 # builds its tree and mends every other slew and capacitance miss. Every signal wire is routed again below, so
@@ -224,4 +231,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+puts "clock nets with a sink over $clock_slew_bound ps at the slow corner: [dict size [slow_clock_nets $clock_slew_bound]]"
 report_check_types -max_slew -max_capacitance -violators
