@@ -77,7 +77,7 @@ The project needs the `signoff` command (the sign-off judge), OpenROAD with Open
 |---|---|
 | `make test` | the CI run (`.ci/run`): model tests, unit tests, four-state reset check, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early`, the floorplan, scan chain and layout checks, the feed points, and a scan flush on the placed database |
 | `make function` | `signoff run signoff/quay_nms.toml --only lock,design,bench,coverage,mutants` |
-| `make signoff` | every level from a clean checkout: the base to GDS with its ECO, the strip with its ECO, the own checks and `signoff run --record` on each, the views, the pin-order comparison and the bad inputs (hours) |
+| `make signoff` | every level from a clean checkout (`scripts/signoff.sh`): the base to GDS with its ECO, the strip from the base's tree to GDS with its ECO, the own checks, `signoff run --record` and the views of each, the four-state reset check, the bad inputs and the pin-order comparison. The two outlines run side by side with one detailed router at a time; a log a stage goes to `build/signoff_logs/` (about six hours) |
 | `make final` | the base from synthesis to `6_final.odb` and `6_final.gds` (112 minutes in pass 5 on eight threads) |
 | `make eco` | timing repair on the routed database, then the final report and GDS again |
 | `make strip-final` | the strip outline from the base's database after the tree to GDS |
