@@ -118,7 +118,7 @@ The block's 5% OCV derates stay in. Each corner is written in a session of its o
 
 The hand-off SDC files give the top's side of each budget as plain delays against ideal clocks. An input delay is the time that the top may take before the pin, and an output delay the time that it has after the pin, both counted from the mean clock arrival at the block's port registers. The driving cell and loads are the ones that the block was closed with.
 
-From the routed database of run signoff-7 (ECO run eco-7, signed off), ``make views VARIANT=base`` gave these figures (``build/views/base/logs/``). Clock-to-output is read at 4 fF, and setup and hold are the larger of rise and fall.
+From the routed database of the base, signed off in run signoff-7 (ECO run eco-7) and again in run signoff-8 of the release run on a clean checkout (runs/release-1.rst), ``make views VARIANT=base`` gave these figures (``build/views/base/logs/``), the same in both runs. Clock-to-output is read at 4 fF, and setup and hold are the larger of rise and fall.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ From the routed database of run signoff-7 (ECO run eco-7, signed off), ``make vi
 
 A negative setup figure is a pin whose capture register the clock reaches later than the pin's data; the top counts it from the block's clock pin, with the mean arrival above. The abstract's read-back passed (19 M7 straps for each supply, every port in the LEF, no pin in the keep-out).
 
-The strip's views were built from its routed database of run strip-7, which is not signed off (run signoff-strip-1: 10 router markers, setup -11.3 ps, hold -2.9 ps, slew and clock-slew misses, runs/strip-7.rst). They are for floorplanning the top and are not a hand-off: ``make views VARIANT=strip`` passed, with the abstract's read-back, and ``make check-pin-order`` found the 284 kept pins equal to the base's.
+The strip's views were built in the release run from its routed database after its ECO, which is not signed off (run signoff-strip-2: 19 router markers and 40 slew misses; setup, hold and clock slew met; runs/release-1.rst). They are for floorplanning the top and are not a hand-off: ``make views VARIANT=strip`` passed, with the abstract's read-back, and ``make check-pin-order`` found the 284 kept pins equal to the base's. The figures below are from strip-7, before the ECO.
 
 .. list-table::
    :header-rows: 1

@@ -344,3 +344,23 @@ Runs
      - 10 router markers; LVS and DRC pass; 65 slew pins; clock slew 91.1 ps
      - 65,647 placed
      - 9,485.5
+   * - release-1, signoff-8 (base)
+     - 4ef3488, ``make signoff`` on a clean checkout
+     - GDS, ECO, whole sign-off recorded: SIGNOFF PASS
+     - +3.8 (SS, extracted)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router markers; LVS and DRC pass
+     - 65,839 placed
+     - 9,540.1
+   * - release-1, signoff-strip-2
+     - 4ef3488, ``make signoff`` on a clean checkout, first strip ECO
+     - GDS, ECO, whole sign-off recorded: SIGNOFF FAIL
+     - +2.5 (SS, extracted)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 19 router markers; LVS and DRC pass; 40 slew pins
+     - not read
+     - 9,496.8

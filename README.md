@@ -2,34 +2,33 @@
 
 Quay-NMS is the rotated 3-D box decode and non-maximum suppression block of the lidar perception chip. It takes the detection head's bird's-eye-view maps on a 128-bit AXI4-Stream, one cell per cycle at 1.1 GHz, picks the 3x3 local maxima of three class heatmaps, keeps the best 512 candidates of a frame in score buckets, decodes each into a rotated box, and runs greedy suppression with an exact rotated intersection. Kept boxes leave on a second stream in the fusion cluster's 800 MHz clock, with one trailer per frame. It is implemented flat in ASAP7 with 23 fakeram macros, in an L-shaped outline whose northeast quarter belongs to the voxelizer.
 
-![Routed base layout, run signoff-7 (ECO run eco-7)](runs/signoff-7.png)
+![Routed base layout, run signoff-7 (ECO run eco-7; the release run release-1 rebuilt the same layout)](runs/signoff-7.png)
 
 The design is one level: there is no hierarchy of hardened blocks, so there is no flat-versus-hierarchical timing to compare. It comes in two outlines with the same frozen netlist: `quay_nms-base`, and `quay_nms-strip`, whose notch is 10.8 um wider to the west (doc/integration.rst, "Two outlines").
 
 ## Status
 
-Version 1.0. **quay_nms-base is signed off**: run signoff-7 (signoff 1.6d, recorded with `--record` in `runs/signoff.csv`, sign-off files of commit 8e99f97) gave SIGNOFF PASS, 28 checks passed, on the layout of ECO run eco-7. That layout is pass 5 of the flow (commit f4096ec) with the ECO stage of commit f450128, both built from an empty build folder on a new machine, stage by stage as `make signoff` runs them (`runs/eco-7.rst`). **quay_nms-strip is not signed off**: run signoff-strip-1 (recorded, commit f12cc63) on the layout of strip-7 ended SIGNOFF FAIL (`runs/strip-7.rst`).
+Version 1.0, tag `v1.0`. Its figures come from the release run release-1: `make signoff` on a clean checkout of commit 4ef3488 with an empty build folder, 5 h 28 min (`runs/release-1.rst`). Commits after 4ef3488 up to `v1.0` change only records and documents, so `make signoff` on `v1.0` runs the same flow.
 
-- **quay_nms-base**: setup and hold are met in both modes at every corner (setup +3.8 ps at SS, hold +5.8 ps at FF), and no pin is over the slew or capacitance limit. Routing, LVS, DRC, parasitics, clocks, crossings, equiv, rtl, gatesim, power, IR, coverage, mutants and goals pass. The own checks pass on this layout (`make check-layout clock-tree-report check-feed-points density-report scan-shift`), and only the plan's 60% region density stays open (`signoff/pending`). The base views were built from this layout (`make views VARIANT=base`).
-- **quay_nms-strip**: its router holds at 10 markers, the same in runs strip-2, strip-4 and strip-7: two M3 shorts with the notch's obstruction under its south wall, and eight M4 markers at the list macros' east edge, both where its placement is densest. Density caps for the strip's global placement were tried (strip-5: global route overflowed in the capped channel; strip-6: setup 74 ps short after global route). Without the ECO stage, which was not yet run on the strip, it misses setup by 11.3 ps and hold by 2.9 ps on three endpoints each, and 65 pins exceed the slew limit; 26 register clock pins are up to 91.1 ps against the 60 ps clock slew limit. Its views were built for floorplanning, not as a hand-off.
-- `make signoff` was not run as one command. Its stages were each run on their own in this order from an empty build folder, except the strip's ECO (`runs/runs.rst`).
+- **quay_nms-base is signed off**: run signoff-8 of release-1 (signoff 1.6d, recorded with `--record` in `runs/signoff.csv`) gave SIGNOFF PASS, 28 checks passed, with every figure equal to signoff-7 of the same flow. Setup and hold are met in both modes at every corner (setup +3.8 ps at SS, hold +5.8 ps at FF), and no pin is over the slew or capacitance limit. The own checks pass (`make check-layout clock-tree-report check-feed-points density-report scan-shift`), as do the four-state reset check and the bad-input check; only the plan's 60% region density stays open (`signoff/pending`). The base views were built in the same run.
+- **quay_nms-strip is not signed off**: run signoff-strip-2 of release-1 gave SIGNOFF FAIL (26 passed; failed: electrical; open: frozen, routing). Its ECO stage met setup (+2.5 ps) and hold (+7.3 ps at FF) and clock slew (45.6 ps), but the full reroute after its repair left 40 pins over the slew limit (worst 360.1 ps at FF) and 19 router markers: two M3 shorts of one net with the notch's obstruction under its south wall, and 17 M4 markers at the list macros' east pin edge, both where its placement is densest. Three routing attempts are recorded (strip-5, strip-6, release-1). Its views were built from this layout for floorplanning, not as a hand-off; its 284 kept pins equal the base's.
 
 | Target (specification) | base | strip | Source |
 |---|---|---|---|
-| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: +3.8 ps at SS, extracted | -11.3 ps, 3 endpoints; **open** | signoff-7, signoff-strip-1 |
-| hold at SS and FF, 10 ps uncertainty | met: +5.8 ps at FF, +29.4 ps at SS | -2.9 ps at FF, 3 endpoints; **open** | signoff-7, signoff-strip-1 |
-| shift mode, setup and hold | met: setup +413.6 ps at SS, hold +5.8 ps at FF | setup +402.4 ps; hold -2.9 ps at FF | signoff-7, signoff-strip-1 |
-| clock skew and port registers within 5% of the mean arrival | passes (89.3 ps skew at SS, port registers within 31.6 ps against 45.5 ps) | port registers within 42.6 ps; skew 81.2 ps | signoff-7, signoff-strip-1 |
-| clock pin slew at most 60 ps at typical | passes (55.5 ps worst) | 91.1 ps at 26 pins; **open** | signoff-7, signoff-strip-1 |
-| slew, capacitance | passes (worst 291.5 ps at SS against 320 ps) | 65 pins at SS up to 376.0 ps; **open** | signoff-7, signoff-strip-1 |
-| routing, LVS, DRC | 0 router markers, LVS and DRC pass | 10 router markers (**open**); LVS and DRC pass | signoff-7, signoff-strip-1 |
+| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: +3.8 ps at SS, extracted | met: +2.5 ps | signoff-8, signoff-strip-2 (release-1) |
+| hold at SS and FF, 10 ps uncertainty | met: +5.8 ps at FF, +29.4 ps at SS | met: +7.3 ps at FF, +5.1 ps at SS | signoff-8, signoff-strip-2 |
+| shift mode, setup and hold | met: setup +413.6 ps at SS, hold +5.8 ps at FF | met: setup +401.3 ps at SS, hold +7.3 ps at FF | signoff-8, signoff-strip-2 |
+| clock skew and port registers within 5% of the mean arrival | passes (port registers within 31.6 ps against 45.5 ps at SS) | passes (port registers within 42.1 ps) | signoff-8, signoff-strip-2 |
+| clock pin slew at most 60 ps at typical | passes (55.5 ps worst) | passes (45.6 ps worst) | signoff-8, signoff-strip-2 |
+| slew, capacitance | passes (worst 291.5 ps at SS against 320 ps) | 40 pins at FF up to 360.1 ps, 25 at SS; **open** | signoff-8, signoff-strip-2 |
+| routing, LVS, DRC | 0 router markers, LVS and DRC pass | 19 router markers (**open**); LVS and DRC pass | signoff-8, signoff-strip-2 |
 | utilisation 50% at base, 54% after the strip | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
-| region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.7/78.7/75.8% routed; **open** | `make density-report` (signoff-7 and strip-7 layouts) |
-| static IR drop 3% per rail, fed at the top's M8 crossings | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-7, signoff-strip-1 |
-| strip free of cells, wires and vias; kept pins unchanged | not applicable | 2 wires and 2 vias of one net in the keep-out (**open**, the M3 shorts); 284 kept pins equal the base's | `scripts/check_layout.tcl`, `make check-pin-order` (strip-7) |
-| workload decided within 35,000 cycles, no input stall | 24,459 cycles, 0 stall cycles | same netlist | bench (signoff-7) |
+| region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1) |
+| static IR drop 3% per rail, fed at the top's M8 crossings | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-8, signoff-strip-2 |
+| strip free of cells, wires and vias; kept pins unchanged | not applicable | 2 wires and 2 vias of one net in the keep-out (**open**, the M3 shorts); 284 kept pins equal the base's | `scripts/check_layout.tcl`, `make check-pin-order` (release-1) |
+| workload decided within 35,000 cycles, no input stall | 24,459 cycles, 0 stall cycles | same netlist | bench (signoff-8) |
 | about 48,000 cells | 56,185 after synthesis with `CLIP_UNITS = 1` | same netlist | synthesis (pass 5) |
-| bench, coverage, mutants, rtl, equiv, gatesim | all pass; coverage 99.84% of lines, 99.89% of branches; three mutants survive, argued in doc/verification.rst | all pass | signoff-7, signoff-strip-1 |
+| bench, coverage, mutants, rtl, equiv, gatesim | all pass; coverage 99.84% of lines, 99.89% of branches; three mutants survive, argued in doc/verification.rst | all pass | signoff-8, signoff-strip-2 |
 
 ## RTL freeze
 
@@ -39,7 +38,7 @@ The RTL is frozen from commit 129bafa. One change was made since, with its reaso
 
 Open items stand in `signoff/pending`. Known weaknesses:
 
-- The strip is not signed off: 10 router markers where its placement is densest, and setup, hold, slew and clock-slew misses that its ECO stage has not yet been run against (`runs/strip-7.rst`). The strip's tree is not sized for leaf slew (91.1 ps at 26 pins).
+- The strip is not signed off: 19 router markers where its placement is densest and 40 slew misses after its ECO stage (`runs/release-1.rst`). The ECO repairs slew before its full reroute, so nets that the reroute lengthens are not repaired again.
 - The ECO stage routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7) and changes the wiring of paths that the repair did not touch; the form that keeps untouched wires stopped with DRT-1231, cause not found (`runs/eco-5.rst`).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
 - Region densities are above the plan's 60% in both outlines, most in the elbow. The base routes clean and signs off at them; the strip does not route clean.
