@@ -142,13 +142,13 @@ The strip outline change was reviewed by a reviewer who had no part in it, worki
      - medium
      - Add ``scan_chains.txt`` to ``STRIP_TAKEN``. The base's list is written by the restitch after the tree, which is the order that the strip keeps.
      - ``make scan-shift FLOW_VARIANT=strip`` with the base's chain list
-     - open, found by reading flow/flow.mk and the test. Not run, because the strip has no final database yet. A trace of every scan flop's predecessor through buffers finds all 10,386 unchanged from the base's final database in the strip's ``4_cts`` and ``5_1_grt`` databases, so the order is right today
+     - passes: ``scan_chains.txt`` is in ``STRIP_TAKEN`` (commit 82f47b2). In release run release-1 ``make scan-shift FLOW_VARIANT=strip`` on the strip's final database traced all 10,386 scan flops against the base's list, eight chains of the listed lengths, none outside a chain or in two, and shifted all eight chains with 0 mismatches (``runs/release-1.rst``)
    * - S-3
      - The strip width is a constant (10.8 um in flow/strip_outline.tcl), and ``scripts/check_layout.tcl`` accepts any utilisation from 53.0% to 55.0%. Nothing holds the ``W/20`` floor. A strip one M5 pitch narrower (8.1 um, below ``W/20`` = 10.125 um) would leave 14,953.5 um2 of free area and 53.1%, and the check would pass it.
      - low
      - The layout check holds the rule itself: the width is at least ``W/20``, the frozen netlist is at least 54.0% of the free L, and one M5 pitch less would fail one of the two.
      - ``make check-layout FLOW_VARIANT=strip``
-     - open. The rule holds for the current netlist: ``check_layout.tcl`` on the strip's ``4_cts`` database prints 7,945.9 um2 and 54.1% (ok). The 8.1 um case was computed by hand, not run
+     - passes: ``scripts/check_layout.tcl`` holds the width to at least ``W/20`` and the frozen netlist to 54.0 to 55.0% of the free L (commit 82f47b2). In release-1 it printed ``strip 10.80 um wide, at least W/20 = 10.125 um`` and 54.1% (ok), and the bad-input check's shrunk netlist (48.7%) failed it. The 8.1 um strip itself was not built as a bad input: at 53.1% it fails the 54.0% floor by the same line
    * - S-4
      - The strip's results do not depend on every script that builds them. ``4_cts.odb`` depends on flow/strip_cts_post.tcl but not on flow/cts_post.tcl, whose text it runs. No strip result depends on flow/config.mk, flow/release_channels.tcl, flow/connect_supplies.tcl or flow/grt_repair.tcl. After an edit to any of them ``make strip-final`` keeps the old results. The flow's own targets run with ``FLOW_VARIANT=strip`` (for example ``make place FLOW_VARIANT=strip``) would also rebuild steps 2_2 to 2_4 from the copied ``2_1_floorplan.odb`` and overwrite the strip's floorplan with one that has no strip.
      - low

@@ -13,22 +13,30 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 .PHONY: synth floorplan place-global place ci-place check-floorplan early place-report
 
+# The strip's floorplan and placement are built by the strip- targets below; the flow's own targets would build
+# its floorplan again from the copied 2_1_floorplan.odb, with no strip (design review S-4).
+STRIP_GUARD = @if [ "$(FLOW_VARIANT)" = strip ]; then echo "use the strip- targets for FLOW_VARIANT=strip"; exit 1; fi
+
 synth:
+	$(STRIP_GUARD)
 	$(ORFS) synth
 	grep -E " cells$$|Chip area" $(FLOW_REPORTS)/synth_stat.txt
 
 # The die size follows the synthesised netlist; it is worked out again only when that netlist is newer, so that
 # a second make in the same build folder (the strip's stages beside the base's router) never sees it rewritten.
 floorplan: synth
+	$(STRIP_GUARD)
 	if [ ! -s $(FLOW_WORK)/die.mk -o $(FLOW_RESULTS)/1_synth.odb -nt $(FLOW_WORK)/die.mk ]; then \
 	    SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb DIE_MK=$(FLOW_WORK)/die.mk $(OPENROAD_RUN) flow/size_die.tcl; \
 	fi
 	$(ORFS) floorplan
 
 place-global: floorplan
+	$(STRIP_GUARD)
 	$(ORFS) place
 
 place: place-global
+	$(STRIP_GUARD)
 	$(ORFS) place_repair_timing
 
 ci-place: place-global
@@ -148,6 +156,18 @@ eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) do-6_report do-gds
 
+# ROUTED ECO, SECOND PASS
+# Splits nets with a slew miss on extracted parasitics and routes again only the changed nets and those that carry
+# a router marker, keeping every other wire (flow/eco_route.tcl). A clean database is kept as it is, and the final
+# report and GDS are made again only when the pass rewrote it.
+.PHONY: eco-route
+eco-route:
+	rm -f $(FLOW_RESULTS)/eco_route.changed
+	rm -f $(FLOW_RESULTS)/eco_route_before.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_route_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	if [ -f $(FLOW_RESULTS)/eco_route.changed ]; then $(ORFS) do-6_report do-gds; fi
+
 # STRIP VARIANT
 # The strip is an ECO on the base's database after the tree. Its stages call the flow's do- targets, which
 # neither check nor rebuild the synthesis and floorplan results that the strip takes over from the base.
@@ -155,13 +175,16 @@ STRIP_BASE = $(FLOW_WORK)/results/asap7/quay_nms/base
 STRIP_RESULTS = $(FLOW_WORK)/results/asap7/quay_nms/strip
 STRIP_REPORTS = $(FLOW_WORK)/reports/asap7/quay_nms/strip
 STRIP_ORFS = $(ORFS) FLOW_VARIANT=strip
+# Every strip result also depends on the scripts that its step runs (design review S-4), so that an edit to one
+# of them builds the step again.
+STRIP_COMMON = flow/config.mk constraints/flow.sdc
 STRIP_TAKEN = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt \
 	clock_gates.txt 2_1_floorplan.odb 2_1_floorplan.sdc 2_floorplan.sdc scan_chains.txt
 .PHONY: strip-floorplan strip-place strip-place-report strip-cts strip-global-route strip-route strip-final
 
 strip-floorplan: $(STRIP_RESULTS)/2_floorplan.odb
 $(STRIP_RESULTS)/2_floorplan.odb: $(STRIP_BASE)/4_cts.odb $(STRIP_BASE)/2_floorplan.odb flow/strip_floorplan.tcl \
-		flow/strip_outline.tcl flow/outline.tcl flow/pdn.tcl
+		flow/strip_outline.tcl flow/outline.tcl flow/pdn.tcl $(STRIP_COMMON)
 	mkdir -p $(STRIP_RESULTS) $(STRIP_REPORTS) $(FLOW_WORK)/objects/asap7/quay_nms
 	cp -p $(addprefix $(STRIP_BASE)/,$(STRIP_TAKEN)) $(STRIP_RESULTS)/
 	cp -p $(FLOW_WORK)/reports/asap7/quay_nms/base/synth_stat.txt $(STRIP_REPORTS)/
@@ -170,7 +193,8 @@ $(STRIP_RESULTS)/2_floorplan.odb: $(STRIP_BASE)/4_cts.odb $(STRIP_BASE)/2_floorp
 	$(STRIP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strip_floorplan.tcl RUN_LOG_NAME_STEM=2_strip_floorplan
 
 strip-place: $(STRIP_RESULTS)/3_place.odb
-$(STRIP_RESULTS)/3_place.odb: $(STRIP_RESULTS)/2_floorplan.odb
+$(STRIP_RESULTS)/3_place.odb: $(STRIP_RESULTS)/2_floorplan.odb flow/release_channels.tcl flow/connect_supplies.tcl \
+		$(STRIP_COMMON)
 	$(STRIP_ORFS) do-place
 	$(STRIP_ORFS) do-3_6_place_repair_timing
 
@@ -181,15 +205,16 @@ strip-place-report: strip-place
 	    $(OPENROAD_RUN) scripts/check_layout.tcl | tee $(STRIP_REPORTS)/placed_layout.txt
 
 strip-cts: $(STRIP_RESULTS)/4_cts.odb
-$(STRIP_RESULTS)/4_cts.odb: $(STRIP_RESULTS)/3_place.odb flow/strip_cts_post.tcl
+$(STRIP_RESULTS)/4_cts.odb: $(STRIP_RESULTS)/3_place.odb flow/strip_cts_post.tcl flow/cts_pre.tcl flow/cts_post.tcl \
+		flow/clock_slew.tcl flow/clock_balance.tcl $(STRIP_COMMON)
 	$(STRIP_ORFS) do-cts
 
 strip-global-route: $(STRIP_RESULTS)/5_1_grt.odb
-$(STRIP_RESULTS)/5_1_grt.odb: $(STRIP_RESULTS)/4_cts.odb flow/grt_repair.tcl
+$(STRIP_RESULTS)/5_1_grt.odb: $(STRIP_RESULTS)/4_cts.odb flow/grt_repair.tcl $(STRIP_COMMON)
 	$(STRIP_ORFS) do-grt
 
 strip-route: $(STRIP_RESULTS)/5_route.odb
-$(STRIP_RESULTS)/5_route.odb: $(STRIP_RESULTS)/5_1_grt.odb
+$(STRIP_RESULTS)/5_route.odb: $(STRIP_RESULTS)/5_1_grt.odb $(STRIP_COMMON)
 	$(STRIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES)
 
 strip-final: $(STRIP_RESULTS)/6_final.odb

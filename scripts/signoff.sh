@@ -6,8 +6,9 @@
 # time, since each takes 21 to 27 GB (runs/runs.rst), so the order is:
 #   1. base to global route
 #   2. base route and GDS          | strip floorplan, placement, tree and global route
-#   3. base ECO
-#   4. strip route, GDS and ECO    | base own checks, sign-off (--record) and views, xcheck, bad-input check
+#   3. base ECO and routed ECO (a clean base is kept as it is)
+#   4. strip route, GDS, ECO and   | base own checks, sign-off (--record) and views, xcheck, bad-input check
+#      routed ECO
 #   5. strip own checks, sign-off (--record) and views, then the pin-order check of the two outlines
 # Each stage runs at the thread count that made the recorded layouts, since the placer and the router give the
 # same result only at the same count. A failing build stops its chain; every check of a built outline runs, and
@@ -61,7 +62,8 @@ if step base_global_route $MAKE global-route FLOW_VARIANT=base NUM_CORES=8; then
     strip_pid=$!
     wait $base_pid && base_routed=1 || base_routed=0
     wait $strip_pid && strip_placed=1 || strip_placed=0
-    if [ $base_routed = 1 ] && step base_eco $MAKE eco FLOW_VARIANT=base NUM_CORES=12; then
+    if [ $base_routed = 1 ] && step base_eco $MAKE eco FLOW_VARIANT=base NUM_CORES=12 \
+        && step base_eco_route $MAKE eco-route FLOW_VARIANT=base NUM_CORES=12; then
         base_built=1
     fi
     if [ $base_built = 1 ]; then
@@ -75,7 +77,8 @@ if step base_global_route $MAKE global-route FLOW_VARIANT=base NUM_CORES=8; then
     fi
     if [ $strip_placed = 1 ] && [ $base_routed = 1 ] \
         && step strip_final $MAKE strip-final NUM_CORES=8 ROUTE_CORES=12 \
-        && step strip_eco $MAKE eco FLOW_VARIANT=strip NUM_CORES=12; then
+        && step strip_eco $MAKE eco FLOW_VARIANT=strip NUM_CORES=12 \
+        && step strip_eco_route $MAKE eco-route FLOW_VARIANT=strip NUM_CORES=12; then
         strip_built=1
     fi
     if [ $base_built = 1 ]; then

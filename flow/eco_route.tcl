@@ -1,0 +1,395 @@
+# ROUTED ECO, SECOND PASS (make -f flow/flow.mk eco-route), after flow/eco.tcl on 6_1_fill.odb
+# flow/eco.tcl repairs on wire-load estimates (its repair_design warns EST-0027) and then routes every signal
+# net again. On the strip that left two kinds of miss that only the routed database shows (run signoff-strip-2,
+# runs/release-1.rst):
+# - all 40 slew pins over 320 ps sit on one net, net35774: 114 sinks on one BUFx24 (wire35795), up to 360.1 ps
+#   at FF with extracted parasitics. The wire-load estimate saw none of it.
+# - 19 router markers: net _07267_ runs on the M2 track that lies on the notch's south wall, whose vias reach
+#   14 nm into the M3 routing obstruction above it; and 9 nets put M4-M5 vias on the first M5 track east of the
+#   list macros, 17 nm from their M4 obstruction.
+# This pass works on the routed database as it is. Nets with a slew miss at either corner are split by copying
+# their buffer, as flow/eco_clock_slew.tcl does for clock nets. The wall's M2 track gets an obstruction of its
+# own, so that no route lies on it. Only the nets that change or that carry a router marker lose their wires and
+# get new guides; every other net keeps its routing, which the detailed router leaves alone (its incremental
+# mode skips nets that are routed). The stage leaves a clean database as it is.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+source $::env(QUAY_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_*}]
+
+proc extract_both_corners {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# ROUTER MARKERS
+# The newest router report of this variant names the nets in each marker ("net:NAME" among its sources). The
+# names are taken as written there: a bus bit's brackets carry backslashes, as in the database's own names.
+proc router_report {} {
+    set newest ""
+    foreach name {5_route_drc.rpt eco_route_drc.rpt eco_reroute_drc.rpt} {
+        set path $::env(REPORTS_DIR)/$name
+        if {[file exists $path] && ($newest eq "" || [file mtime $path] >= [file mtime $newest])} {
+            set newest $path
+        }
+    }
+    if {$newest eq ""} {
+        error "eco-route: no router report in $::env(REPORTS_DIR)"
+    }
+    return $newest
+}
+proc marker_nets {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    set markers 0
+    foreach line [split $text \n] {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+        if {[string match "*srcs:*" $line]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                if {$name ni {VDD VSS}} {
+                    dict incr nets $name
+                }
+            }
+        }
+    }
+    return [list $markers $nets]
+}
+set report [router_report]
+lassign [marker_nets $report] markers marked
+puts "router report [file tail $report]: $markers markers on nets [dict keys $marked]"
+
+# The SPEF of this database comes from a session of its own (flow/eco_route_extract.tcl).
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_route_before.spef
+}
+puts "before the routed ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SLEW MISSES BY NET
+# report_check_types lists the violating pins of both corners; each pin is taken back to its net.
+proc slow_signal_nets {} {
+    set file [file join $::env(RESULTS_DIR) eco_route_slew.rpt]
+    report_check_types -max_slew -violators > $file
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} {
+                set pin [get_ports -quiet $pin_name]
+            }
+            if {$pin eq ""} {
+                error "eco-route: slew report names $pin_name, which is neither a pin nor a port"
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                dict incr nets [get_full_name $net]
+            }
+        }
+    }
+    return $nets
+}
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set slow_nets [slow_signal_nets]
+puts "slew misses $slew_misses on nets $slow_nets, capacitance misses $cap_misses"
+if {$cap_misses > 0} {
+    puts "eco-route: capacitance misses are not repaired by this pass and stay for sign-off to see"
+}
+if {$markers == 0 && $slew_misses == 0} {
+    puts "eco-route: nothing to repair, the routed database is kept"
+    exit 0
+}
+
+# The pins and places of every net, to find the nets that the repair touches (as in flow/eco.tcl).
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+remove_fillers
+set before [net_signatures]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
+}
+global_route -start_incremental
+
+# SPLIT SLOW SIGNAL NETS
+# Each net with a slew miss and a buffer as driver is cut in two halves by place, along the longer side of its
+# sinks' box; the buffer is copied onto the same input net and drives one half, and the driver moves to the
+# other half's centre. Both halves keep the same depth of logic. A net driven by anything else is reported and
+# left for sign-off to see.
+proc eco_iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set split 0
+dict for {name pins} $slow_nets {
+    set net [$block findNet $name]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} {
+        puts "eco-route: $name left alone (no cell driver or one sink)"
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    set input [$driver_inst findITerm A]
+    if {![regexp {^BUF} [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        puts "eco-route: $name left alone (driven by [$master getName])"
+        continue
+    }
+    set placed {}
+    foreach sink $sinks {
+        lassign [eco_iterm_centre $sink] x y
+        lappend placed [list $x $y $sink]
+    }
+    set xs [lmap entry $placed {lindex $entry 0}]
+    set ys [lmap entry $placed {lindex $entry 1}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set placed [lsort -real -index [expr {$span_x >= $span_y ? 0 : 1}] $placed]
+    set middle [expr {[llength $placed] / 2}]
+    set halves [list [lrange $placed 0 [expr {$middle - 1}]] [lrange $placed $middle end]]
+    set centres {}
+    foreach half $halves {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $half {
+            set sum_x [expr {$sum_x + [lindex $entry 0]}]
+            set sum_y [expr {$sum_y + [lindex $entry 1]}]
+        }
+        lappend centres [list [expr {int($sum_x / [llength $half])}] [expr {int($sum_y / [llength $half])}]]
+    }
+    set copy [odb::dbInst_create $block $master "eco_route_split_$split"]
+    set output [odb::dbNet_create $block "eco_route_split_net_$split"]
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $output
+    foreach entry [lindex $halves 1] {
+        set sink [lindex $entry 2]
+        $sink disconnect
+        $sink connect $output
+    }
+    $copy setLocation {*}[lindex $centres 1]
+    $copy setPlacementStatus PLACED
+    $driver_inst setLocation {*}[lindex $centres 0]
+    $driver_inst setPlacementStatus PLACED
+    puts [format "eco-route: %s (%s, %d sinks, %d slew pins) split, %s drives %d sinks" $name [$master getName] \
+        [llength $sinks] $pins [$copy getName] [llength [lindex $halves 1]]]
+    incr split
+}
+puts "slow signal nets split: $split"
+
+# LEGALISATION (as in flow/eco.tcl)
+# Cells that the pass left alone are locked while the new and moved ones are legalised. A cell that finds no
+# legal site frees the locked cells within a small window around it, and the window grows on each try.
+set locked [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $placed_before $name]
+            && [dict get $placed_before $name] eq "[$inst getLocation] [[$inst getMaster] getName]"} {
+        $inst setPlacementStatus LOCKED
+        dict set locked $name $inst
+    } else {
+        lappend changed $inst
+    }
+}
+puts "cells new or moved: [llength $changed], locked: [dict size $locked]"
+set legal 0
+foreach window {2 4 8 16} {
+    set failures $::env(REPORTS_DIR)/eco_route_placement_failures.rpt
+    file delete -force $failures
+    if {![catch {detailed_placement -report_file_name $failures} message]} {
+        set legal 1
+        break
+    }
+    puts "legalisation failed: $message"
+    set failed {}
+    if {[file exists $failures]} {
+        set text [read [set handle [open $failures]]]
+        close $handle
+        foreach inst $changed {
+            if {[string first [$inst getName] $text] >= 0} {
+                lappend failed $inst
+            }
+        }
+    }
+    if {[llength $failed] == 0} {
+        set failed $changed
+    }
+    set freed 0
+    set reach [expr {$window * $dbu}]
+    foreach inst $failed {
+        lassign [$inst getLocation] x y
+        dict for {name other} $locked {
+            lassign [$other getLocation] ox oy
+            if {abs($ox - $x) <= $reach && abs($oy - $y) <= $reach} {
+                $other setPlacementStatus PLACED
+                dict unset locked $name
+                incr freed
+            }
+        }
+    }
+    puts "cells that failed: [llength $failed], locked cells freed within $window um: $freed"
+}
+dict for {name inst} $locked {
+    $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+    error "eco-route: legalisation failed with every window"
+}
+
+# THE WALL'S M2 TRACK
+# The notch obstruction starts at the south wall on M3 and up, and one site higher on M1 and M2, so that the
+# rails of the row below keep their clearance (flow/floorplan.tcl). The M2 track on the wall line itself is
+# therefore open, though half of a wire on it lies in the notch and any via on it reaches into the M3 obstruction.
+# No row or rail lies on that line inside the notch's span, so the track is closed there: an M2 obstruction from
+# half a wire width below the wall up to the existing one, starting one M2 spacing east of the wall.
+set die [$block getDieArea]
+set notch ""
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M3" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set notch $box
+    }
+}
+if {$notch eq ""} {
+    error "eco-route: no M3 notch obstruction reaching the die's north-east corner"
+}
+set m2 [$tech findLayer M2]
+set m2_bottom ""
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M2" && [$box xMin] == [$notch xMin] && [$box yMax] == [$die yMax]} {
+        set m2_bottom [$box yMin]
+    }
+}
+if {$m2_bottom eq ""} {
+    error "eco-route: no M2 notch obstruction"
+}
+set band_x [expr {[$notch xMin] + [$m2 getSpacing]}]
+set band_y [expr {[$notch yMin] - [$m2 getWidth] / 2}]
+odb::dbObstruction_create $block $m2 $band_x $band_y [$die xMax] $m2_bottom
+puts [format "wall track: M2 obstruction (%.3f %.3f) to (%.3f %.3f)" [expr {double($band_x) / $dbu}] \
+    [expr {double($band_y) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double($m2_bottom) / $dbu}]]
+
+# NETS ROUTED AGAIN
+# The nets whose pins or places changed, and the nets named in a router marker. A marked net gets new guides
+# too: one of its pins is disconnected and connected again, which marks it for the incremental global route.
+set after [net_signatures]
+set reroute [dict create]
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        dict set reroute $name changed
+    }
+}
+puts "nets changed by the pass: [dict size $reroute]"
+dict for {name count} $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco-route: marker net $name is not in the database"
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    dict set reroute $name marked
+}
+global_route -end_incremental
+foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "nets routed again: [dict size $reroute] ([dict size $marked] for markers)"
+
+# DETAILED ROUTE AND FILL
+set route_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+# The router can stop with DRT-1231 on a pin of a net that kept its wires (run eco-5). That net then loses its
+# wires too and the router starts again, at most three times.
+set starts 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_reroute_drc.rpt -verbose 1 {*}$route_args} \
+        message]} {
+    incr starts
+    if {$starts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error "eco-route: detailed route failed: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm NULL
+    if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco-route: DRT-1231 names $pin_name, which has no net in the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco-route: DRT-1231 on $pin_name; the wires of [$net getName] go too, start [expr {$starts + 1}]"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Written before the extraction, as in flow/eco.tcl (extraction drops the router's patch rectangles).
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set handle [open $::env(RESULTS_DIR)/eco_route.changed w]
+puts $handle "eco-route rewrote 6_1_fill.odb"
+close $handle
+
+lassign [marker_nets $::env(REPORTS_DIR)/eco_reroute_drc.rpt] markers marked
+puts "router markers after the pass: $markers on nets [dict keys $marked]"
+extract_both_corners $::env(RESULTS_DIR)/eco_route_after.spef
+puts "after the routed ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+report_check_types -max_slew -max_capacitance -violators
