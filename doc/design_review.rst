@@ -154,7 +154,7 @@ The strip outline change was reviewed by a reviewer who had no part in it, worki
      - low
      - List those scripts and flow/config.mk as prerequisites of the matching strip results, and make the flow's own floorplan and place targets stop when ``FLOW_VARIANT`` is ``strip``. A clean checkout is not affected, since ``make signoff`` builds the base to its ECO before ``strip-final``.
      - a rebuild after touching flow/cts_post.tcl
-     - open, found by reading flow/flow.mk and the flow's Makefile. Not run
+     - passes: each strip result in flow/flow.mk now also depends on the scripts that its step runs and on flow/config.mk and constraints/flow.sdc, and ``synth``, ``floorplan``, ``place-global`` and ``place`` stop with ``FLOW_VARIANT=strip`` (commit 291bb8c). On release-1's build folder ``make -n -W flow/cts_post.tcl strip-cts`` lists ``do-cts``, ``make -n -W flow/config.mk strip-final`` lists every strip step from the floorplan on, and ``make -f flow/flow.mk place FLOW_VARIANT=strip`` stops at once with exit status 2. A full rebuild after such an edit was not run
    * - S-5
      - The southwest corner cap and the channel caps steer global placement only, and flow/release_channels.tcl removes them before legalisation. The tree's repair then adds its buffers with no cap. The pending ``floorplan_density`` row gives the base's figures only, while the strip after the tree stands at 65.7% (northwest), 78.7% (elbow) and 75.8% (southeast), with bins of 98% in the elbow.
      - low

@@ -2,16 +2,18 @@
 # flow/eco.tcl repairs on wire-load estimates (its repair_design warns EST-0027) and then routes every signal
 # net again. On the strip that left two kinds of miss that only the routed database shows (run signoff-strip-2,
 # runs/release-1.rst):
-# - all 40 slew pins over 320 ps sit on one net, net35774: 114 sinks on one BUFx24 (wire35795), up to 360.1 ps
+# - all 40 slew pins over 320 ps sit on one net, net35774: 113 sinks on one BUFx24 (wire35795), up to 360.1 ps
 #   at FF with extracted parasitics. The wire-load estimate saw none of it.
 # - 19 router markers: net _07267_ runs on the M2 track that lies on the notch's south wall, whose vias reach
-#   14 nm into the M3 routing obstruction above it; and 9 nets put M4-M5 vias on the first M5 track east of the
-#   list macros, 17 nm from their M4 obstruction.
+#   14 nm into the M3 routing obstruction above it (2), and 8 nets put M4-M5 vias on the first M5 track east of
+#   the list macros, 17 nm from their M4 obstruction (17).
 # This pass works on the routed database as it is. Nets with a slew miss at either corner are split by copying
 # their buffer, as flow/eco_clock_slew.tcl does for clock nets. The wall's M2 track gets an obstruction of its
-# own, so that no route lies on it. Only the nets that change or that carry a router marker lose their wires and
-# get new guides; every other net keeps its routing, which the detailed router leaves alone (its incremental
-# mode skips nets that are routed). The stage leaves a clean database as it is.
+# own, so that no route lies on it, and a narrow slot between two macros that holds a marker is closed below the
+# macros' top obstructed layer. Only the nets that change, that carry a router marker or that run in a closed
+# slot lose their wires and get new guides; every other net keeps its routing, which the detailed router leaves
+# alone (its incremental mode skips nets that are routed). The stage leaves a clean database as it is. Its
+# extraction runs in a session of its own (flow/eco_route_extract.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -54,6 +56,7 @@ proc marker_nets {report} {
     set text [read $handle]
     close $handle
     set nets [dict create]
+    set boxes {}
     set markers 0
     foreach line [split $text \n] {
         if {[string match "violation type:*" $line]} {
@@ -66,11 +69,17 @@ proc marker_nets {report} {
                 }
             }
         }
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
     }
-    return [list $markers $nets]
+    if {[llength $boxes] != $markers} {
+        error "eco-route: $report has $markers markers but [llength $boxes] boxes"
+    }
+    return [list $markers $nets $boxes]
 }
 set report [router_report]
-lassign [marker_nets $report] markers marked
+lassign [marker_nets $report] markers marked marker_boxes
 puts "router report [file tail $report]: $markers markers on nets [dict keys $marked]"
 
 # The SPEF of this database comes from a session of its own (flow/eco_route_extract.tcl).
@@ -142,6 +151,140 @@ set placed_before [dict create]
 foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
 }
+# THE WALL'S M2 TRACK
+# The notch obstruction starts at the south wall on M3 and up, and one site higher on M1 and M2, so that the
+# rails of the row below keep their clearance (flow/floorplan.tcl). The M2 track on the wall line itself is
+# therefore open, though half of a wire on it lies in the notch and any via on it reaches into the M3 obstruction.
+# No row or rail lies on that line inside the notch's span, so the track is closed there: an M2 obstruction from
+# half a wire width below the wall up to the existing one, starting one M2 spacing east of the wall.
+set die [$block getDieArea]
+set notch ""
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M3" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set notch $box
+    }
+}
+if {$notch eq ""} {
+    error "eco-route: no M3 notch obstruction reaching the die's north-east corner"
+}
+set m2 [$tech findLayer M2]
+set m2_bottom ""
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M2" && [$box xMin] == [$notch xMin] && [$box yMax] == [$die yMax]} {
+        set m2_bottom [$box yMin]
+    }
+}
+if {$m2_bottom eq ""} {
+    error "eco-route: no M2 notch obstruction"
+}
+set band_x [expr {[$notch xMin] + [$m2 getSpacing]}]
+set band_y [expr {[$notch yMin] - [$m2 getWidth] / 2}]
+odb::dbObstruction_create $block $m2 $band_x $band_y [$die xMax] $m2_bottom
+puts [format "wall track: M2 obstruction (%.3f %.3f) to (%.3f %.3f)" [expr {double($band_x) / $dbu}] \
+    [expr {double($band_y) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double($m2_bottom) / $dbu}]]
+
+# SLOTS BETWEEN MACROS
+# Two macros that stand less than 1 um apart with no signal pin on their facing edges leave a slot that no pin
+# needs. On the strip the router ran 15 nets up the 0.54 um slot between the list macros' east edges and the
+# first store macro's west edge (mirrored, so its pins face east), on M3 for up to 36 um each, and every one of
+# the 17 markers left after the first try of this pass is a via at the slot's edge whose M4 lies 17 nm from the
+# list macro's M4 obstruction (run strip-8). A slot that holds a router marker is closed on the layers that the
+# two macros obstruct, and every net with a wire or via there is routed again with new guides, over the macros.
+# The slots are found along x only; the strip's markers all lie in such a slot.
+proc macro_obstructed_layers {master} {
+    set layers {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $layers} {
+            lappend layers [$layer getName]
+        }
+    }
+    return $layers
+}
+proc signal_pin_on_edge {inst edge_x} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[$box xMin] <= $edge_x + 50 && [$box xMax] >= $edge_x - 50} {
+            return 1
+        }
+    }
+    return 0
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set slots {}
+foreach west $macros {
+    set wbox [$west getBBox]
+    foreach east $macros {
+        set ebox [$east getBBox]
+        set gap [expr {[$ebox xMin] - [$wbox xMax]}]
+        set y0 [expr {max([$wbox yMin], [$ebox yMin])}]
+        set y1 [expr {min([$wbox yMax], [$ebox yMax])}]
+        if {$gap <= 0 || $gap >= $dbu || $y1 <= $y0} {
+            continue
+        }
+        if {[signal_pin_on_edge $west [$wbox xMax]] || [signal_pin_on_edge $east [$ebox xMin]]} {
+            continue
+        }
+        set held 0
+        foreach box $marker_boxes {
+            lassign [lmap v $box {expr {round($v * $dbu)}}] mx0 my0 mx1 my1
+            if {$mx1 >= [$wbox xMax] - 50 && $mx0 <= [$ebox xMin] + 50 && $my1 >= $y0 && $my0 <= $y1} {
+                incr held
+            }
+        }
+        puts [format "slot between %s and %s: x %.3f to %.3f, y %.3f to %.3f, %d markers" [$west getName] \
+            [$east getName] [expr {double([$wbox xMax]) / $dbu}] [expr {double([$ebox xMin]) / $dbu}] \
+            [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] $held]
+        if {$held == 0} {
+            continue
+        }
+        set layers [macro_obstructed_layers [$west getMaster]]
+        foreach layer [macro_obstructed_layers [$east getMaster]] {
+            if {$layer ni $layers} {
+                lappend layers $layer
+            }
+        }
+        foreach layer $layers {
+            odb::dbObstruction_create $block [$tech findLayer $layer] [$wbox xMax] $y0 [$ebox xMin] $y1
+        }
+        lappend slots [list [$wbox xMax] $y0 [$ebox xMin] $y1 $layers]
+        puts "slot closed on [join $layers {, }]"
+    }
+}
+set slot_nets {}
+if {[llength $slots] > 0} {
+    set layers {}
+    set boxes {}
+    foreach slot $slots {
+        lassign $slot x0 y0 x1 y1 slot_layers
+        lappend boxes "$x0,$y0,$x1,$y1"
+        foreach layer $slot_layers {
+            if {$layer ni $layers} {
+                lappend layers $layer
+            }
+        }
+    }
+    set def $::env(RESULTS_DIR)/eco_route_slots.def
+    write_def $def
+    set slot_nets [split [string trim [exec python3 $::env(PROJECT_ROOT)/flow/slot_nets.py $def [join $layers ,] \
+        {*}$boxes]] \n]
+    file delete $def
+    foreach name $slot_nets {
+        dict incr marked $name
+    }
+    puts "nets with wires or vias in the closed slots: [llength $slot_nets] ([join $slot_nets { }])"
+}
+
 global_route -start_incremental
 
 # SPLIT SLOW SIGNAL NETS
@@ -280,40 +423,6 @@ if {!$legal} {
     error "eco-route: legalisation failed with every window"
 }
 
-# THE WALL'S M2 TRACK
-# The notch obstruction starts at the south wall on M3 and up, and one site higher on M1 and M2, so that the
-# rails of the row below keep their clearance (flow/floorplan.tcl). The M2 track on the wall line itself is
-# therefore open, though half of a wire on it lies in the notch and any via on it reaches into the M3 obstruction.
-# No row or rail lies on that line inside the notch's span, so the track is closed there: an M2 obstruction from
-# half a wire width below the wall up to the existing one, starting one M2 spacing east of the wall.
-set die [$block getDieArea]
-set notch ""
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M3" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set notch $box
-    }
-}
-if {$notch eq ""} {
-    error "eco-route: no M3 notch obstruction reaching the die's north-east corner"
-}
-set m2 [$tech findLayer M2]
-set m2_bottom ""
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M2" && [$box xMin] == [$notch xMin] && [$box yMax] == [$die yMax]} {
-        set m2_bottom [$box yMin]
-    }
-}
-if {$m2_bottom eq ""} {
-    error "eco-route: no M2 notch obstruction"
-}
-set band_x [expr {[$notch xMin] + [$m2 getSpacing]}]
-set band_y [expr {[$notch yMin] - [$m2 getWidth] / 2}]
-odb::dbObstruction_create $block $m2 $band_x $band_y [$die xMax] $m2_bottom
-puts [format "wall track: M2 obstruction (%.3f %.3f) to (%.3f %.3f)" [expr {double($band_x) / $dbu}] \
-    [expr {double($band_y) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double($m2_bottom) / $dbu}]]
-
 # NETS ROUTED AGAIN
 # The nets whose pins or places changed, and the nets named in a router marker. A marked net gets new guides
 # too: one of its pins is disconnected and connected again, which marks it for the incremental global route.
@@ -384,7 +493,7 @@ set handle [open $::env(RESULTS_DIR)/eco_route.changed w]
 puts $handle "eco-route rewrote 6_1_fill.odb"
 close $handle
 
-lassign [marker_nets $::env(REPORTS_DIR)/eco_reroute_drc.rpt] markers marked
+lassign [marker_nets $::env(REPORTS_DIR)/eco_reroute_drc.rpt] markers marked marker_boxes
 puts "router markers after the pass: $markers on nets [dict keys $marked]"
 extract_both_corners $::env(RESULTS_DIR)/eco_route_after.spef
 puts "after the routed ECO"
