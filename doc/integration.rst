@@ -141,23 +141,23 @@ From the routed database of the base, signed off in run signoff-7 (ECO run eco-7
 
 A negative setup figure is a pin whose capture register the clock reaches later than the pin's data; the top counts it from the block's clock pin, with the mean arrival above. The abstract's read-back passed (19 M7 straps for each supply, every port in the LEF, no pin in the keep-out).
 
-The strip's views were built in the release run from its routed database after its ECO, which is not signed off (run signoff-strip-2: 19 router markers and 40 slew misses; setup, hold and clock slew met; runs/release-1.rst). They are for floorplanning the top and are not a hand-off: ``make views VARIANT=strip`` passed, with the abstract's read-back, and ``make check-pin-order`` found the 284 kept pins equal to the base's. The figures below are from strip-7, before the ECO.
+The strip's views were built from its routed database after the routed ECO pass (run strip-8, ``runs/strip-8.rst``), in release-1's build folder at commit 91ac534. Sign-off run signoff-strip-3 on that database passed every check but ``[frozen]``, whose pin-order item stays open on its ``tool:`` row (see the README), so the strip is not formally signed off. ``make views VARIANT=strip`` passed, with the abstract's read-back (no port missing, no pin shape different from the database, no pin in the keep-out), and ``make check-pin-order`` found the 284 kept pins equal to the base's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (strip-7)
+   * - Figure (strip-8)
      - SS
      - FF
    * - mean clock arrival at the registers, ``clk_core`` / ``clk_sys``
-     - 358.5 / 76.7 ps
-     - 235.9 / 53.6 ps
+     - 357.9 / 76.9 ps
+     - 235.3 / 53.8 ps
    * - clock to output, ``m_box_tdata[0]`` / ``m_box_tvalid``
-     - 198.7 / 265.3 ps
-     - 114.1 / 152.2 ps
+     - 199.1 / 266.9 ps
+     - 114.3 / 153.2 ps
    * - setup, ``s_head_tdata[0]`` / ``s_head_tvalid``
-     - -177.2 / 21.9 ps
-     - -139.2 / -27.2 ps
+     - -177.5 / 22.7 ps
+     - -139.6 / -27.5 ps
    * - hold, ``s_head_tdata[0]`` / ``s_head_tvalid``
-     - 222.1 / 215.2 ps
-     - 166.2 / 161.6 ps
+     - 222.6 / 214.5 ps
+     - 166.9 / 161.7 ps

@@ -364,3 +364,23 @@ Runs
      - 19 router markers; LVS and DRC pass; 40 slew pins
      - not read
      - 9,496.8
+   * - strip-8 (try 2)
+     - 291bb8c, routed ECO pass on release-1's strip, without the slot rule
+     - routed ECO: 1 net split, wall track closed, 12 nets routed again
+     - +7.17 (OpenROAD, extracted)
+     - 0
+     - +8.90
+     - 0
+     - 17 router markers (M4, list macros' east edge); 0 slew misses
+     - 65,762
+     - 9,497.3
+   * - strip-8 (try 3), signoff-strip-3
+     - 45b8310 (pass), 91ac534 (sign-off), on release-1's build folder
+     - routed ECO with the slot rule, 14 nets routed again; whole sign-off recorded: SIGNOFF OPEN (28 passed; open: frozen, ``tool:``)
+     - +7.2 (SS, extracted)
+     - 0
+     - +4.6 (SS), +6.9 (FF)
+     - 0
+     - 0 router markers; LVS and DRC pass; 0 slew misses
+     - 65,762
+     - 9,497.3
