@@ -11,9 +11,11 @@
 # their buffer, as flow/eco_clock_slew.tcl does for clock nets. The wall's M2 track gets an obstruction of its
 # own, so that no route lies on it, and a narrow slot between two macros that holds a marker is closed below the
 # macros' top obstructed layer. Only the nets that change, that carry a router marker or that run in a closed
-# slot lose their wires and get new guides; every other net keeps its routing, which the detailed router leaves
-# alone (its incremental mode skips nets that are routed). The stage leaves a clean database as it is. Its
-# extraction runs in a session of its own (flow/eco_route_extract.tcl).
+# slot lose their wires and get new guides. Every other net starts from its own wires, which the detailed
+# router's first pass leaves alone (its incremental mode skips nets that are routed), but its later passes may rip
+# up and route again any net near a marker: on the strip the routing of 503 nets changed, 491 of them outside the
+# 14 that the pass routed again (run strip-8). The stage leaves a clean database as it is. Its extraction runs in
+# a session of its own (flow/eco_route_extract.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -93,9 +95,11 @@ report_tns
 
 # SLEW MISSES BY NET
 # report_check_types lists the violating pins of both corners; each pin is taken back to its net.
+# The pins that report_check_types lists over the slew or capacitance limit at either corner, taken back to their
+# nets. The nets are keyed by their database names, which keep the backslashes of bus bits that STA's names drop.
 proc slow_signal_nets {} {
     set file [file join $::env(RESULTS_DIR) eco_route_slew.rpt]
-    report_check_types -max_slew -violators > $file
+    report_check_types -max_slew -max_capacitance -violators > $file
     set handle [open $file]
     set text [read $handle]
     close $handle
@@ -111,7 +115,11 @@ proc slow_signal_nets {} {
             }
             set net [get_nets -quiet -of_objects $pin]
             if {$net ne ""} {
-                dict incr nets [get_full_name $net]
+                set db_net [sta::sta_to_db_net $net]
+                if {$db_net eq "NULL"} {
+                    error "eco-route: net [get_full_name $net] of $pin_name is not in the database"
+                }
+                dict incr nets [$db_net getName]
             }
         }
     }
@@ -120,11 +128,8 @@ proc slow_signal_nets {} {
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set slow_nets [slow_signal_nets]
-puts "slew misses $slew_misses on nets $slow_nets, capacitance misses $cap_misses"
-if {$cap_misses > 0} {
-    puts "eco-route: capacitance misses are not repaired by this pass and stay for sign-off to see"
-}
-if {$markers == 0 && $slew_misses == 0} {
+puts "slew misses $slew_misses, capacitance misses $cap_misses, on nets $slow_nets"
+if {$markers == 0 && $slew_misses == 0 && $cap_misses == 0} {
     puts "eco-route: nothing to repair, the routed database is kept"
     exit 0
 }
@@ -299,6 +304,9 @@ proc eco_iterm_centre {iterm} {
 set split 0
 dict for {name pins} $slow_nets {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco-route: net $name is not in the database"
+    }
     set driver ""
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -341,8 +349,14 @@ dict for {name pins} $slow_nets {
         }
         lappend centres [list [expr {int($sum_x / [llength $half])}] [expr {int($sum_y / [llength $half])}]]
     }
-    set copy [odb::dbInst_create $block $master "eco_route_split_$split"]
-    set output [odb::dbNet_create $block "eco_route_split_net_$split"]
+    # Names already taken by an earlier pass on the same database are skipped.
+    set index 0
+    while {[$block findInst "eco_route_split_$index"] ne "NULL"
+            || [$block findNet "eco_route_split_net_$index"] ne "NULL"} {
+        incr index
+    }
+    set copy [odb::dbInst_create $block $master "eco_route_split_$index"]
+    set output [odb::dbNet_create $block "eco_route_split_net_$index"]
     [$copy findITerm A] connect [$input getNet]
     [$copy findITerm Y] connect $output
     foreach entry [lindex $halves 1] {
@@ -359,6 +373,10 @@ dict for {name pins} $slow_nets {
     incr split
 }
 puts "slow signal nets split: $split"
+if {$split == 0 && $markers == 0} {
+    puts "eco-route: no net could be split and the router left no marker, so the routed database is kept"
+    exit 0
+}
 
 # LEGALISATION (as in flow/eco.tcl)
 # Cells that the pass left alone are locked while the new and moved ones are legalised. A cell that finds no
@@ -439,9 +457,18 @@ dict for {name count} $marked {
     if {$net eq "NULL"} {
         error "eco-route: marker net $name is not in the database"
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    if {[$net isSpecial]} {
+        puts "eco-route: $name is a supply net and keeps its wires"
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 0} {
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+    } else {
+        puts "eco-route: $name has no cell pin, so it keeps its guides and is only routed again"
+    }
     dict set reroute $name marked
 }
 global_route -end_incremental
@@ -458,30 +485,10 @@ set route_args {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-# The router can stop with DRT-1231 on a pin of a net that kept its wires (run eco-5). That net then loses its
-# wires too and the router starts again, at most three times.
-set starts 0
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_reroute_drc.rpt -verbose 1 {*}$route_args} \
-        message]} {
-    incr starts
-    if {$starts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        error "eco-route: detailed route failed: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set iterm NULL
-    if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco-route: DRT-1231 names $pin_name, which has no net in the database"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco-route: DRT-1231 on $pin_name; the wires of [$net getName] go too, start [expr {$starts + 1}]"
-}
+# An earlier form of this pass stopped with DRT-1231 (a pin with no access point) on a net that kept its wires
+# (run eco-5). OpenROAD's error text carries only the message's number, so the stage does not try to mend it: the
+# router's error ends the stage, and its log names the pin.
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_reroute_drc.rpt -verbose 1 {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -489,9 +496,6 @@ check_placement
 # Written before the extraction, as in flow/eco.tcl (extraction drops the router's patch rectangles).
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-set handle [open $::env(RESULTS_DIR)/eco_route.changed w]
-puts $handle "eco-route rewrote 6_1_fill.odb"
-close $handle
 
 lassign [marker_nets $::env(REPORTS_DIR)/eco_reroute_drc.rpt] markers marked marker_boxes
 puts "router markers after the pass: $markers on nets [dict keys $marked]"
@@ -500,5 +504,11 @@ puts "after the routed ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+set slew_left [sta::max_slew_violation_count]
+set cap_left [sta::max_capacitance_violation_count]
+puts "slew misses $slew_left, capacitance misses $cap_left"
 report_check_types -max_slew -max_capacitance -violators
+# What is left stays for sign-off to judge; the stage says so plainly rather than failing the build.
+if {$markers > 0 || $slew_left > 0 || $cap_left > 0} {
+    puts "eco-route: NOT CLEAN: $markers router markers, $slew_left slew and $cap_left capacitance misses remain"
+}

@@ -157,16 +157,17 @@ eco:
 	$(ORFS) do-6_report do-gds
 
 # ROUTED ECO, SECOND PASS
-# Splits nets with a slew miss on extracted parasitics and routes again only the changed nets and those that carry
-# a router marker, keeping every other wire (flow/eco_route.tcl). A clean database is kept as it is, and the final
-# report and GDS are made again only when the pass rewrote it.
+# Splits nets with a slew or capacitance miss on extracted parasitics and routes again the changed nets and those
+# that carry a router marker, starting from every other net's wires (flow/eco_route.tcl). A clean database is kept
+# as it is. The final report and GDS are made again whenever 6_1_fill.odb is newer than them, so that a pass that
+# wrote the database and then failed is finished by the next make.
 .PHONY: eco-route
 eco-route:
-	rm -f $(FLOW_RESULTS)/eco_route.changed
 	rm -f $(FLOW_RESULTS)/eco_route_before.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_route_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
-	if [ -f $(FLOW_RESULTS)/eco_route.changed ]; then $(ORFS) do-6_report do-gds; fi
+	if [ ! -f $(FLOW_RESULTS)/6_final.odb -o ! -f $(FLOW_RESULTS)/6_final.gds \
+	    -o $(FLOW_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/6_final.odb ]; then $(ORFS) do-6_report do-gds; fi
 
 # STRIP VARIANT
 # The strip is an ECO on the base's database after the tree. Its stages call the flow's do- targets, which
@@ -177,7 +178,8 @@ STRIP_REPORTS = $(FLOW_WORK)/reports/asap7/quay_nms/strip
 STRIP_ORFS = $(ORFS) FLOW_VARIANT=strip
 # Every strip result also depends on the scripts that its step runs (design review S-4), so that an edit to one
 # of them builds the step again.
-STRIP_COMMON = flow/config.mk constraints/flow.sdc
+STRIP_COMMON = flow/config.mk constraints/flow.sdc constraints/func.sdc constraints/environment.sdc \
+	constraints/reset.sdc constraints/crossings.sdc
 STRIP_TAKEN = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt \
 	clock_gates.txt 2_1_floorplan.odb 2_1_floorplan.sdc 2_floorplan.sdc scan_chains.txt
 .PHONY: strip-floorplan strip-place strip-place-report strip-cts strip-global-route strip-route strip-final
