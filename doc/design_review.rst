@@ -154,7 +154,7 @@ The strip outline change was reviewed by a reviewer who had no part in it, worki
      - low
      - List those scripts and flow/config.mk as prerequisites of the matching strip results, and make the flow's own floorplan and place targets stop when ``FLOW_VARIANT`` is ``strip``. A clean checkout is not affected, since ``make signoff`` builds the base to its ECO before ``strip-final``.
      - a rebuild after touching flow/cts_post.tcl
-     - passes: each strip result in flow/flow.mk now also depends on the scripts that its step runs and on flow/config.mk and constraints/flow.sdc, and ``synth``, ``floorplan``, ``place-global`` and ``place`` stop with ``FLOW_VARIANT=strip`` (commit 291bb8c). On release-1's build folder ``make -n -W flow/cts_post.tcl strip-cts`` lists ``do-cts``, ``make -n -W flow/config.mk strip-final`` lists every strip step from the floorplan on, and ``make -f flow/flow.mk place FLOW_VARIANT=strip`` stops at once with exit status 2. A full rebuild after such an edit was not run
+     - passes: each strip result in flow/flow.mk now also depends on the scripts that its step runs and on flow/config.mk and the SDC files (constraints/flow.sdc in commit 291bb8c, the files that it sources in f918834, review R-9), and ``synth``, ``floorplan``, ``place-global`` and ``place`` stop with ``FLOW_VARIANT=strip`` (commit 291bb8c). On release-1's build folder ``make -n -W flow/cts_post.tcl strip-cts`` lists ``do-cts``, ``make -n -W flow/config.mk strip-final`` lists every strip step from the floorplan on, and ``make -f flow/flow.mk place FLOW_VARIANT=strip`` stops at once with exit status 2. A full rebuild after such an edit was not run
    * - S-5
      - The southwest corner cap and the channel caps steer global placement only, and flow/release_channels.tcl removes them before legalisation. The tree's repair then adds its buffers with no cap. The pending ``floorplan_density`` row gives the base's figures only, while the strip after the tree stands at 65.7% (northwest), 78.7% (elbow) and 75.8% (southeast), with bins of 98% in the elbow.
      - low
@@ -170,3 +170,87 @@ These cases were worked and found sound:
 * The row under the south wall ends at the strip wall and the row below it runs full width. The M5 and M7 straps that cross the wall stop at it exactly as at the base's notch wall, so the strip has five VDD and five VSS feed points fewer, and signoff/feed_points-strip.toml lists the same points.
 * The ``[frozen]`` except list holds exactly the four ``vox_`` pins, and its reason is right.
 * With ``FLOW_VARIANT`` at ``base`` the strip block of flow/config.mk and the strip targets do nothing. The strip's commit also changed one file that the base uses, constraints/shift.sdc, which gives the voxelizer ports zero delay in shift. It mends the 2.59 ns shift miss of run signoff-2, but no sign-off run has checked it yet.
+
+Routed ECO pass
+---------------
+
+The routed ECO pass (``flow/eco_route.tcl``, ``flow/eco_route_extract.tcl``, ``flow/slot_nets.py``, the ``eco-route`` rule and its place in ``scripts/signoff.sh``, commits 291bb8c, 45b8310 and 91ac534) was reviewed by a reviewer who had no part in it, working concrete cases through the scripts, the logs of run strip-8 and the strip's DEF before and after the pass. The fixes are in commit f918834.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R-1
+     - A slew miss on a net with a bus bit in its name stops the pass: STA's name of ``box_area\[10\]`` is ``box_area[10]``, which ``findNet`` does not find, and the next call fails on NULL. The strip has 5,496 such nets; ``net35774`` has none.
+     - high
+     - Key the nets by their database names (``sta::sta_to_db_net``) and stop with a message on a missing net.
+     - the pass run again on release-1's strip (strip-8, f918834)
+     - fixed in f918834. No database with such a miss has been run
+   * - R-2
+     - The DRT-1231 retry never runs: OpenROAD's error text is only the message number, so the pattern for the pin name never matches. Run eco-5 also found that removing wires around the named pin did not clear it.
+     - medium
+     - Remove the retry; the router's error ends the stage and the log names the pin. Correct the README.
+     - reading
+     - fixed in f918834
+   * - R-3
+     - "Every other net keeps its routing" is not what happened: a per-net comparison of the strip's DEF before and after try 3 finds 503 nets changed, 491 of them outside the pass's 14.
+     - medium
+     - Say that the router's later passes may rip up nets near a marker, with the figures.
+     - the DEF comparison, repeated
+     - fixed in the stage's header, README and runs/strip-8.rst
+   * - R-4
+     - A pass that writes ``6_1_fill.odb`` and then fails leaves the report and GDS of the older database, and a second make, which sees a clean database, never makes them.
+     - medium
+     - Make the report and GDS whenever ``6_1_fill.odb`` is newer than ``6_final.odb`` or either is missing.
+     - reading the rule
+     - fixed in f918834. Not run on a failing pass
+   * - R-5
+     - The router report is the newest by date, not the one that belongs to the database. In a reused build folder where ``6_1_fill.odb`` is made again from ``5_route.odb`` after a pass, the pass reads its own old report.
+     - medium-low
+     - Record which report belongs to the database whenever it is written.
+     - none
+     - open; listed in the README. A clean checkout, as ``make signoff`` uses, does not meet it
+   * - R-6
+     - A second pass on the same database fails on the fixed names of the split buffer and net.
+     - low
+     - Skip names already taken.
+     - reading
+     - fixed in f918834
+   * - R-7
+     - Capacitance misses alone passed through; a database with unsplittable misses and no marker was routed again on every make; the stage never said that misses remained.
+     - low
+     - Split capacitance misses too, keep the database when nothing could be split and no marker lies, and report what remains (``NOT CLEAN``) for sign-off to judge.
+     - reading
+     - fixed in f918834. The stage does not fail on what remains, since sign-off judges the outline
+   * - R-8
+     - A marker on a supply net or on a net with no cell pin would stop the pass.
+     - low
+     - Leave supply nets alone and route port-only nets again with their guides.
+     - reading
+     - fixed in f918834. None occurs on either outline
+   * - R-9
+     - ``STRIP_COMMON`` lists ``constraints/flow.sdc`` but not the SDC files that it sources, so an edit to one of them leaves the strip's results as they were; S-4's "passes" overstated this.
+     - low
+     - List ``func.sdc``, ``environment.sdc``, ``reset.sdc`` and ``crossings.sdc`` too.
+     - reading flow/flow.mk
+     - fixed in f918834
+   * - R-10
+     - runs/strip-8.rst gave the supply marker as VSS; the router's report names VDD.
+     - low
+     - Correct the record.
+     - reading the report
+     - fixed
+   * - R-11
+     - ``flow/slot_nets.py`` lists wires that overlap a closed slot, not those within spacing of it; after the pass 7 nets keep wires in the open pocket between the two closed slots (x 122.66 to 123.2 um, y 43.104 to 44.160 um).
+     - low
+     - Leave it to the router's check, which found no marker there.
+     - the router report and sign-off's routing check on try 3
+     - open as a weakness; listed in runs/strip-8.rst
+
+These cases were worked and found sound: a marker with no slew miss; a slew miss on a port or on a net with a driver that is not a buffer (reported and left); the wall track's obstruction on both outlines (it touches no rail and no pin, and after the pass nothing lies on that track); the slot rule's pin test on the R0 list macros and the mirrored store macro; ``flow/slot_nets.py`` against the log's 10 nets before the pass and none after; the removal of the stale SPEF at the start of the rule; the frozen logic (the split copies the same buffer onto the same input net); the base's unchanged database; and the guard of the strip on the flow's own targets.

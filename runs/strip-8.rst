@@ -8,7 +8,7 @@ Causes read from the routed database
 
 * **Slew.** Sign-off's 40 slew pins all lie on one net, ``net35774``: 113 sinks on one BUFx24 (``wire35795``). The ECO stage's ``repair_design`` had judged nets on wire-load estimates (its log warns EST-0027) and saw none of this net's misses; the extracted parasitics of the same database show all 40.
 * **Two M3 shorts of ``_07267_``.** The net runs on M2 along the notch's south wall, on the track that lies on the wall line (y = 101.25 um). That track is open, because the notch obstruction starts one site higher on M1 and M2 to keep the rails' clearance, but half of a wire on it lies in the keep-out and each via on it reaches 14 nm into the M3 obstruction. The project's layout check had failed on the same two wires and two vias.
-* **17 M4 markers.** Every one is an M4-M5 via on the first M5 track east of the list macros (x = 122.700 um), whose M4 lies 17 nm from the macros' M4 obstruction (8 end-of-line, 8 spacing, 1 spacing to VSS). Their 8 nets all run up the 0.54 um slot between the list macros' east edges and the first store macro's west edge, on M3 for 7.6 to 36.1 um each. The store macro is mirrored, so neither side of the slot has a pin: the router used it only as a vertical path, and left the slot at its ends through those vias.
+* **17 M4 markers.** Every one is an M4-M5 via on the first M5 track east of the list macros (x = 122.700 um), whose M4 lies 17 nm from the macros' M4 obstruction (8 end-of-line, 8 spacing, and 1 spacing between one of those vias and a supply shape, VDD in the router's report). Their 8 nets all run up the 0.54 um slot between the list macros' east edges and the first store macro's west edge, on M3 for 7.6 to 36.1 um each. The store macro is mirrored, so neither side of the slot has a pin: the router used it only as a vertical path, and left the slot at its ends through those vias.
 
 Tries
 -----
@@ -23,7 +23,7 @@ Tries
      - extraction in the routing session, then the split and the wall track's obstruction
      - stopped: the detailed router met 977,620 markers at 30% of its first pass. ``extract_parasitics`` rewrites every wire and drops the router's patches (as ``runs/eco-3.rst`` found), so the kept wires were no longer clean. The extraction now runs in a session of its own.
    * - 2
-     - split of ``net35774``, M2 obstruction on the wall track, the 9 marked nets and 3 changed nets routed again with new guides; every other wire kept
+     - split of ``net35774``, M2 obstruction on the wall track, the 9 marked nets and 3 changed nets routed again with new guides; every other net started from its own wires
      - router markers by iteration 784, 672, 666, 36, 27, 27, 19, 19, 17, 17, 17, 17: the 17 M4 markers again, on the same 8 nets. ``_07267_`` left the wall track. After the pass (OpenROAD, extracted): setup +7.17 ps, hold +8.90 ps, 0 slew misses.
    * - 3 (commit 45b8310)
      - as try 2, and the slot closed on M1 to M4 (the layers both macros obstruct) over the two list macros' spans, with its 10 nets routed again: 14 nets in all
@@ -41,5 +41,11 @@ Limits of this record
 * The routed ECO pass was run on release-1's databases, not by ``make signoff`` on a clean checkout; no release run of the new stages has been made yet.
 * The slot rule looks for slots along x only (two macros side by side). The strip's markers all lay in such a slot; slots between macros stacked in y are not looked for.
 * Seven more pinless slots of 0.54 um hold no marker and stay open: one between the store macros of bank 0 and bank 1, two between the suppressor's bounds macros, and four between the row-buffer macros.
+
+* The other nets are not frozen: the router's first pass skips nets that are routed, but its later passes rip up and route again nets near a marker. A per-net comparison of the strip's DEF before and after try 3 finds the routing of 503 nets changed, 491 of them outside the 14 that the pass routed again. Timing and electrical figures come from extraction after the pass and from sign-off, so they include those changes.
+* The router report that the pass reads is the newest of the variant's reports by date; in a reused build folder where ``6_1_fill.odb`` was made again from ``5_route.odb`` after a pass, it would read the pass's old report (review R-5, open).
+* ``flow/slot_nets.py`` lists nets whose wires overlap a closed slot, not those that only come within spacing of it; the router's own check then finds such a wire (review R-11).
+
+After a review of the pass (``doc/design_review.rst``, rows R-1 to R-11), the stage was changed at commit f918834 (names, capacitance misses, no DRT-1231 retry, date-based rebuild of the report and GDS). It was run again on a fresh copy of release-1's strip to show that the change leaves try 3's result as it was: see the end of this record.
 
 Layout picture of try 3: ``runs/strip-8.png``.

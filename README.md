@@ -39,8 +39,8 @@ The RTL is frozen from commit 129bafa. One change was made since, with its reaso
 Open items stand in `signoff/pending`. Known weaknesses:
 
 - The strip is not formally signed off while sign-off misreads its pin order (above). Its figures come from the routed ECO pass run on release-1's build folder, not from a clean-checkout `make signoff`, which is the next step for a release.
-- The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it keeps untouched wires; an earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet, and the pass starts the router again without the named net's wires if it does.
-- The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only (`runs/strip-8.rst`).
+- The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). An earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet; if it comes, the stage fails and its log names the pin.
+- The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only. It reads the newest router report by date, which a reused build folder can make the wrong one (`runs/strip-8.rst`, review R-5).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
 - Region densities are above the plan's 60% in both outlines, most in the elbow. Both route clean at them, the strip only after its routed ECO pass.
 - Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
@@ -80,7 +80,7 @@ The project needs the `signoff` command (the sign-off judge), OpenROAD with Open
 | `make signoff` | every level from a clean checkout (`scripts/signoff.sh`): the base to GDS with its ECO, the strip from the base's tree to GDS with its ECO, the own checks, `signoff run --record` and the views of each, the four-state reset check, the bad inputs and the pin-order comparison. The two outlines run side by side with one detailed router at a time; a log a stage goes to `build/signoff_logs/` (about six hours) |
 | `make final` | the base from synthesis to `6_final.odb` and `6_final.gds` (112 minutes in pass 5 on eight threads) |
 | `make eco` | timing repair on the routed database, then the final report and GDS again |
-| `make eco-route` | the routed ECO pass after it: splits nets with a slew miss on extracted parasitics, closes the notch wall's M2 track and any pinless macro slot that holds a router marker, routes only the touched nets again, then the final report and GDS; a clean database is kept as it is |
+| `make eco-route` | the routed ECO pass after it: splits nets with a slew or capacitance miss on extracted parasitics, closes the notch wall's M2 track and any pinless macro slot that holds a router marker, routes the touched and marked nets again from every other net's wires, then the final report and GDS; a clean database is kept as it is |
 | `make strip-final` | the strip outline from the base's database after the tree to GDS |
 | `signoff run signoff/quay_nms.toml`, `signoff run signoff/quay_nms-strip.toml` | the whole sign-off of each outline, both modes |
 | `make views VARIANT=base` (or `strip`) | GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode and the pin table in `build/views/` |
