@@ -191,7 +191,7 @@ The routed ECO pass (``flow/eco_route.tcl``, ``flow/eco_route_extract.tcl``, ``f
      - high
      - Key the nets by their database names (``sta::sta_to_db_net``) and stop with a message on a missing net.
      - the pass run again on release-1's strip (strip-8, f918834)
-     - fixed in f918834. No database with such a miss has been run
+     - fixed in f918834. The pass at f918834 gave try 3's database byte for byte on release-1's strip; no database with a miss on such a net has been run
    * - R-2
      - The DRT-1231 retry never runs: OpenROAD's error text is only the message number, so the pattern for the pin name never matches. Run eco-5 also found that removing wires around the named pin did not clear it.
      - medium

@@ -46,6 +46,11 @@ Limits of this record
 * The router report that the pass reads is the newest of the variant's reports by date; in a reused build folder where ``6_1_fill.odb`` was made again from ``5_route.odb`` after a pass, it would read the pass's old report (review R-5, open).
 * ``flow/slot_nets.py`` lists nets whose wires overlap a closed slot, not those that only come within spacing of it; the router's own check then finds such a wire (review R-11).
 
-After a review of the pass (``doc/design_review.rst``, rows R-1 to R-11), the stage was changed at commit f918834 (names, capacitance misses, no DRT-1231 retry, date-based rebuild of the report and GDS). It was run again on a fresh copy of release-1's strip to show that the change leaves try 3's result as it was: see the end of this record.
+After a review of the pass (``doc/design_review.rst``, rows R-1 to R-11), the stage was changed at commit f918834 (names, capacitance misses, no DRT-1231 retry, date-based rebuild of the report and GDS). It was run again on a fresh copy of release-1's strip and gave try 3's database byte for byte: see the end of this record.
 
 Layout picture of try 3: ``runs/strip-8.png``.
+
+Try 3 again at commit f918834
+-----------------------------
+
+``make eco-route FLOW_VARIANT=strip NUM_CORES=12`` at commit f918834, on a fresh copy of release-1's strip (``6_1_fill.odb`` and its SDC, with the ECO's router report as the newest), repeated try 3: the same split and the same 14 nets, router markers by iteration 2,359, 760, 650, 11, 0, and after the pass setup +7.24 ps, hold +8.90 ps and no slew or capacitance miss. Its ``6_1_fill.odb`` is byte for byte the one of try 3 (``cmp``), and the nets of its ``6_final.def`` carry the same routing as those of try 3, on which signoff-strip-3 was run. The rule made the report and GDS again from the newer ``6_1_fill.odb``. ``make test`` on commit a48df9c: 10 passed, 0 failed.
