@@ -8,7 +8,7 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 
 ## Status
 
-Version 1.0, tag `v1.0`, is the release: `make signoff` on a clean checkout of commit 4ef3488 with an empty build folder (release run release-1, 5 h 28 min, `runs/release-1.rst`) signed off the base and left the strip open. Since then the flow has a routed ECO pass (`make eco-route`, commit 45b8310), which `make signoff` runs after each outline's ECO. It was run on release-1's build folder: on the base it found nothing to repair and kept the database byte for byte, and on the strip it cleared the slew misses and router markers (run strip-8, `runs/strip-8.rst`); the strip's sign-off was then run again there at commit 91ac534 (run signoff-strip-3, recorded). The base figures below are from release-1, the strip's from signoff-strip-3. No clean-checkout `make signoff` of the current commit has been run yet, so no release after 1.0 is made.
+Version 1.0, tag `v1.0`, is the release: `make signoff` on a clean checkout of commit 4ef3488 with an empty build folder (release run release-1, 5 h 28 min, `runs/release-1.rst`) signed off the base and left the strip open. Since then the flow has a routed ECO pass (`make eco-route`, commit 45b8310, revised after its review in f918834, which gives the same strip database byte for byte), which `make signoff` runs after each outline's ECO. It was run on release-1's build folder: on the base it found nothing to repair and kept the database byte for byte, and on the strip it cleared the slew misses and router markers (run strip-8, `runs/strip-8.rst`); the strip's sign-off was then run again there at commit 91ac534 (run signoff-strip-3, recorded). The base figures below are from release-1, the strip's from signoff-strip-3. No clean-checkout `make signoff` of the current commit has been run yet, so no release after 1.0 is made.
 
 - **quay_nms-base is signed off**: run signoff-8 of release-1 (signoff 1.6d, recorded with `--record` in `runs/signoff.csv`) gave SIGNOFF PASS, 28 checks passed, with every figure equal to signoff-7 of the same flow. Setup and hold are met in both modes at every corner (setup +3.8 ps at SS, hold +5.8 ps at FF), and no pin is over the slew or capacitance limit. The own checks pass (`make check-layout clock-tree-report check-feed-points density-report scan-shift`), as do the four-state reset check and the bad-input check; only the plan's 60% region density stays open (`signoff/pending`). The base views were built in the same run.
 - **quay_nms-strip passes every sign-off check but one, which is the sign-off command's own**: run signoff-strip-3 (signoff 1.6d, recorded with `--record`) gave SIGNOFF OPEN, 28 checks passed, open: frozen. The open item is the `[frozen]` pin order, which sign-off misreads on the L-shaped outline (a `tool:` row in `signoff/pending`): the same check's `pins` item passes, and `make check-pin-order` finds the 284 kept pins equal to the base's. Until sign-off reads that item right, the strip is not formally signed off. Setup, hold, slew, capacitance, clock slew and port skew are met at every corner in both modes, the router left 0 markers, and LVS, DRC and IR drop pass. Its own checks pass, apart from the plan's 60% region density (`signoff/pending`), and its views were built from this layout.
