@@ -313,7 +313,7 @@ The first mutant runs left mutants in the clipping unit and the decoder that sho
    * - enable of an edge lane register stuck at 1 in ``clip_edge_lane``
      - survived
      - survived
-   * - held value of a product register, bit 17 stuck at 0, in ``clip_product_pair`` (second draw)
+   * - held value of ``first_high``, bit 17 stuck at 0, in ``clip_product_pair`` (second draw)
      - not drawn
      - survived
    * - read enable of kept-bounds bank 0 stuck at 1
@@ -325,7 +325,7 @@ The first mutant runs left mutants in the clipping unit and the decoder that sho
 
 The first draw now catches 29 of 30 general and 18 of 20 control mutants, against bars of 26 and 14. The second draw (``--seed 2``) catches 29 of 30 and 20 of 20.
 
-The four survivors change state that the ports do not see. Earlier scene sets did not show them, which proves nothing, so we worked each of the three survivors of the first draw through the RTL cycle by cycle. Each one either loads a register in cycles whose value no output uses before the next load, or loads the value that the register would hold anyway. If these arguments hold, no test can kill the three, so we give the arguments in place of tests. The second-draw survivor in ``clip_product_pair`` has not been analysed.
+The four survivors change state that the ports do not see. Earlier scene sets did not show them, which proves nothing, so we worked each of them through the RTL cycle by cycle. Each one either loads a register in cycles whose value no output uses before the next load, or loads the value that the register would hold anyway. If these arguments hold, no test can kill the four, so we give the arguments in place of tests.
 
 Read enable of kept-bounds bank 0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -356,10 +356,25 @@ The mutant loads ``trailer_stored_q`` from ``frame_stored`` in every cycle excep
 
 The two values are always equal. ``frame_stored`` is ``walk_stored`` of the sorter, which changes only at ``swap`` or reset. ``swap`` needs ``deciding_free``, which ``swap`` clears and only ``bank_release`` sets again, two cycles after ``trailer_valid``. The end marker that lets ``trailer_fire`` rise comes from the walk's ``WALK_END`` state, which the walk enters only after the ``swap`` that loaded ``walk_stored``, and the walk offers that marker two cycles after the ``swap`` at the earliest. So no ``swap`` falls between the two cycles that the design and the mutant sample. After a reset ``walk_stored`` is 0 and no trailer is sent until a frame has been swapped in.
 
+Held value of a product register
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutant of the second draw clears bit 17 of ``first_high`` in ``gen_clip[0].u_clip_unit.u_unit0`` at every clock edge where ``enable`` is low. It sits on the held input of the register's multiplexer (``clip_product_pair.v``, line 20). The other bits hold as in the design.
+
+* ``enable`` is ``active``, so the bit is cleared only at edges where ``step`` is 0. The register differs from the design only in step 0 cycles after such an edge and in the step 1 cycle that follows them. The edge that ends step 1 loads the product of operands that the mutant does not reach.
+* A pair that runs to step 27 leaves the register at 0, because the operands are cleared from step 24 on. The mutant therefore shows only after a ``pair_cancel`` at step 24 or earlier, or after reset.
+* ``unit0_difference`` is taken into ``p1`` to ``p4`` only at steps 2 to 5.
+* The accumulator loads ``sum`` and ``carry`` only while ``accumulate`` is high, which is the cycle after step 16, 18, 20 or 24. ``first_high`` was loaded at the edge before, with ``enable`` high. ``total_low``, ``upper_sum`` and ``upper_carry`` are loaded from ``sum`` and ``carry`` alone.
+* ``unit0_first_fraction`` is taken into ``fraction_minus`` of ``u_lane_a`` at the end of step 1. It reaches ``low`` and ``high`` one step later and ``edge_fraction`` two steps later, and each of them is reloaded at the next active edge. The edge sums are cleared at step 1 and take ``edge_fraction`` only at steps 12 to 19. ``step`` reaches 12 only through steps 1 to 11 in consecutive cycles, so the sums use ``first_high`` as loaded at steps 8 to 15.
+
+``pair_busy`` and ``pair_done`` come from the sequencer, ``pair_suppress`` from ``total_high`` and ``inter_nonzero``, and ``pair_inter`` is left open at the top. None of them sees the mutant.
+
+The mutants check gave this mutant to ABC, which found no failing output in 7 frames and stopped at its limit of 8, far short of a 28-cycle pair. We also ran ``clip_unit`` beside a copy with the mutant in a scratch folder for two million cycles, with random operands, random starts and cancels, and an occasional reset. The mutated register differed in about 10% of the cycles and ``fraction_minus`` of lane A in about 2.4%, but the four outputs, the edge sums, the cross products, the operands and the accumulator never differed. The twelve bench runs also pass with the mutant in place.
+
 Formal attempts
 ^^^^^^^^^^^^^^^
 
-We tried to confirm the lane mutant with a tool, on ``clip_unit`` alone with the lane copy altered in a scratch folder. Yosys ``equiv_simple`` and ``equiv_induct`` with ``-seq 6`` had not finished after 10 minutes, and with ``equiv_struct`` first they still had 4,467 of about 10,000 ``$equiv`` cells to prove when we stopped them. An ABC miter of the same two modules, from a start of zeros, ran ``&scorr`` and then ``pdr``, which reached frame 14 and stopped undecided at its 300 s limit. The two suppressor mutants were not given to a tool, because their reasons span the sorter, the decoder and the suppressor. The three arguments above therefore rest on reading the RTL alone.
+We tried to confirm the lane mutant with a tool, on ``clip_unit`` alone with the lane copy altered in a scratch folder. Yosys ``equiv_simple`` and ``equiv_induct`` with ``-seq 6`` had not finished after 10 minutes, and with ``equiv_struct`` first they still had 4,467 of about 10,000 ``$equiv`` cells to prove when we stopped them. An ABC miter of the same two modules, from a start of zeros, ran ``&scorr`` and then ``pdr``, which reached frame 14 and stopped undecided at its 300 s limit. The two suppressor mutants were not given to a tool, because their reasons span the sorter, the decoder and the suppressor. The arguments for the lane and suppressor mutants therefore rest on reading the RTL alone.
 
 Running
 ~~~~~~~
