@@ -379,7 +379,7 @@ We tried to confirm the lane mutant with a tool, on ``clip_unit`` alone with the
 Running
 ~~~~~~~
 
-``tests/run_bench.sh`` builds the bench with Verilator and runs every test, or the tests named on its command line. It prints each run's last line and figures. ``RTL_FILES`` replaces the file list taken from ``design.json``, and ``BENCH_ARGS`` adds plusargs to every run. The bench also accepts these plusargs:
+``tests/run_bench.sh`` builds the bench with Verilator and runs every test, or the tests named on its command line. It prints each run's last line and figures. ``RTL_FILES`` replaces the file list taken from ``design.json`` together with the memory models in ``rtl/models``, which must then be listed in it too, and ``BENCH_ARGS`` adds plusargs to every run. The bench also accepts these plusargs:
 
 .. list-table::
    :header-rows: 1
