@@ -14,12 +14,33 @@
 # same result only at the same count. A failing build stops its chain; every check of a built outline runs, and
 # the command fails if any of them fails. The sign-off that overlaps the strip's router has a raised OOM score,
 # so that a shortage of memory ends a check (which then fails) and never the router.
+#
+# The whole command takes longer than a working session. With SIGNOFF_RESUME=1 (make signoff-resume) it keeps
+# every build stage that finished at the same commit, and builds the rest; the checks all run again.
 set -u
 cd "$(dirname "$0")/.."
 MAKE=${MAKE:-make}
 LOGS=build/signoff_logs
-rm -rf "$LOGS"
-mkdir -p "$LOGS"
+STEPS=build/signoff_steps
+RESULTS=build/flow/results/asap7/quay_nms
+RESUME=${SIGNOFF_RESUME:-0}
+
+# A finished build stage leaves a marker with the commit's tree. A checkout with changes leaves none.
+KEY=""
+if [ -z "$(git status --porcelain 2>/dev/null)" ]; then
+    KEY=$(git rev-parse 'HEAD^{tree}' 2>/dev/null) || KEY=""
+fi
+if [ "$RESUME" = 1 ]; then
+    [ -n "$KEY" ] || { echo "signoff: a resume needs a git checkout without changes"; exit 1; }
+    mkdir -p "$LOGS" "$STEPS"
+    if [ -d build/flow ]; then
+        python3 scripts/redate_results.py build/flow || exit 1
+    fi
+else
+    rm -rf "$LOGS" "$STEPS"
+    rm -f "$RESULTS"/*/6_1_fill.before_*.odb
+    mkdir -p "$LOGS" "$STEPS"
+fi
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-12}
 SIGNOFF_JOBS_SHARED=${SIGNOFF_JOBS_SHARED:-4}
 OWN_LAYOUT_CHECKS=${OWN_LAYOUT_CHECKS:-check-layout clock-tree-report check-feed-points density-report scan-shift}
@@ -39,6 +60,51 @@ step() {
     fi
 }
 
+# The build stages that depend on each one, whose markers go when it is built again.
+declare -A LATER=(
+    [base_global_route]="base_final base_eco base_eco_route strip_tree strip_global_route strip_final strip_eco strip_eco_route"
+    [base_final]="base_eco base_eco_route strip_final strip_eco strip_eco_route"
+    [base_eco]="base_eco_route"
+    [base_eco_route]=""
+    [strip_tree]="strip_global_route strip_final strip_eco strip_eco_route"
+    [strip_global_route]="strip_final strip_eco strip_eco_route"
+    [strip_final]="strip_eco strip_eco_route"
+    [strip_eco]="strip_eco_route"
+    [strip_eco_route]=""
+)
+
+# build NAME COMMAND...: a build stage, kept on a resume when its marker has this commit's tree.
+build() {
+    local name=$1 later
+    shift
+    if [ "$RESUME" = 1 ] && [ "$(head -n 1 "$STEPS/$name.done" 2>/dev/null)" = "$KEY" ]; then
+        stamp "kept $name (built $(sed -n 2p "$STEPS/$name.done"))"
+        return 0
+    fi
+    rm -f "$STEPS/$name.done"
+    for later in ${LATER[$name]}; do
+        rm -f "$STEPS/$later.done" "$RESULTS"/*/6_1_fill.before_$later.odb
+    done
+    step "$name" "$@" || return 1
+    if [ -n "$KEY" ]; then
+        printf '%s\n%s\n' "$KEY" "$(date -u +%FT%TZ)" >"$STEPS/$name.done"
+    fi
+}
+
+# in_place VARIANT NAME COMMAND...: the ECO stages rewrite 6_1_fill.odb, so a stopped try starts again from
+# the copy taken before it, never from its own half-made result.
+in_place() {
+    local fill=$RESULTS/$1/6_1_fill.odb
+    local copy=$RESULTS/$1/6_1_fill.before_$2.odb
+    shift 2
+    if [ -f "$copy" ]; then
+        cp -p "$copy" "$fill" || return 1
+    else
+        cp -p "$fill" "$copy" || return 1
+    fi
+    "$@" && rm -f "$copy"
+}
+
 toml() { [ "$1" = base ] && echo signoff/quay_nms.toml || echo "signoff/quay_nms-$1.toml"; }
 
 # checks VARIANT JOBS: the own checks, the recorded sign-off run and the views of one routed outline.
@@ -55,15 +121,15 @@ status=0
 base_built=0
 strip_built=0
 
-if step base_global_route $MAKE global-route FLOW_VARIANT=base NUM_CORES=8; then
-    step base_final $MAKE final FLOW_VARIANT=base NUM_CORES=8 ROUTE_CORES=8 &
+if build base_global_route $MAKE global-route FLOW_VARIANT=base NUM_CORES=8; then
+    build base_final $MAKE final FLOW_VARIANT=base NUM_CORES=8 ROUTE_CORES=8 &
     base_pid=$!
-    ( step strip_tree $MAKE strip-cts NUM_CORES=6 && step strip_global_route $MAKE strip-global-route NUM_CORES=3 ) &
+    ( build strip_tree $MAKE strip-cts NUM_CORES=6 && build strip_global_route $MAKE strip-global-route NUM_CORES=3 ) &
     strip_pid=$!
     wait $base_pid && base_routed=1 || base_routed=0
     wait $strip_pid && strip_placed=1 || strip_placed=0
-    if [ $base_routed = 1 ] && step base_eco $MAKE eco FLOW_VARIANT=base NUM_CORES=12 \
-        && step base_eco_route $MAKE eco-route FLOW_VARIANT=base NUM_CORES=12; then
+    if [ $base_routed = 1 ] && build base_eco in_place base base_eco $MAKE eco FLOW_VARIANT=base NUM_CORES=12 \
+        && build base_eco_route in_place base base_eco_route $MAKE eco-route FLOW_VARIANT=base NUM_CORES=12; then
         base_built=1
     fi
     if [ $base_built = 1 ]; then
@@ -76,9 +142,9 @@ if step base_global_route $MAKE global-route FLOW_VARIANT=base NUM_CORES=8; then
         checks_pid=$!
     fi
     if [ $strip_placed = 1 ] && [ $base_routed = 1 ] \
-        && step strip_final $MAKE strip-final NUM_CORES=8 ROUTE_CORES=12 \
-        && step strip_eco $MAKE eco FLOW_VARIANT=strip NUM_CORES=12 \
-        && step strip_eco_route $MAKE eco-route FLOW_VARIANT=strip NUM_CORES=12; then
+        && build strip_final $MAKE strip-final NUM_CORES=8 ROUTE_CORES=12 \
+        && build strip_eco in_place strip strip_eco $MAKE eco FLOW_VARIANT=strip NUM_CORES=12 \
+        && build strip_eco_route in_place strip strip_eco_route $MAKE eco-route FLOW_VARIANT=strip NUM_CORES=12; then
         strip_built=1
     fi
     if [ $base_built = 1 ]; then
