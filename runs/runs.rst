@@ -364,6 +364,16 @@ Runs
      - 19 router markers; LVS and DRC pass; 40 slew pins
      - not read
      - 9,496.8
+   * - release-2, signoff-9 (base)
+     - 14a92fc, ``make signoff`` on a clean checkout
+     - GDS, ECO, routed ECO pass (nothing to repair), whole sign-off recorded: SIGNOFF PASS
+     - +3.8 (SS, extracted)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router markers; LVS and DRC pass
+     - 65,839 placed
+     - 9,540.1
    * - strip-8 (try 2)
      - 291bb8c, routed ECO pass on release-1's strip, without the slot rule
      - routed ECO: 1 net split, wall track closed, 12 nets routed again
