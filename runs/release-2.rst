@@ -48,6 +48,21 @@ The stamps of ``scripts/signoff.sh`` (``build/signoff_logs/``):
      - 22:19:33
      - 23:05:12
      - 46
+   * - strip_final (detailed route, fill, report, GDS)
+     - 12
+     - 22:19:33
+     - 23:43:20
+     - 84
+   * - strip_eco
+     - 12
+     - 23:43:20
+     - 01:20:21
+     - 97
+   * - strip_eco_route, stopped during its extraction
+     - 12
+     - 01:20:21
+     - 01:21
+     - 1
 
 Base: run signoff-9
 -------------------
@@ -69,4 +84,16 @@ The own checks passed with release-1's figures: ``check-layout`` (9,540.1 um2 of
 Strip
 -----
 
-The strip's tree and global route repeated release-1 (-76.96 ps setup and -9.83 ps hold before the repair, -0.18 and +5.05 ps after it), and so did its detailed route (34,365, 8,098, 6,640, 391, 47, 19, 19, 10 markers, then 10 up to its twelfth iteration). ``strip_final`` ran from 22:19:33 to 23:43:20 (84 minutes, 12 threads), and ``strip_eco`` started at 23:43:20. This record is written while it runs.
+The strip's tree and global route repeated release-1 (-76.96 ps setup and -9.83 ps hold before the repair, -0.18 and +5.05 ps after it), and so did its detailed route (34,365, 8,098, 6,640, 391, 47, 19, 19, 10 markers, then 10 up to its twelfth iteration). ``strip_final`` ran from 22:19:33 to 23:43:20 (84 minutes, 12 threads), and ``strip_eco`` from 23:43:20 to 01:20:21 (97 minutes, 12 threads).
+
+The ECO repeated release-1's: -11.29 ps setup at SS and -2.86 ps hold at FF before it, the same four clock leaf nets split, 126 cells new or resized, 309 nets changed, its reroute 34,884, 7,965, 6,663, 524, 92, 41, 39, 39, 19 markers and 19 to its twelfth iteration, and after it +2.53 ps setup, +8.83 ps hold and 40 slew misses. Its ``6_1_fill.odb`` has the SHA-256 ``5a062fb0…a86a7``, the same as the copy of release-1's strip database that run strip-8 started from, so the two runs gave the same strip database byte for byte up to the routed ECO pass.
+
+The run was stopped at 01:21, as ``strip_eco_route`` began its extraction, before that stage wrote anything. Still to run in the same build folder, with the commands of ``scripts/signoff.sh`` at 14a92fc: ``make eco-route FLOW_VARIANT=strip NUM_CORES=12``, the strip's own checks, ``signoff run signoff/quay_nms-strip.toml -j 12 --record``, ``make views VARIANT=strip`` and ``make check-pin-order``, about 75 minutes at this run's pace. The routed ECO pass at f918834, whose scripts are those of 14a92fc, turned a fresh copy of the same database into the one that signoff-strip-3 signed off, byte for byte (``runs/strip-8.rst``), but this run has not yet shown it.
+
+The resume stage of ``scripts/signoff.sh`` (``make signoff-resume``, commit adf2bf2) came after 14a92fc, so this run has no stage markers and cannot use it.
+
+Open
+----
+
+- The strip's routed ECO pass, sign-off, own checks, views and the pin-order comparison of this run have not run.
+- No release is made from this run until they have.

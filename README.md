@@ -8,7 +8,7 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 
 ## Status
 
-Version 1.0, tag `v1.0`, is the release: `make signoff` on a clean checkout of commit 4ef3488 with an empty build folder (release run release-1, 5 h 28 min, `runs/release-1.rst`) signed off the base and left the strip open. Since then the flow has a routed ECO pass (`make eco-route`, commit 45b8310, revised after its review in f918834, which gives the same strip database byte for byte), which `make signoff` runs after each outline's ECO, and `make signoff-resume`, which continues a stopped `make signoff` of the same commit. The pass was run on release-1's build folder: on the base it found nothing to repair and kept the database byte for byte, and on the strip it cleared the slew misses and router markers (run strip-8, `runs/strip-8.rst`); the strip's sign-off was then run again there at commit 91ac534 (run signoff-strip-3, recorded). Release run release-2, a clean-checkout `make signoff` of commit 14a92fc (`runs/release-2.rst`), signed off the base again (run signoff-9, every figure equal to signoff-8) and built the strip through its ECO with release-1's figures. It was stopped before the strip's routed ECO pass, which, with the strip's own checks, sign-off and views, is still to run in the same build folder. The base figures below are from release-1 and release-2, the strip's from signoff-strip-3. No release after 1.0 is made until release-2 is complete.
+Version 1.0, tag `v1.0`, is the release: `make signoff` on a clean checkout of commit 4ef3488 with an empty build folder (release run release-1, 5 h 28 min, `runs/release-1.rst`) signed off the base and left the strip open. Since then the flow has a routed ECO pass (`make eco-route`, commit 45b8310, revised after its review in f918834, which gives the same strip database byte for byte), which `make signoff` runs after each outline's ECO, and `make signoff-resume`, which continues a stopped `make signoff` of the same commit. The pass was run on release-1's build folder: on the base it found nothing to repair and kept the database byte for byte, and on the strip it cleared the slew misses and router markers (run strip-8, `runs/strip-8.rst`); the strip's sign-off was then run again there at commit 91ac534 (run signoff-strip-3, recorded). Release run release-2, a clean-checkout `make signoff` of commit 14a92fc (`runs/release-2.rst`), signed off the base again (run signoff-9, every figure equal to signoff-8) and built the strip through its ECO to a database byte for byte equal to release-1's. It was stopped before the strip's routed ECO pass, which, with the strip's own checks, sign-off and views, is still to run in the same build folder. The base figures below are from release-1 and release-2, the strip's from signoff-strip-3. No release after 1.0 is made until release-2 is complete.
 
 - **quay_nms-base is signed off**: run signoff-8 of release-1 (signoff 1.6d, recorded with `--record` in `runs/signoff.csv`) gave SIGNOFF PASS, 28 checks passed, with every figure equal to signoff-7 of the same flow, and run signoff-9 of release-2 gave the same. Setup and hold are met in both modes at every corner (setup +3.8 ps at SS, hold +5.8 ps at FF), and no pin is over the slew or capacitance limit. The own checks pass (`make check-layout clock-tree-report check-feed-points density-report scan-shift`), as do the four-state reset check and the bad-input check; only the plan's 60% region density stays open (`signoff/pending`). The base views were built in the same run.
 - **quay_nms-strip passes every sign-off check but one, which is the sign-off command's own**: run signoff-strip-3 (signoff 1.6d, recorded with `--record`) gave SIGNOFF OPEN, 28 checks passed, open: frozen. The open item is the `[frozen]` pin order, which sign-off misreads on the L-shaped outline (a `tool:` row in `signoff/pending`): the same check's `pins` item passes, and `make check-pin-order` finds the 284 kept pins equal to the base's. Until sign-off reads that item right, the strip is not formally signed off. Setup, hold, slew, capacitance, clock slew and port skew are met at every corner in both modes, the router left 0 markers, and LVS, DRC and IR drop pass. Its own checks pass, apart from the plan's 60% region density (`signoff/pending`), and its views were built from this layout.
@@ -39,7 +39,7 @@ The RTL is frozen from commit 129bafa. One change was made since, with its reaso
 Open items stand in `signoff/pending`. Known weaknesses:
 
 - The strip is not formally signed off while sign-off misreads its pin order (above). Its figures come from the routed ECO pass run on release-1's build folder. The clean-checkout run release-2 was stopped before that pass on the strip, so its completion is the next step for a release.
-- The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). An earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet; if it comes, the stage fails and its log names the pin.
+- The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). An earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet; if it comes, the stage fails and its log names the pin.
 - The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only. It reads the newest router report by date, which a reused build folder can make the wrong one (`runs/strip-8.rst`, review R-5).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
 - Region densities are above the plan's 60% in both outlines, most in the elbow. Both route clean at them, the strip only after its routed ECO pass.
