@@ -322,20 +322,20 @@ Input flow control
 ``s_head_tready`` is a register output, low in these cases and high otherwise:
 
 - during reset, and from the cycle after the reset synchroniser of ``clk_core`` asserts until the cycle after it releases;
-- when the candidate queue in front of the sorter held more than 6 of its 16 entries in the previous cycle. Candidates wait there while the sorter inserts them (2 cycles each, 5 when the bank is full and the candidate evicts another), and while the filling bank holds a complete frame that cannot yet be handed to the suppressor. Dense rows of peaks of different classes, or a run of short frames behind a long one, can therefore stop the input;
-- when the next cell would be the first cell of a frame's row 1 and the previous frame's last-row pass has not read its last column. This stops the input only when the new frame is narrower than the previous one, or when the pass itself was held by a full queue.
+- when the candidate queue in front of the sorter held more than 6 of its 16 entries in the previous cycle. Entries leave the queue as the sorter takes them up: two inserts in consecutive cycles and then none for two cycles, one drop a cycle, one eviction every five cycles. Candidates also wait there while the filling bank holds a complete frame that cannot yet be handed to the suppressor. Dense rows of peaks of different classes, or a run of short frames behind a long one, can therefore stop the input;
+- when the next cell would be the first cell of a frame's row 1 and the previous frame's last-row pass has not read its last column. The first cell of row 1 is accepted no earlier than edge ``width + 1`` after the edge that accepted the previous frame's last cell, ``width`` being the previous frame's, and one edge later for each cycle in which the pass was held, a hold in the cycle after that last cell included. This stops the input only when the new frame is narrower than the previous one, or when the pass itself was held by a full queue.
 
 The workload frame of the specification never stops the input.
 
 Frame tag and the frame-sync handshake
 --------------------------------------
 
-``vox_sync_req`` and ``vox_sync_ack`` form a four-phase handshake. ``vox_sync_req`` is synchronised into ``clk_core`` by two flip-flops, and ``vox_sync_ack`` is the synchronised value, one register later. The 8-bit frame tag, 0 after reset, advances by one in the cycle in which ``vox_sync_ack`` rises, and wraps. A frame carries the tag that is current when its first cell is accepted.
+``vox_sync_req`` and ``vox_sync_ack`` form a four-phase handshake. ``vox_sync_req`` is synchronised into ``clk_core`` by two flip-flops, and ``vox_sync_ack`` is the synchronised value, one register later. The 8-bit frame tag is 0 after reset and advances by one, wrapping at 256, for each rise of ``vox_sync_ack``. The tag changes at the edge at which ``vox_sync_ack`` rises, and a frame takes the tag held before the edge that accepts its first cell.
 
 Frame-done handshake
 --------------------
 
-Writing a trailer into the output FIFO counts one frame-done event. While events are waiting and both ``vox_done_req`` and the synchronised ``vox_done_ack`` are low, ``vox_done_req`` rises. When the synchronised acknowledge is high, the request falls and one event is taken off the count. The next request waits until the synchronised acknowledge is low again. Up to 15 events wait. A sixteenth is lost and sets ``done_overflow`` in the next trailer that is written.
+Writing a trailer into the output FIFO counts one frame-done event. While events are waiting and both ``vox_done_req`` and the synchronised ``vox_done_ack`` are low, ``vox_done_req`` rises. When the synchronised acknowledge is high, the request falls and one event is taken off the count. The next request waits until the synchronised acknowledge is low again. Up to 15 events wait. A sixteenth is lost and sets ``done_overflow`` in the next trailer that is written. A trailer written in the cycle in which an acknowledged event is taken off is counted, not lost.
 
 Reset
 -----
@@ -358,7 +358,7 @@ Reset
    * - ``vox_sync_ack``, ``vox_done_req``
      - low from the edge at which ``rst_core`` acts until the first event after reset
 
-A reset clears every frame, candidate, kept box and waiting FIFO word, the configuration (to its reset values), the frame tag and the frame-done count. The 8-period minimum covers up to three edges for the synchroniser to assert, one edge of synchronous reset, and the two-stage Gray pointer synchronisers of the output FIFO, which are reset with their own domain, with margin for the two domains releasing in either order. While one domain has released and the other has not, the FIFO is empty on both sides, so nothing crosses: the core side writes nothing until a frame has been decided, and the system side reads only pointers that are both zero. A domain whose clock is stopped is not reset, so both clocks must run during reset.
+A reset clears every frame, candidate, kept box and waiting FIFO word, the configuration (to its reset values), the frame tag, the frame-done count, and a pending ``bad_config`` or ``done_overflow`` flag. The 8-period minimum covers up to three edges for the synchroniser to assert, one edge of synchronous reset, and the two-stage Gray pointer synchronisers of the output FIFO, which are reset with their own domain, with margin for the two domains releasing in either order. While one domain has released and the other has not, the FIFO is empty on both sides, so nothing crosses: the core side writes nothing until a frame has been decided, and the system side reads only pointers that are both zero. The clocks may have any ratio, and either may stop outside reset. A domain whose clock is stopped is not reset, so both clocks must run during reset.
 
 Scan
 ----

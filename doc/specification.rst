@@ -12,7 +12,7 @@ For each frame we do the following:
 
 1. Each cell's three heatmap bytes become scores ``s = byte + 128``.
 2. A class peaks at a cell when its score is at least the frame's threshold for that class, greater than the class's score in each of the four earlier neighbours in raster order (the three cells above and the one to the left), and at least equal to the class's score in the four later neighbours (right and the three below). Neighbours outside the grid have score 0.
-3. A cell with one or more peaking classes yields one candidate, of the class with the highest score. Equal scores go to the lower class number.
+3. A cell with one or more peaking classes yields one candidate, of the peaking class with the highest score. Equal scores go to the lower class number.
 4. The candidates are kept in a store of 512, bucketed by score. While the store has room, every candidate is inserted. Once it is full, a candidate whose score is not above the lowest score held is dropped, and one above it evicts the most recently inserted candidate of the lowest score. The frame's bank thus holds the 512 best candidates, equal scores being decided in favour of the earlier one in raster order, except that a later candidate of equal score may have been inserted before the bank filled.
 5. The candidates are taken out in descending score and, within one score, most recently inserted first. Each is decoded into a rotated box (below).
 6. Greedy suppression: a candidate is kept unless an already kept box of the same frame suppresses it. A kept box ``k`` suppresses candidate ``c`` when their intersection area ``I`` (computed as below) satisfies ``I > 0`` and ``I * (256 + T) >= T * (area_c + area_k)``, with ``T`` the frame's IoU threshold. This is ``IoU >= T/256`` without a division. Only pairs whose axis-aligned bounds overlap are computed; for every other pair ``I`` is 0.
@@ -199,7 +199,7 @@ Front end
 
 ``head_input`` registers the beat at the port. For a cell it computes the row slot (a counter of rows mod 3 that keeps running across frames), writes the three scores into heatmap slot ``row % 3`` and the eight regression bytes into regression slot ``row % 3`` at column ``col`` (half ``col >> 8``, address ``col & 255``), and reads the heatmap slots of the two rows above at column ``col``. The picker then holds the columns ``col - 2``, ``col - 1`` and ``col`` of rows ``row - 2`` to ``row`` and evaluates the window centered on ``(row - 1, col - 1)``, reading that cell's regression bytes from slot ``(row - 1) % 3`` at ``col - 1``. At ``col = 0`` the window of the previous band's last column, centered on ``(row - 2, width - 1)``, is evaluated with padding on its right; its regression bytes come from slot ``(row - 2) % 3``. Rows above row 0 and below the last row read as score 0.
 
-The last-row pass starts after a frame's last cell, on its own column counter ``p = 0 .. width``. It evaluates the deferred window of row ``height - 2`` at ``p = 0``, the windows centered on ``(height - 1, p - 1)`` for ``1 <= p < width``, and the last window at ``p = width``, reading heatmap slots ``(height - 1) % 3`` and ``(height - 2) % 3`` with score 0 below. It runs while the next frame's row 0 is written into the third slot, which needs no window evaluation, so the two share the picker without conflict. The next frame's row 1 overwrites slot ``(height - 2) % 3``, so its first cell waits until the pass has read its last column. The pass advances one column per cycle and holds only while the candidate queue is above its threshold.
+The last-row pass starts after a frame's last cell, on its own column counter ``p = 0 .. width``. It evaluates the deferred window of row ``height - 2`` at ``p = 0``, the windows centered on ``(height - 1, p - 1)`` for ``1 <= p < width``, and the last window at ``p = width``, reading heatmap slots ``(height - 1) % 3`` and ``(height - 2) % 3`` with score 0 below. It runs while the next frame's row 0 is written into the third slot, which needs no window evaluation, so the two share the picker without conflict. The next frame's row 1 overwrites slot ``(height - 2) % 3``, so ``s_head_tready`` holds back its first cell until the pass has read that slot, at the edge given in the interface note under Input flow control. The pass advances one column per cycle and holds only while the candidate queue is above its threshold.
 
 The picker emits at most one entry per cycle into the candidate queue: a candidate (row, column, class, score, eight regression bytes) or, after the pass's last window, an end-of-frame entry with the frame record and the frame's peak count. Every frame, even one with no candidate, puts exactly one end-of-frame entry into the queue, so frames stay apart however long they wait there. A candidate enters the queue 6 ``clk_core`` edges after the cell that completes its window is accepted, and the end-of-frame entry ``width + 8`` edges after the frame's last cell. When the end-of-frame entry and the next frame's first candidate leave the picker together, the end-of-frame entry is queued first and the candidate one cycle later.
 
@@ -208,10 +208,12 @@ Sorter and banks
 
 Each bank has one list macro (256x32, word per score: bits 8:0 head slot, bits 18:9 count), two store macros (256x128, slot ``s`` in macro ``s >> 8`` at ``s & 255``), a 256-bit occupancy bitmap, a count of stored candidates and the frame record. Store word: bits 8:0 column, 17:9 row, 19:18 class, 27:20 score, 91:28 the eight regression bytes in port order, 100:92 link to the next older slot of the same score.
 
-- Insert while the bank holds fewer than 512: read the list word of the score (treated as empty when its bitmap bit is clear), then write the list word ``{count + 1, slot}`` and the store word with the old head as link, into slot number ``stored``. Two cycles on average. Two inserts may read their list words in consecutive cycles, and the second takes the first one's new list word from a forwarding register when the scores are equal.
+The sorter works on one entry at a time, held in a head register outside the queue's 16 entries. It takes the next entry off the queue whenever the head register is empty, and in the cycle in which it starts an insert or a drop, takes an end-of-frame entry, or ends an eviction. The rates at which entries leave the queue as a result are given in the interface note under Input flow control.
+
+- Insert while the bank holds fewer than 512: read the list word of the score (treated as empty when its bitmap bit is clear), then write the list word ``{count + 1, slot}`` and the store word with the old head as link, into slot number ``stored``, two cycles after the read. Two inserts may read their list words in consecutive cycles, and the second takes the first one's new list word from a forwarding register when the scores are equal. No insert reads in a cycle in which an earlier one writes.
 - Bank full, score not above the lowest set bitmap bit: dropped, one cycle, no memory access.
 - Bank full, score above the lowest: read the lowest list word (head ``h``), read store ``h`` for its link and the candidate's list word, rewrite the lowest list word with ``{count - 1, link}`` (clearing its bitmap bit when the count reaches 0), then write the candidate into slot ``h``. Five cycles, because the victim's link can be used only after its store read has been registered.
-- End-of-frame entry: the bank's record is set and the bank is complete. The sorter takes no more queue entries until the bank swap.
+- End-of-frame entry: the bank's record is set and the bank is complete. The next entry waits in the head register until the bank swap, and no other entry leaves the queue.
 - Swap: when the filling bank is complete and the suppressor has released the other bank (trailer written), the roles exchange in one cycle and the new filling bank's bitmap and count are cleared.
 
 The walk reads the deciding bank from score 255 down over the set bitmap bits: one list read per score, then ``count`` store reads along the links, two cycles per candidate and three more for each new score, into the decoder. The walk stops early when the suppressor reports that the limit is reached. Either way it ends with an end token, which the decoder passes on, so the suppressor writes the trailer once it has the token and every pair before it is resolved. Boxes that reach the suppressor after the limit are dropped.
@@ -391,7 +393,7 @@ The workload frame is 512 by 512 cells with 512 candidates, of which 128 are kep
    * - total without any overlap
      - 31,900
 
-The limit is 35,000. The exact-pair line scales inversely with ``CLIP_UNITS``. With one unit the table's total without overlap would be 46,236, but a suppressed candidate's first pair is with the box that suppresses it in the workload, so its second pair is cancelled, and the prefilter overlaps the previous candidate's pairs. The 1,024 pairs of the table are an upper bound that no walk order reaches, because the first kept boxes have fewer earlier kept boxes to pair with. The workload scene that the model writes has 888 exact pairs per frame: two for each of the 384 suppressed candidates, and 120 between kept boxes whose bounds touch their row neighbours. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over.
+The limit is 35,000 cycles with two units, and its exact-pair share of 14,336 cycles scales by 2 / ``CLIP_UNITS`` (30,221 with three units). We hold one unit to 35,000. With one unit the table's total without overlap would be 46,236, but a suppressed candidate's first pair is with the box that suppresses it in the workload, so its second pair is cancelled, and the prefilter overlaps the previous candidate's pairs. The 1,024 pairs of the table are an upper bound that no walk order reaches, because the first kept boxes have fewer earlier kept boxes to pair with. The workload scene that the model writes has 888 exact pairs per frame: two for each of the 384 suppressed candidates, and 120 between kept boxes whose bounds touch their row neighbours. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over.
 
 Floorplan
 ---------
