@@ -111,9 +111,9 @@ registers = ["gen_clip[0].u_clip_unit.unit0_shift*"]
 reason = "unit0_shift[2] and unit1_shift[0] load the same step == 24 compare, and synthesis keeps one of the two"
 
 [[retimed]]
-registers = ["u_suppressor.u_prefilter.last_lanes*", "u_suppressor.u_prefilter.read_lanes*", "u_suppressor.u_prefilter.data_lanes*", "u_suppressor.u_prefilter.compare_lanes*"]
+registers = ["u_suppressor.u_prefilter.last_lanes[0]", "u_suppressor.u_prefilter.read_lanes[0]", "u_suppressor.u_prefilter.data_lanes[0]", "u_suppressor.u_prefilter.compare_lanes[0]"]
 reason = "bit 0 of the prefilter's lane masks is loaded with 1 at every write, and synthesis ties it to 1"
 
 [[retimed]]
-registers = ["u_box_decoder.s10_k_second*"]
+registers = ["u_box_decoder.s10_k_second[23]"]
 reason = "bit 23 of the second K product is a copy of its sign bit 22, and synthesis keeps one register for both"
