@@ -7,6 +7,7 @@ set_load 4.0 [get_ports {m_box_tdata[*] m_box_tvalid m_box_tlast m_box_tuser}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The fakeram views are typical only, so every macro arc carries 10% on top of the cell derate.
+# The fakeram views are typical only, so their delay arcs carry 10% in total. A derate on a library cell replaces
+# the global one, so this is in place of the 5%, and the macros' setup and hold checks carry no derate.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]

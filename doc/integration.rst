@@ -114,7 +114,7 @@ The timing models are written from ``func`` with two changes (``scripts/views/mo
 - No driving cell is set, because ``write_timing_model`` would add the driver's delay to every arc of that input and the top would read hold too optimistically. With ``func`` read unchanged, the FF model's clock-to-output at the ``m_box_`` outputs came out 6.7 ps longer.
 - Clock uncertainty is zero, because the top adds its own to every check against the model.
 
-The block's 5% OCV derates stay in. Each corner is written in a session of its own, since with both corners loaded the FF model takes the SS clock-to-output and hides hold misses at the top. ``make views`` prints the clock-to-output, setup and hold of a few stream ports at both corners (``scripts/views/model_summary.py``) and fails if the FF model's clock-to-output is not below the SS model's. ``tests/checks/run_bad_inputs.sh`` shows that failure on the SS model filed under the FF name. ASAP7 has one extraction rule set, so the SS and FF SPEF files hold the same extraction and the corners differ only in their cell libraries. No TT views are written. The fakeram views are typical only, so every arc through a macro is an estimate at both corners, with the 10% derate of the SDC on it.
+The block's 5% OCV derates stay in. Each corner is written in a session of its own, since with both corners loaded the FF model takes the SS clock-to-output and hides hold misses at the top. ``make views`` prints the clock-to-output, setup and hold of a few stream ports at both corners (``scripts/views/model_summary.py``) and fails if the FF model's clock-to-output is not below the SS model's. ``tests/checks/run_bad_inputs.sh`` shows that failure on the SS model filed under the FF name. ASAP7 has one extraction rule set, so the SS and FF SPEF files hold the same extraction and the corners differ only in their cell libraries. No TT views are written. The fakeram views are typical only, so every arc through a macro is an estimate at both corners, with the SDC's 10% derate on its delay arcs and none on its setup and hold checks.
 
 The hand-off SDC files give the top's side of each budget as plain delays against ideal clocks. An input delay is the time that the top may take before the pin, and an output delay the time that it has after the pin, both counted from the mean clock arrival at the block's port registers. The driving cell and loads are the ones that the block was closed with.
 

@@ -370,7 +370,7 @@ Memories
      - word ``k``
      - one read (pair) or one write (keep); the write wins
 
-All fakeram timing views are typical only. Every timing figure that rests on them is an estimate, and the SDC derates them by 10%.
+All fakeram timing views are typical only. Every timing figure that rests on them is an estimate. The SDC derates the macros' delay arcs by 10% in total (0.90 early, 1.10 late, in place of the 5% of the other cells), and their setup and hold checks carry no derate.
 
 Throughput
 ----------
