@@ -186,7 +186,7 @@ STRIP_TAKEN = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb
 
 strip-floorplan: $(STRIP_RESULTS)/2_floorplan.odb
 $(STRIP_RESULTS)/2_floorplan.odb: $(STRIP_BASE)/4_cts.odb $(STRIP_BASE)/2_floorplan.odb flow/strip_floorplan.tcl \
-		flow/strip_outline.tcl flow/outline.tcl flow/pdn.tcl $(STRIP_COMMON)
+		flow/strip_outline.tcl flow/strip_width.tcl flow/outline.tcl flow/pdn.tcl $(STRIP_COMMON)
 	mkdir -p $(STRIP_RESULTS) $(STRIP_REPORTS) $(FLOW_WORK)/objects/asap7/quay_nms
 	cp -p $(addprefix $(STRIP_BASE)/,$(STRIP_TAKEN)) $(STRIP_RESULTS)/
 	cp -p $(FLOW_WORK)/reports/asap7/quay_nms/base/synth_stat.txt $(STRIP_REPORTS)/

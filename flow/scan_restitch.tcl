@@ -123,9 +123,14 @@ puts $list_file "# Scan chains stitched again on the clock tree by flow/scan_res
 set steps_across 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set members [lindex $chains $chain]
-    if {[regexp {(^|[./])stage1(\$|$)} [[lindex $members end] getName]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    set last [expr {[llength $members] - 1}]
+    while {$last >= 0 && [regexp {(^|[./])stage1(\$|$)} [[lindex $members $last] getName]]} {
+        incr last -1
     }
+    if {$last < 0} {
+        error "scan chain $chain holds only synchronizer first stages"
+    }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     set previous [chain_start $block $chain]
     set previous_leaf ""
     set position 0

@@ -77,7 +77,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains $sys_order
 
-# A chain that would end on a synchronizer's first stage ends on the flop before it instead.
+# A chain that would end on a synchronizer's first stage ends on the nearest flop before it that is not one.
 proc is_first_stage {inst} {
     return [regexp {(^|[./])stage1(\$|$)} [$inst getName]]
 }
@@ -89,12 +89,14 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     if {[llength $members] < 2} {
         error "scan chain $chain has [llength $members] flops"
     }
-    if {[is_first_stage [lindex $members end]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    set last [expr {[llength $members] - 1}]
+    while {$last >= 0 && [is_first_stage [lindex $members $last]]} {
+        incr last -1
     }
-    if {[is_first_stage [lindex $members end]]} {
-        error "scan chain $chain still ends on a synchronizer's first stage"
+    if {$last < 0} {
+        error "scan chain $chain holds only synchronizer first stages"
     }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     set scan_in [$block findNet "scan_in\[$chain\]"]
     set scan_out [$block findNet "scan_out\[$chain\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {

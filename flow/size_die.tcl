@@ -41,8 +41,24 @@ set side [expr {sqrt(($cell_area / $target + $macro_area) / 0.75)}]
 set side [expr {0.54 * round($side / 0.54)}]
 set margin 1.08
 set free [expr {0.75 * $side * $side - $macro_area}]
+
+# The strip takes its whole width along the notch's height, and the same netlist must fill 54% to 55% of what
+# it leaves. Its width is fixed on the strap grid, so at 50% the strip can fall short of 54%. The side then
+# steps down the grid, as long as the base stays within 51%.
+source [file join [file dirname [info script]] strip_width.tcl]
+proc strip_free {side free strip_width} {
+    return [expr {$free - $strip_width * $side / 2.0}]
+}
+while {$cell_area / [strip_free $side $free $strip_width] < 0.54} {
+    set side [expr {$side - 0.54}]
+    set free [expr {0.75 * $side * $side - $macro_area}]
+}
+if {$cell_area / $free > 0.51} {
+    error [format "no side on the grid gives both outlines their utilisation (%.1f%% at base)" [expr {100.0 * $cell_area / $free}]]
+}
 puts [format "Scan-inserted cell area %.1f um2 (%d scan flops), macros %.1f um2" $cell_area $flops $macro_area]
-puts [format "Side %.2f um, L %.1f um2, free %.1f um2, utilisation %.1f%%" $side [expr {0.75 * $side * $side}] $free [expr {100.0 * $cell_area / $free}]]
+puts [format "Side %.2f um, L %.1f um2, free %.1f um2, utilisation %.1f%%, %.1f%% after the strip" $side [expr {0.75 * $side * $side}] $free \
+    [expr {100.0 * $cell_area / $free}] [expr {100.0 * $cell_area / [strip_free $side $free $strip_width]}]]
 
 set out [open $::env(DIE_MK) w]
 puts $out "export DIE_AREA = 0 0 $side $side"
