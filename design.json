@@ -5,12 +5,12 @@
     "rtl/box_decoder.v",
     "rtl/box_output.v",
     "rtl/candidate_sorter.v",
-    "rtl/clip_accumulator.v",
+    "rtl/clip_crossing_lane.v",
     "rtl/clip_denominator.v",
-    "rtl/clip_edge_lane.v",
-    "rtl/clip_full_adders.v",
-    "rtl/clip_product_pair.v",
+    "rtl/clip_multiplier.v",
+    "rtl/clip_pieces.v",
     "rtl/clip_unit.v",
+    "rtl/clip_vertex.v",
     "rtl/clock_gate.v",
     "rtl/half_len_table.v",
     "rtl/half_wid_table.v",

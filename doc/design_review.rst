@@ -254,3 +254,45 @@ The routed ECO pass (``flow/eco_route.tcl``, ``flow/eco_route_extract.tcl``, ``f
      - open as a weakness; listed in runs/strip-8.rst
 
 These cases were worked and found sound: a marker with no slew miss; a slew miss on a port or on a net with a driver that is not a buffer (reported and left); the wall track's obstruction on both outlines (it touches no rail and no pin, and after the pass nothing lies on that track); the slot rule's pin test on the R0 list macros and the mirrored store macro; ``flow/slot_nets.py`` against the log's 10 nets before the pass and none after; the removal of the stale SPEF at the start of the rule; the frozen logic (the split copies the same buffer onto the same input net); the base's unchanged database; and the guard of the strip on the flow's own targets.
+
+Intersection in the kept box's frame
+------------------------------------
+
+The clipping unit's arithmetic of doc/specification.rst, "Intersection area", was reviewed together with the reference model by a reviewer who had no part in either. The reviewer wrote a second implementation from the text alone and ran about 3.87 million decoded pairs that pass the prefilter, chosen to reach the corner cases below, against the model and an exact clipper on fractions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - I-1
+     - The listing gave ``M += cross(corner, crossing)``. Read as written, a piece that runs from a crossing to a corner of ``A`` takes the wrong sign: candidate ``decode(255, 254, 0, 0, 0, 0, 0, 0, -7, -62)`` against kept box ``decode(250, 250, 0, 0, 0, 0, 0, 0, 0, 127)`` gives 25,987 instead of 36,205 (true area 36,205.13).
+     - medium
+     - ``M += cross(first, last)``, with the corner as integers and the crossing in Q14.
+     - the clipping unit's vectors (both directions of such pieces, bit for bit against the model)
+     - fixed in the specification
+   * - I-2
+     - The IoU bound of 0.03 percentage points covered only the relative term of the error. The final rounding adds up to ``2 / areaB``, 0.1 points at the smallest kept box (area 1,972), where two boxes of area 2,100 were 0.047 points off.
+     - low
+     - State the IoU bound as ``2 / 7,000 + 2 / areaB``.
+     - reading
+     - fixed in the specification
+   * - I-3
+     - The text gave the clamp of ``cs`` and ``sn`` as the reason for a heading up to 0.45% longer than 1024. The largest excess is 0.43% and comes from the step of the ``RSQRT`` table without any clamp (``sin = -124``, ``cos = -42``); clamped headings reach 0.25%.
+     - low
+     - Give the table's step as the cause and 0.43% as the figure.
+     - reading
+     - fixed in the specification
+
+These cases were worked and found sound:
+
+* The corner maps of both frames, the eight crossing formulas, the four whole-edge terms, the Q14 and Q28 scaling and ``rnd(acc, 29)``, by hand.
+* A second implementation from the text equals the model on every pair, and with exact crossings in place of ``ratio`` it equals the exact area on every pair, so the separation test, the crossing filter, the leaving rule, the ends of the pieces, the tie rules and the rule for an edge on a side's line give the true polygon.
+* Pairs with a corner of ``A`` on a corner of ``B`` (470k), a corner inside a side or an edge (189k and 188k), an edge of ``A`` on a side's line, shared edges in the same direction included (331k), containment (92k), identical boxes (7k), the smallest kept box (72k) and touching or disjoint pairs (459k or more). Every pair with disjoint or touching interiors gave 0, and no pair exceeded the stated bound (the worst reached 0.41 of it).
+* ``ratio`` over all 32,768 values of ``D'``: ``|error|`` at most ``2^22``, ``inverse`` below ``2^24``, the Newton step within a relative ``3.81 * 10^-6``, and crossings within ``6.21 * 10^-5`` against ``δ = 6.5 * 10^-5``.
+* The widths: the largest ``K`` (1,530,739), ``area < 2^23``, ``R`` in 16 bits, ``acc`` within 54 bits signed, ``|den|`` up to 3,486,221.

@@ -6,7 +6,7 @@ Quay-NMS sits behind the NPU's detection head, abutting it on the west, with the
 Outline and pins
 ----------------
 
-- The block is an L: a square of side ``W`` = 202.5 um less its northeast quarter, which belongs to the voxelizer. The RTL and this outline are frozen.
+- The block is an L: a square of side ``W`` = 201.42 um less its northeast quarter, which belongs to the voxelizer. The RTL and this outline are frozen.
 - West edge, M4: ``s_head_*``, ``clk_core``, ``rst_n``, beside the picker band just above the elbow.
 - South edge, M5: ``m_box_*``, ``clk_sys``, ``scan_en``, ``scan_in``, ``scan_out``, at the elbow end.
 - Notch west wall, M4: ``vox_sync_req``, ``vox_sync_ack``. Notch south wall, M5: ``vox_done_req``, ``vox_done_ack``.
@@ -16,7 +16,7 @@ Outline and pins
 Two outlines
 ------------
 
-The block comes in two outlines with the same frozen scan-inserted netlist, chain order and register names. ``quay_nms-base`` is the L above. ``quay_nms-strip`` gives the voxelizer a further strip, 10.8 um wide along the notch's full height, west of the notch, so the notch's west wall moves from x = 101.25 um to x = 90.45 um. The strip is treated as the notch: no rows, cells, wires, vias or straps of the block. The strip outline is built from the base's database after the tree (``make strip-final``), with new buffers, sizes and clock tree.
+The block comes in two outlines with the same frozen scan-inserted netlist, chain order and register names. ``quay_nms-base`` is the L above. ``quay_nms-strip`` gives the voxelizer a further strip, 10.8 um wide along the notch's full height, west of the notch, so the notch's west wall moves from x = 100.71 um to x = 89.91 um. The strip is treated as the notch: no rows, cells, wires, vias or straps of the block. The strip outline is built from the base's database after the tree (``make strip-final``), with new buffers, sizes and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -25,20 +25,20 @@ The block comes in two outlines with the same frozen scan-inserted netlist, chai
      - base
      - strip
    * - notch west wall
-     - x = 101.25 um
-     - x = 90.45 um
+     - x = 100.71 um
+     - x = 89.91 um
    * - ``vox_sync_req``, ``vox_sync_ack`` (M4, west wall)
-     - x = 101.25 um, y = 105.276 and 105.660 um
-     - x = 90.45 um, y = 105.276 and 105.660 um
+     - x = 100.71 um, y = 104.700 and 105.084 um
+     - x = 89.91 um, y = 104.700 and 105.084 um
    * - ``vox_done_req``, ``vox_done_ack`` (M5, south wall)
-     - y = 101.25 um, x = 105.276 and 105.660 um
-     - y = 101.25 um, x = 94.476 and 94.860 um
+     - y = 100.71 um, x = 104.700 and 105.084 um
+     - y = 100.71 um, x = 93.900 and 94.284 um
    * - west and south edge pins
      - as ``flow/pins.tcl``
      - unchanged in position, layer and shape
    * - scan-inserted netlist over the free L
-     - 50.4%
-     - 54.1%
+     - 50.7%
+     - 54.5%
    * - supply feed points
      - ``signoff/feed_points-base.toml``, 140 a net
      - ``signoff/feed_points-strip.toml``, 135 a net

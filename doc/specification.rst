@@ -39,8 +39,8 @@ All arithmetic is on integers. ``rnd(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)`` f
      - signed, 10 fraction bits
    * - area
      - unsigned 32 bits, 10 fraction bits
-   * - edge parameter ``t`` and its intervals
-     - unsigned, 12 fraction bits (1.0 = 4096)
+   * - crossing position ``R`` along a side of the kept box
+     - signed, 14 fraction bits of the half side (1.0 = 16384)
 
 Box decode
 ----------
@@ -90,11 +90,11 @@ The area comes from the rounded vectors, so it is exactly the area of the parall
 Intersection area
 -----------------
 
-The tables bound every operand: ``|ux|, |uy| <= 1,862``, ``|vx|, |vy| <= 815``, ``K <= 1,862 * 815`` and so ``area < 2^23``. The prefilter passes a pair only when the bounds overlap, so ``|cA - cB| <= 5,354`` in each axis (twice the largest half extent of 1,862 + 815). The clipping unit's widths follow from these ranges.
+The tables bound every operand: ``|ux|, |uy| <= 1,862``, ``|vx|, |vy| <= 815`` and ``area < 2^23``. The step of the ``RSQRT`` table lets the normalised heading exceed 1024 by up to 0.43%, while the clamp keeps ``cs`` and ``sn`` each within ±1024, and the largest ``K`` is 1,530,739 (``log_l`` = ``log_w`` = 127, ``sin`` = -117, ``cos`` = -65), an area of 6,122,956. The prefilter passes a pair only when the bounds overlap, so ``|cA - cB| <= 5,354`` in each axis (twice the largest half extent of 1,862 + 815). The clipping unit's widths follow from these ranges.
 
-For a pair (candidate ``A``, kept box ``B``) the clipping unit computes the intersection area by Green's theorem: the boundary of ``A ∩ B`` consists of the parts of ``A``'s edges inside ``B`` and of ``B``'s edges inside ``A``. Each edge is clipped against the other parallelogram (Cyrus-Beck), and a clipped edge contributes the fraction ``Δt`` of its length that lies inside, times a constant of the edge. This needs no ordering of intersection points and no vertex list, and every decision about which side of a line a vertex lies on is exact.
+For a pair (candidate ``A``, kept box ``B``) the clipping unit works in ``B``'s own frame, in which ``B`` is the square ``|a|, |b| <= KB`` and ``A`` is a parallelogram with integer corners. A point ``P`` has the coordinates ``a(P) = cross(P - cB, vB)`` and ``b(P) = cross(uB, P - cB)``. This map multiplies areas by ``KB``. The intersection area follows from Green's theorem about ``cB``, summed over the parts of ``A``'s edges inside ``B`` and the parts of ``B``'s sides inside ``A``. Every decision about which side of a line a corner lies on, and whether a crossing lies within a side, is exact. Only the positions of the crossings along ``B``'s sides are rounded, to 14 fraction bits of the half side, so the error of ``I`` scales with ``B`` and not with the distance between the centers.
 
-Cross products, with ``d = cA - cB`` (17 bits; the prefilter guarantees ``|d| < 2^15``) and ``cross(a, b) = a.x * b.y - a.y * b.x``::
+Cross products, with ``d = cA - cB`` and ``cross(a, b) = a.x * b.y - a.y * b.x``::
 
    p1 = cross(d,  vB)    q1 = cross(uB, d)
    p2 = cross(uA, vB)    q2 = cross(uB, uA)
@@ -102,54 +102,57 @@ Cross products, with ``d = cA - cB`` (17 bits; the prefilter guarantees ``|d| < 
    p4 = cross(d,  vA)    q4 = cross(uA, d)
    KA = areaA >> 2,  KB = areaB >> 2
 
-A point ``P = cB + α uB + β vB`` lies in ``B`` when ``|α| <= 1`` and ``|β| <= 1``. In integers ``a(P) = cross(P - cB, vB) = α KB`` and ``b(P) = cross(uB, P - cB) = β KB``. The vertices of ``A`` are ``cA + σ uA + τ vA`` with ``σ, τ`` in ``{-1, +1}``, so::
+The corners of ``A`` are ``cA + σ uA + τ vA`` and those of ``B`` are ``cB + σ uB + τ vB``, with ``σ, τ`` in ``{-1, +1}``, numbered ``0 = (-,-)``, ``1 = (+,-)``, ``2 = (+,+)``, ``3 = (-,+)``. Edge ``j`` of ``A`` runs from corner ``j`` to corner ``j + 1``, counter-clockwise, and side ``k`` of ``B`` from corner ``k`` to corner ``k + 1``. Side 0 lies on ``b = -KB``, side 1 on ``a = +KB``, side 2 on ``b = +KB`` and side 3 on ``a = -KB``::
 
-   a(σ, τ)  =  p1 + σ p2 + τ p3        b(σ, τ)  =  q1 + σ q2 + τ q3     (A's vertices against B, bound KB)
-   a'(σ, τ) = -p4 + σ q3 - τ p3        b'(σ, τ) = -q4 - σ q2 + τ p2     (B's vertices against A, bound KA)
+   A's corner (σ, τ) in B's frame:   a = p1 + σ p2 + τ p3     b = q1 + σ q2 + τ q3      inside B when |a|, |b| <= KB
+   B's corner (σ, τ) in A's frame:   a' = -p4 + σ q3 - τ p3   b' = -q4 - σ q2 + τ p2    inside A when |a'|, |b'| <= KA
 
-Edges run counter-clockwise, as edge ``j`` from vertex ``V_j`` to ``V_(j+1)``, with the vertices ``V0 = (-,-)``, ``V1 = (+,-)``, ``V2 = (+,+)``, ``V3 = (-,+)``. Along edge ``j`` the values change by ``Δa = a(V_(j+1)) - a(V_j)`` and ``Δb`` likewise; these are ``±2p2, ±2q2`` for A's edges 0 and 2, ``±2p3, ±2q3`` for 1 and 3, and for B's edges ``±2q3, ∓2q2`` (0, 2) and ``∓2p3, ±2p2`` (1, 3), taken from the formulas above.
+Separation. When the four ``a`` of ``A``'s corners are all ``>= KB``, or all ``<= -KB``, or the same holds for the four ``b``, or for ``a'`` or ``b'`` against ``KA``, the interiors are disjoint and ``I = 0``. Two convex polygons with disjoint interiors always have such a line through an edge of one of them, so this also gives 0 for boxes that only touch.
 
-Clipping one edge, with start values ``a0, b0``, changes ``Δa, Δb``, bound ``K`` and ``owner`` (A or B)::
+Crossings. Edge ``j`` crosses the line of side ``k`` when the edge's ``a`` (or ``b``) differs at its two ends and the line's value lies between them, ends included. The position of the crossing along the line, as a fraction ``r`` of ``KB``, is ``num / den`` below. The crossing lies within the side when ``|num| <= |den|``, and only such crossings are used. ``|den|`` reaches 3,486,221 (``q2`` of two long boxes, about twice the largest ``K``), and ``num`` needs 25 bits before that test. With ``s = ±1`` the sign of the line::
 
-   interval(x0, Δx, K, along):
-     if Δx == 0:
-       if |x0| < K:  return [0, 4096]
-       if |x0| > K:  return empty
-       # the edge lies on one of the other box's edge lines
-       if owner == B: return empty
-       if the other box's edge on that line runs the same way: return [0, 4096]
-       return empty
-     tm = tparam(-K - x0, Δx)
-     tp = tparam( K - x0, Δx)
-     return [max(0, min(tm, tp)), min(4096, max(tm, tp))]
+   edge 0 (τ = -1), edge 2 (τ = +1):   a = s KB:  num = s q2 + q4 + τ KA,   den = p2
+                                        b = s KB:  num = s p2 - q4 - τ KA,   den = q2
+   edge 1 (σ = +1), edge 3 (σ = -1):   a = s KB:  num = s q3 - p4 - σ KA,   den = p3
+                                        b = s KB:  num = s p3 + p4 + σ KA,   den = q3
 
-   Δt = max(0, min(hi_a, hi_b) - max(lo_a, lo_b))   over interval(a0, Δa, ...) and interval(b0, Δb, ...)
+These follow from ``cross(a(uA), a(vA)) = KA KB`` and ``cross(a(uA), a(d)) = KB q4`` in ``B``'s frame. The crossing point is ``(s, r)`` on an ``a`` line and ``(r, s)`` on a ``b`` line, in units of ``KB``, held as ``R = ratio(num, den)`` in 14 fraction bits. The edge leaves ``B`` there when its ``a`` (or ``b``) moves toward the line's outer side, that is when the change along the edge has the sign of ``s``, and enters ``B`` otherwise::
 
-The same-direction rule: on ``a = +K`` the other box's edge runs toward increasing ``b``, so the piece counts when ``Δb > 0``; on ``a = -K`` when ``Δb < 0``; on ``b = +K`` when ``Δa < 0``; on ``b = -K`` when ``Δa > 0``. So an edge shared by both boxes in the same direction counts once, from A, and an edge shared in opposite directions (boxes that only touch) counts from neither. An empty interval gives ``Δt = 0``.
-
-The edge parameter uses a 256-entry reciprocal table::
-
-   tparam(num, den):                     # t = num / den, in Q12, only its value in [0, 4096] matters
-     N = |num|, D = |den|,  neg = (num < 0) != (den < 0)
-     if N >= D: return neg ? -4096 : 4096
-     e  = position of the leading one of D (bit index)
-     N' = N shifted by (11 - e): left if positive, right (floor) if negative
-     D' = D shifted likewise               # 2^11 <= D' < 2^12
-     j  = (D' >> 3) - 256                  # 0 to 255
-     t  = rnd(N' * RECIP[j], 15)           # 0 to 4102; the interval clamps it to 4096
-     return neg ? -t : t
+   ratio(num, den):                        # |num| <= |den|, den != 0
+     N = |num|, D = |den|, neg = (num < 0) != (den < 0)
+     if N >= D: R = 16384
+     else:
+       shift N and D together so that 2^15 <= D' < 2^16   # left if short, right (floor) if long
+       seed    = RECIP[(D' >> 7) - 256]                  # about 2^31 / D'
+       error   = 2^31 - D' * seed                         # signed, |error| < 2^23
+       inverse = seed * 256 + rnd(seed * error, 23)       # one Newton step, about 2^39 / D'
+       R = min(16384, rnd(N' * inverse, 25))
+     return neg ? -R : R
 
    RECIP[j] = round(2^24 / (256 + j + 0.5))   # 65408 down to 32800
 
-The intersection area is then, with ``Δt`` of A's edges ``ΔA0..ΔA3`` and of B's edges ``ΔB0..ΔB3``::
+Pieces. Each edge of ``A`` gives at most one piece, and so does each side of ``B``:
 
-   SA = ΔA0 + ΔA1 + ΔA2 + ΔA3,   SB = ΔB0 + ΔB1 + ΔB2 + ΔB3
-   acc = KA * SA + KB * SB + q1 * (ΔB0 - ΔB2) - p1 * (ΔB1 - ΔB3)     # exact, Q22
-   I   = max(0, rnd(acc, 12))                                         # Q10
+- An edge of ``A`` starts at its first corner when that corner is inside ``B``, and otherwise at its crossing that enters ``B``. It ends at its second corner when that is inside ``B``, and otherwise at its crossing that leaves ``B``. Where several crossings qualify they are the same point (a corner of ``B``), and the one of the lowest side number is taken. An edge that lies on a side's line gives no piece, because that side's piece covers it.
+- A side of ``B`` starts at its first corner when that corner is inside ``A``, and otherwise at the crossing where an edge of ``A`` leaves ``B`` through this side. It ends at its second corner when that is inside ``A``, and otherwise at the crossing where an edge enters ``B`` through this side. Ties go to the lowest edge number. A corner of ``B`` is the point ``(σ, τ)``, that is ``R = ±16384`` in both coordinates.
+- A piece exists when both its ends exist.
 
-A's edges each contribute ``KA Δt``, with ``Δt`` a Q12 fraction of the edge, because every edge of a parallelogram subtends a quarter of its area from its center. B's edges are taken about ``cA`` as well, which adds the ``q1`` and ``p1`` terms. The pair suppresses when ``I > 0`` and ``I * (256 + T) >= T * (areaA + areaB)``, compared exactly.
+Area. Each piece contributes ``cross(first, last) / KB`` to twice the intersection area. Three kinds of piece are kept apart, so every product is exact::
 
-The table's mantissa has 9 significant bits, so ``t`` is within about 0.2% of the true fraction. The error in ``t`` is relative to a whole edge, and B's edges are taken about ``cA``, so the error of ``I`` scales with the larger box: ``I`` is within about 0.4% of the larger box's area of the true area (3,000 random pairs from the decoder stayed within 0.23%, while one long box over a short one was 2.4% off the short one's area). ``I`` is what the specification defines; the true area is only its target.
+   whole edge, corner to corner:     W += 2 (KA - q4), 2 (KA + p4), 2 (KA + q4), 2 (KA - p4)   for edges 0 to 3
+   corner of A to crossing, or back: M += cross(first, last)         # the corner (a, b) as integers, the crossing in Q14
+   crossing to crossing, and sides:  X += cross(first, last)         # both in Q14
+
+   acc = W * 2^28 + M * 2^14 + KB * X      # twice the area, 28 fraction bits
+   I   = max(0, rnd(acc, 29))              # Q10, 0 when separated
+
+The pair suppresses when ``I > 0`` and ``I * (256 + T) >= T * (areaA + areaB)``, compared exactly.
+
+Accuracy. Every decision is exact, so the pieces and their ends are those of the true intersection, and only the crossings move, each along its own side. The normalisation to 16 bits moves ``r`` by less than ``2^-15``, the Newton step leaves ``inverse`` within a relative ``4 * 10^-6`` of ``2^39 / D'`` (the seed is within 0.2%), and the final rounding adds ``2^-15``, so each crossing is within ``δ = 6.5 * 10^-5`` of its true place. Every end of every piece lies in the square, so moving one end by ``δ`` along a side changes its piece's ``cross`` by at most ``δ`` (in units of ``KB^2``). Eight pieces with two ends each give ``|2 I - 2 I_true| <= 16 δ KB``, so::
+
+   |I - true area| <= 8 δ KB + 1/2 < areaB / 7,000 + 1
+
+The error is a fraction of the kept box's area, and the union of the pair is at least that large, so the IoU is within ``2 / 7,000 + 2 / areaB`` of the true one (0.13 percentage points at the smallest box, whose area is 1,972). Over 80,000 random pairs of long thin boxes crossing away from their centers, the error before the final rounding stayed below ``areaB / 23,000``. Boxes whose interiors are disjoint always give 0. ``I`` is what the specification defines, and the true area is only its target.
 
 Units and pipeline
 ------------------
@@ -188,7 +191,7 @@ Units and pipeline
      - frame-sync and frame-done handshakes, frame tag, done count
      -
 
-A clipping unit takes a pair in the cycle in which ``pair_start`` is high and gives ``pair_done`` for one cycle 28 cycles later, with ``pair_suppress`` and ``pair_inter``, so one unit decides one pair every 28 cycles. Its four shared multipliers are 14 by 17 bits, each formed as two registered 14 by 9 halves, and no stage adds more than 26 bits. ``pair_busy`` is high in the cycles between, so a new pair may start in the ``pair_done`` cycle. ``pair_cancel`` in a cycle with ``pair_busy`` high ends the pair without ``pair_done``, and ``pair_busy`` is low from the next cycle.
+A clipping unit takes a pair in the cycle in which ``pair_start`` is high and gives ``pair_done`` for one cycle 36 cycles later, with ``pair_suppress`` and ``pair_inter``, so one unit decides one pair every 36 cycles. It forms the cross products first, then the four denominators' seeds and Newton steps, then the sixteen crossings at two a cycle, while the places of the corners and the plan of the pieces come from comparisons alone. Its two shared multipliers are 17 by 25 bits, each formed as registered 17 by 12 and 17 by 14 bit parts, and every select and load comes from a flip-flop decoded one step ahead. No stage adds more than 31 bits, and ``X``, ``M`` and ``acc`` are summed in halves with a registered carry. ``pair_busy`` is high in the cycles between, so a new pair may start in the ``pair_done`` cycle. ``pair_cancel`` in a cycle with ``pair_busy`` high ends the pair without ``pair_done``, and ``pair_busy`` is low from the next cycle.
 
 Wrappers: ``clock_gate`` (ICGx1, test enable on ``scan_en``), ``bit_synchronizer`` (two flip-flops), ``reset_synchronizer`` (two flip-flops), and one wrapper per macro type (``sram_256x32``, ``sram_256x64``, ``sram_256x128``, ``regfile_64x64``) around ``fakeram7_256x32``, ``fakeram_256x64``, ``fakeram_256x128`` and ``fakeregfile_64x64``. The simulation models of the four macros are in ``rtl/models/``; the fakeregfile's shipped model has other ports than its LEF and Liberty.
 
@@ -301,7 +304,7 @@ The record is captured at a frame's first cell and travels with it: through the 
 Size and clipping units
 -----------------------
 
-The first synthesis of the whole block, with two clipping units, gave 108,207 cells (12,684 flip-flops) and 12,956 um2 of standard cells, about 22,500 cells of which were each clipping unit. The requirements' 48,000 cells is an estimate, and ``CLIP_UNITS`` is set to the count that comes nearest it, which is one. The workload run of the testbench decided its frames in 21,205 cycles with one unit and in 17,483 with two, both against the limit of 35,000, so one unit meets the throughput. After the clipping unit was re-pipelined to 28 cycles a pair, the one-unit figure is 24,459. With clock gates inferred in synthesis and logic mapped to LVT, the block synthesises to 55,450 cells (run place-3).
+The first synthesis of the whole block, with two clipping units, gave 108,207 cells (12,684 flip-flops) and 12,956 um2 of standard cells, about 22,500 cells of which were each clipping unit. The requirements' 48,000 cells is an estimate, and ``CLIP_UNITS`` is set to the count that comes nearest it, which is one. The workload run of the testbench decided its frames in 21,205 cycles with one unit and in 17,483 with two, both against the limit of 35,000, so one unit meets the throughput. After the clipping unit was re-pipelined to 28 cycles a pair, the one-unit figure was 24,459. With clock gates inferred in synthesis and logic mapped to LVT, the block synthesised to 55,450 cells (run place-3). The clipping unit that works in the kept box's frame takes 36 cycles a pair and is smaller, and the workload run decides in 30,039 cycles with one unit.
 
 RTL freeze
 ~~~~~~~~~~
@@ -316,17 +319,19 @@ The RTL is frozen at the state of the runs place-4 and cts-2 to cts-4. From here
    * - ``CLIP_UNITS``
      - 1
    * - Cells after synthesis
-     - 56,185 (88 clock gates), 55,450 before the sorter change below
+     - 55,918 (107 clock gates), 56,185 before the clipping unit change below
    * - Scan-inserted standard-cell area
-     - 7,945.9 um2 (50.4% of the free L), 7,867.4 um2 before the sorter change
+     - 7,832.2 um2 (50.7% of the free L), 7,945.9 um2 before the clipping unit change
    * - Die outline ``W`` by ``H``
-     - 202.5 um by 202.5 um, with the northeast quarter (101.25 um by 101.25 um) notched out
+     - 201.42 um by 201.42 um, with the northeast quarter (100.71 um by 100.71 um) notched out, 202.5 um before the clipping unit change
    * - Die area of the L
-     - 30,754.7 um2 (41,006.25 um2 for the bounding square)
+     - 30,427.5 um2 (40,570.0 um2 for the bounding square)
    * - Macro area
      - 14,981.1 um2 (23 macros)
 
-One change was made after the freeze. In run signoff-1 the worst setup path (-80.9 ps at SS) ran from ``u_candidate_sorter.read_valid``, which selected the index of the 256-bit bitmap lookup, through a 57-load net to ``evict_was_set`` (runs/loss-1.rst). The sorter now looks up both scores in parallel and ``read_valid`` picks only the result. The bench gives the same figures (24,459 cycles), and the outline stays as frozen, since ``W`` still rounds to 202.5 um.
+Two changes were made after the freeze. In run signoff-1 the worst setup path (-80.9 ps at SS) ran from ``u_candidate_sorter.read_valid``, which selected the index of the 256-bit bitmap lookup, through a 57-load net to ``evict_was_set`` (runs/loss-1.rst). The sorter now looks up both scores in parallel and ``read_valid`` picks only the result. The bench gives the same figures (24,459 cycles), and the outline stayed as frozen, since ``W`` still rounded to 202.5 um.
+
+The second change is the clipping unit's arithmetic. Its earlier mechanism clipped both boxes' edges and integrated the kept box's edges about the candidate's center, so the rounding of each crossing was weighted by the distance between the centers. Two long thin boxes crossing near their ends (``far_crossing`` in doc/verification.rst) got an IoU of 2.47% where the true one is 0.05%, and pairs that do not intersect could get ``I > 0``. The unit now works in the kept box's frame as described under "Intersection area", in 36 cycles a pair. Its netlist is smaller, so ``flow/size_die.tcl`` gives a smaller outline with the same rules.
 
 Memories
 --------
@@ -386,48 +391,48 @@ The workload frame is 512 by 512 cells with 512 candidates, of which 128 are kep
      - 600
    * - prefilter, worst order (128 kept first): sum of ``ceil(k/4)``
      - 14,400
-   * - exact pairs, 1,024 at 28 cycles on two units
-     - 14,336
+   * - exact pairs, 1,024 at 36 cycles on two units
+     - 18,432
    * - per-candidate overhead, 512 at 5
      - 2,560
    * - total without any overlap
-     - 31,900
+     - 35,992
 
-The limit is 35,000 cycles with two units, and its exact-pair share of 14,336 cycles scales by 2 / ``CLIP_UNITS`` (30,221 with three units). We hold one unit to 35,000. With one unit the table's total without overlap would be 46,236, but a suppressed candidate's first pair is with the box that suppresses it in the workload, so its second pair is cancelled, and the prefilter overlaps the previous candidate's pairs. The 1,024 pairs of the table are an upper bound that no walk order reaches, because the first kept boxes have fewer earlier kept boxes to pair with. The workload scene that the model writes has 888 exact pairs per frame: two for each of the 384 suppressed candidates, and 120 between kept boxes whose bounds touch their row neighbours. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over.
+The limit is 35,000 cycles with two units, and its exact-pair share of 18,432 cycles scales by 2 / ``CLIP_UNITS`` (28,856 with three units). We hold one unit to 35,000. The table adds its parts as if none overlapped, and with one unit its total would be 54,424, but a suppressed candidate's first pair is with the box that suppresses it in the workload, so its second pair is cancelled, and the prefilter overlaps the previous candidate's pairs. The 1,024 pairs of the table are an upper bound that no walk order reaches, because the first kept boxes have fewer earlier kept boxes to pair with. The workload scene that the model writes has 888 exact pairs per frame: two for each of the 384 suppressed candidates, and 120 between kept boxes whose bounds touch their row neighbours. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over. Measured at the ports, the testbench's workload run takes 30,039 cycles with one unit and 20,991 with two (``CLIP_UNITS = 2`` in a copy of the RTL).
 
 Floorplan
 ---------
 
-The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``, given to the voxelizer. The notch has a hard placement blockage, no rows and a routing blockage on every layer. ``flow/size_die.tcl`` sets ``W`` from the synthesised netlist, counting every flip-flop but the four reset synchroniser stages as the SDFHx1 that replaces it, so that the scan-inserted standard-cell area is 50% of the L less the macros. W is rounded up to 2.16 um, so the notch corner falls on a row boundary and on the site grid.
+The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``, given to the voxelizer. The notch has a hard placement blockage, no rows and a routing blockage on every layer. ``flow/size_die.tcl`` sets ``W`` from the synthesised netlist, counting every flip-flop but the four reset synchroniser stages as the SDFHx1 that replaces it, so that the scan-inserted standard-cell area is 50% of the L less the macros. ``W`` is rounded to 0.54 um, so the notch corner falls on a row boundary and on the site grid. The strip below must bring the same netlist to 54% of what it leaves. At 201.96 um the base would be at 50.2% and the strip at 53.9%, so the script steps ``W`` down the grid until the strip reaches 54%, as long as the base stays within 51%.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value (run pass-3)
+     - Value (run place-5)
    * - scan-inserted standard-cell area
-     - 7,945.9 um2, 10,386 scan flip-flops
+     - 7,832.2 um2, 10,216 scan flip-flops
    * - macros
      - 14,981.1 um2
    * - ``W``
-     - 202.50 um
+     - 201.42 um
    * - L area
-     - 30,754.7 um2
+     - 30,427.5 um2
    * - free area (L less macros)
-     - 15,773.6 um2
+     - 15,446.4 um2
    * - utilisation
-     - 50.4%
+     - 50.7%
    * - strip, by ``W/2``
-     - 10.80 um by 101.25 um, 1,093.5 um2 (54.1% with the frozen netlist of run pass-3)
+     - 10.80 um by 100.71 um, 1,087.7 um2 (54.5% with the same netlist)
 
-For the next stepping the voxelizer also takes a strip west of the notch, along its full height. The strip gets the notch's treatment: no rows, a hard placement blockage, a routing blockage on every layer and no straps. The rows whose top reaches the notch's south wall end at the strip's west wall. The strip's width is the larger of ``W/20`` and the width that brings the frozen scan-inserted netlist (7,945.9 um2, run pass-3) to 54% of the new L less the macros, put on the site and strap grids. We derive it as follows:
+For the next stepping the voxelizer also takes a strip west of the notch, along its full height. The strip gets the notch's treatment: no rows, a hard placement blockage, a routing blockage on every layer and no straps. The rows whose top reaches the notch's south wall end at the strip's west wall. The strip's width is the larger of ``W/20`` and the width that brings the frozen scan-inserted netlist (7,832.2 um2, run place-5) to 54% of the new L less the macros, put on the site and strap grids. We derive it as follows:
 
-* ``W/20`` is 10.125 um.
-* At 54% the netlist needs 7,945.9 / 0.54 = 14,714.6 um2 of free area. The strip then takes 1,059.0 um2 of the 15,773.6 um2, which is 10.46 um over the notch's height of 101.25 um.
-* The heatmap row buffers of slot 2 end at x = 90.125 um, and the macros keep their base places, so the strip can be at most 11.125 um wide.
-* The only multiple of the M5 strap pitch (2.7 um) between 10.46 um and 11.125 um is 10.8 um. It is also one M7 pitch, two M6 pitches, 200 sites and 225 tracks of the M4 and M5 pins, so the moved wall meets the grid exactly as the notch wall does, and the ``vox_`` pins stay on their tracks.
+* ``W/20`` is 10.071 um.
+* At 54% the netlist needs 7,832.2 / 0.54 = 14,504.1 um2 of free area. The strip then takes 942.3 um2 of the 15,446.4 um2, which is 9.36 um over the notch's height of 100.71 um, less than ``W/20``.
+* The heatmap row buffers of slot 2 end 1 um west of ``W/2 - W/20``, at x = 89.639 um, and the macros keep their base places, so the strip can be at most 11.071 um wide.
+* The only multiple of the M5 strap pitch (2.7 um) between 10.071 um and 11.071 um is 10.8 um. It is also one M7 pitch, two M6 pitches, 200 sites and 225 tracks of the M4 and M5 pins, so the moved wall meets the grid exactly as the notch wall does, and the ``vox_`` pins stay on their tracks.
 
-The strip is therefore 10.8 um wide, with its west wall at x = 90.45 um. The free area becomes 14,680.1 um2 and the utilisation of the frozen netlist 54.1%. The four ``vox_`` pins move west with the walls by the same 10.8 um, so each keeps its offset from the inner corner, and every other pin keeps its base place.
+The strip is therefore 10.8 um wide, with its west wall at x = 89.91 um. The free area becomes 14,358.7 um2 and the utilisation of the frozen netlist 54.5%. The four ``vox_`` pins move west with the walls by the same 10.8 um, so each keeps its offset from the inner corner, and every other pin keeps its base place.
 
 The macros stand R0 or MY only, because every fakeram has its signal pins on its left edge on M4. They stand in mirrored pairs facing a shared channel, at the arms' outer ends, so the logic keeps contiguous bands next to the elbow.
 

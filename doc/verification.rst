@@ -54,7 +54,7 @@ Two vector files serve the unit benches of the decoder and the clipping unit. Al
 
 ``tests/cases/decode.vec`` has one decoded candidate a line: ``walk_data`` (92 bits, the store word without its link), then ``cx cy ux uy vx vy area xmin xmax ymin ymax size_z pos_z score class``. Its 1,923 lines cover every byte of the three size tables, every heading normalisation shift, the heading extremes including ``sin = cos = 0``, the grid corners, and 1,500 random cells.
 
-``tests/cases/clip_pairs.vec`` has one pair a line: ``a_cx a_cy a_ux a_uy a_vx a_vy a_area``, the same for ``b``, then ``iou expected_I expected_suppress``. Box ``a`` is the candidate and ``b`` the kept box. Every pair overlaps by bounds, as after the prefilter. Its 3,538 pairs are 538 constructed ones and 3,000 random ones from the decoder. The constructed pairs are identical boxes at ``T`` of 0, 128 and 255, long edges shared in the same direction, edges shared in opposite directions and corners touching (all at ``T = 0``), containment both ways, turned squares that are disjoint while their bounds overlap (DR-14), truck pairs on both sides of the threshold (DR-3), and heading bytes of different lengths in one direction (for example ``sin = cos = 64`` against ``sin = cos = 127``), which must suppress each other at ``T = 128``.
+``tests/cases/clip_pairs.vec`` has one pair a line: ``a_cx a_cy a_ux a_uy a_vx a_vy a_area``, the same for ``b``, then ``iou expected_I expected_suppress``. Box ``a`` is the candidate and ``b`` the kept box. Every pair overlaps by bounds, as after the prefilter. Its 4,050 pairs are 538 constructed ones, 3,000 random ones from the decoder and 512 long thin ones. The constructed pairs are identical boxes at ``T`` of 0, 128 and 255, long edges shared in the same direction, edges shared in opposite directions and corners touching (all at ``T = 0``), containment both ways, turned squares that are disjoint while their bounds overlap (DR-14), truck pairs on both sides of the threshold (DR-3), and heading bytes of different lengths in one direction (for example ``sin = cos = 64`` against ``sin = cos = 127``), which must suppress each other at ``T = 128``. The long thin pairs cross away from both centers (320), pass beyond the kept box's end (64), have a corner of the kept box a few Q5 units outside an edge of the candidate (64), or touch with that corner on the candidate's outline (64). The last three kinds are disjoint while their bounds overlap and are mostly at ``T = 0``. The crossing pairs take a threshold either side of the true IoU or of ``I``.
 
 Cases
 -----
@@ -105,13 +105,13 @@ Cases
      - 1
      - duplicates whose heading bytes differ in length (``sin = cos = 64`` against 127, 1 against -128, 0 and 0 against 0 and 90), all suppressed
    * - ``table_sweep``
-     - 4
-     - every entry of the length, width and height tables, every used entry (64 to 255) of the reciprocal square root table, and a crowded cluster of 64 random boxes with 519 exact pairs that reaches all 256 entries of the reciprocal table
+     - 5
+     - every entry of the length, width and height tables, every used entry (64 to 255) of the reciprocal square root table, a crowded cluster of 64 random boxes with 519 exact pairs, and 92 separate small pairs chosen so that their crossings read all 256 entries of the reciprocal table
    * - ``tight_pairs``
      - 257
      - a crowded frame of 64 random boxes with 312 exact pairs, then 256 pairs of small, large, axis-aligned and turned boxes in both orders, one pair a frame, each at a threshold where one unit of ``I`` decides the verdict
    * - ``shared_lines``
-     - 320
+     - 321
      - edges on the other box's edge lines, or one Q5 unit off them, in the same and in opposite directions, for parallel and perpendicular headings and boxes of different sizes, each pair at the two thresholds either side of its IoU, and touching pairs at ``T = 0``
    * - ``large_pairs``
      - 172
@@ -119,6 +119,12 @@ Cases
    * - ``slivers``
      - 32
      - ``T = 0``, where one box reaches 1 to 3 Q5 units into the x bounds of a box whose ``ux`` is negative with bit 2 clear, for that box kept and candidate, on its left and right, axis-aligned and turned
+   * - ``far_crossing``
+     - 1
+     - two long thin boxes of a 160 by 120 frame crossing near their ends, with a true IoU of 0.05% under ``T = 6``, both kept
+   * - ``thin_crossings``
+     - 98
+     - 42 pairs of long thin boxes whose axes cross 0.7 to 0.97 of each half length from the centers, each at the two thresholds either side of its true IoU by more than the stated error of ``I``, and 14 disjoint pairs with overlapping bounds at ``T = 0``, half of them passing beyond an end and half with a corner a few Q5 units outside the other box
    * - ``workload``
      - 2
      - the throughput frame of the specification, twice back to back
@@ -129,6 +135,8 @@ Pairs at the threshold
 The bench sees only verdicts, so an error in ``I`` shows only where it flips one. For a candidate of area ``a``, a kept box of area ``b`` and a threshold ``T``, the margin ``I * (256 + T) - T * (a + b)`` moves by ``256 + T`` for each unit of ``I``. ``tight_pairs`` takes the largest ``T`` at which a pair still suppresses, and uses the pair only if the margin there is below ``256 + T`` (one unit less of ``I`` keeps it) or the margin at ``T + 1`` is at least ``-(257 + T)`` (one unit more suppresses it). For every pair it writes, the generator checks that the model's verdict flips when ``I`` moves by one unit in that direction. From one threshold to the next the margin moves by ``a + b - I``, so such pairs are rare for large boxes, and the generator tries up to 40 offsets for each pair of shapes.
 
 ``shared_lines`` and ``large_pairs`` put each pair at the two thresholds either side of its IoU without that condition. An error in ``I`` that is larger than the distance to the nearer threshold then flips one of the two frames.
+
+``thin_crossings`` takes its two thresholds from the true IoU instead, each the nearest at which every ``I`` within the stated error gives the verdict of the true area. Its expected output therefore holds for any ``I`` within the stated error.
 
 ``slivers`` covers the bounds rather than ``I``. At ``T = 0`` any intersection suppresses, so a pair whose overlap lies within the outer 4 Q5 units of one box's x bounds is decided only if the prefilter passes it. The generator keeps only pairs that the model suppresses.
 
@@ -165,13 +173,13 @@ All scripts run from the repository root with ``python3``:
    python3 model/tables.py                                        # rewrites the five table modules in rtl/
    python3 model/gen_cases.py                                     # rewrites tests/cases/ and prints per-frame figures
    python3 model/quay_model.py tests/cases/*.case                 # replays cases against their expect lines
-   python3 -m unittest discover -s model -p test_model.py         # unit tests, about 6 s
+   python3 -m unittest discover -s model -p test_model.py         # unit tests, about 20 s
 
-The unit tests check the table values that the specification states and the committed table modules, the decoder's bounds against its corners, the intersection area against a floating-point polygon clipper, each special pair above, the eviction order (DR-1), the frame record (DR-4), the last row (DR-2), border padding (DR-12), the ``I > 0`` term (DR-14), full truck areas (DR-3), the limit, the frame flags and the trailer layout. They also check that ``table_sweep`` reaches every table entry, replay every committed case, and regenerate ``tests/cases/`` into a temporary folder to show that the committed files are current.
+The unit tests check the table values that the specification states and the committed table modules, the decoder's bounds against its corners, the intersection area against the exact area of an exact polygon clipper, the crossings against their exact places, each special pair above, the eviction order (DR-1), the frame record (DR-4), the last row (DR-2), border padding (DR-12), the ``I > 0`` term (DR-14), full truck areas (DR-3), the limit, the frame flags and the trailer layout. They also check that ``table_sweep`` reaches every table entry, that every verdict of ``thin_crossings`` is the one of the true area, replay every committed case, and regenerate ``tests/cases/`` into a temporary folder to show that the committed files are current.
 
-The floating-point comparison allows 0.4% of the larger box's area plus 64 (in Q10 units), which is the accuracy that the specification states for ``I`` with a small margin for slivers.
+The clipper works on fractions, so its area is the true one. ``I`` must lie within the error that the specification states for it, which scales with the kept box's area, and must be 0 whenever the true area is. Long thin boxes crossing away from their centers, disjoint or touching, have tests of their own, because an error that grew with the distance between the centers would show there first. Each crossing must lie within the specification's ``δ`` of its exact place.
 
-Each check was seen to fail once on a bad input: the eviction test with the oldest member evicted, the ``T = 0`` tests with the ``I > 0`` term removed, the table test with one entry of ``recip_table`` changed, and the case replay with one expected beat changed. The new pair cases were checked the same way in the testbench. Expected beats written by a model whose ``I`` was one unit higher, and again one unit lower, made the ``geometry`` run fail on ``tight_pairs``, and expected beats from a model whose x bounds were 4 Q5 units off for boxes with a negative ``ux`` made it fail on ``slivers``. A model whose ``I`` was one unit higher also made ``geometry`` fail on ``shared_lines`` and ``fast_sys`` fail on ``large_pairs``. A dedicated test also shows that the floating-point comparison rejects an area computed without one edge term.
+Each check was seen to fail once on a bad input: the eviction test with the oldest member evicted, the ``T = 0`` tests with the ``I > 0`` term removed, the table test with one entry of ``recip_table`` changed, and the case replay with one expected beat changed. The new pair cases were checked the same way in the testbench. Expected beats written by a model whose ``I`` was one unit higher, and again one unit lower, made the ``geometry`` run fail on ``tight_pairs``, and expected beats from a model whose x bounds were 4 Q5 units off for boxes with a negative ``ux`` made it fail on ``slivers``. A model whose ``I`` was one unit higher also made ``geometry`` fail on ``shared_lines`` and ``fast_sys`` fail on ``large_pairs``. A dedicated test also shows that the exact comparison rejects an area computed without its crossing and side terms.
 
 Top-level testbench
 -------------------
@@ -230,8 +238,8 @@ Runs
      - DR-2, DR-4 and R2-1, with ``vox_done_ack`` following each request edge after 25 cycles
    * - ``geometry``
      - 1.25
-     - ``trucks``, ``borders``, ``zero_threshold``, ``heading_duplicates``, ``table_sweep``, ``tight_pairs``, ``shared_lines``, ``slivers``
-     - DR-3, DR-12, DR-14 and R2-2, every entry of the decoder's tables, pairs decided by one unit of ``I``, and prefilter bounds at their outer Q5 units
+     - ``trucks``, ``borders``, ``zero_threshold``, ``heading_duplicates``, ``table_sweep``, ``tight_pairs``, ``shared_lines``, ``slivers``, ``far_crossing``, ``thin_crossings``
+     - DR-3, DR-12, DR-14 and R2-2, every entry of the decoder's tables, pairs decided by one unit of ``I``, prefilter bounds at their outer Q5 units, and long thin pairs decided by the true area
    * - ``backpressure``
      - 1.25
      - ``eviction``, ``limit``
@@ -283,7 +291,7 @@ The last workload run on the RTL, built with Verilator 5.046, gave these figures
      - Measured
    * - ``decide_cycles``
      - 35,000
-     - 24,459
+     - 30,039
    * - ``input_stall_cycles``
      - 0
      - 0
@@ -293,39 +301,23 @@ All twelve runs passed on that RTL and took under 3 s together. They also passed
 Mutants
 ~~~~~~~
 
-The first mutant runs left mutants in the clipping unit and the decoder that show only when a pair's verdict lies close to its threshold, or when an overlap lies within the outer 4 Q5 units of a box's x bounds. No earlier case had such a pair, so we added ``tight_pairs``, ``shared_lines`` and ``slivers`` to ``geometry`` and ``large_pairs`` to ``fast_sys``. The twelve runs still pass and take under 3 s together, with 99 us of simulated time in ``geometry`` and 107 us in ``fast_sys``. The random starts have not been repeated since.
+The first mutant runs left mutants in the clipping unit and the decoder that show only when a pair's verdict lies close to its threshold, or when an overlap lies within the outer 4 Q5 units of a box's x bounds. No earlier case had such a pair, so we added ``tight_pairs``, ``shared_lines`` and ``slivers`` to ``geometry`` and ``large_pairs`` to ``fast_sys``, and later ``far_crossing`` and ``thin_crossings`` for the clipping unit of the kept box's frame.
+
+On the RTL of that clipping unit the mutants check (``make function``) catches 29 of 30 general mutants, one more being proved equivalent, and 18 of 20 control mutants, against bars of 26 and 14. The second draw (``--seed 2``) has not been run on this RTL. Three mutants survive:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Before
-     - Now
-   * - rounding bit of a partial product in ``clip_product_pair``
-     - survived
-     - caught by ``geometry``
-   * - sign of one stored denominator stuck at 0 in ``clip_denominator``
-     - survived
-     - caught by ``geometry``
-   * - bit 2 of a negative ``ux`` inverted before the bounds in ``box_decoder``
-     - survived
-     - caught by ``geometry``
-   * - enable of an edge lane register stuck at 1 in ``clip_edge_lane``
-     - survived
-     - survived
-   * - held value of ``first_high``, bit 17 stuck at 0, in ``clip_product_pair`` (second draw)
-     - not drawn
-     - survived
+     - Draw
    * - read enable of kept-bounds bank 0 stuck at 1
-     - survived
-     - survived
+     - general
    * - stored count of the trailer captured on the inverted condition in ``suppressor``
-     - survived
-     - survived
+     - control
+   * - write condition of ``b_corner_places`` stuck at 1 in ``clip_unit``
+     - control
 
-The first draw now catches 29 of 30 general and 18 of 20 control mutants, against bars of 26 and 14. The second draw (``--seed 2``) catches 29 of 30 and 20 of 20.
-
-The four survivors change state that the ports do not see. Earlier scene sets did not show them, which proves nothing, so we worked each of them through the RTL cycle by cycle. Each one either loads a register in cycles whose value no output uses before the next load, or loads the value that the register would hold anyway. If these arguments hold, no test can kill the four, so we give the arguments in place of tests.
+The three survivors change state that the ports do not see. The scene sets do not show them, which proves nothing, so we worked each of them through the RTL cycle by cycle. Each one either loads a register in cycles whose value no output uses before the next load, or loads the value that the register would hold anyway. If these arguments hold, no test can kill them, so we give the arguments here.
 
 Read enable of kept-bounds bank 0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -338,17 +330,6 @@ The mutant ties ``ren`` of ``u_bounds_0`` high, so the bank reads ``read_word`` 
 
 The mutant therefore changes only reads that no output uses. The mutants check did not set it aside, so it still counts as a survivor there.
 
-Edge lane register enable
-^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The mutant loads ``fraction_plus`` of ``u_lane_b`` in every cycle, not only while ``enable`` is high.
-
-* Every lane register is enabled by ``active``, which is ``step != 0``. A pair never stalls: ``step`` counts from 1 to 27 in consecutive cycles, or returns to 0 on ``pair_cancel``. The extra loads therefore happen only while ``step`` is 0.
-* A value loaded at step ``s`` reaches ``low`` and ``high`` at step ``s+1`` and ``edge_fraction`` at step ``s+2``. The edge sums take ``edge_fraction`` only at steps 12 to 19, so they use ``fraction_plus`` as loaded at steps 9 to 16, which the mutant loads exactly as the design does.
-* A value loaded between pairs is taken into ``low`` and ``high`` at step 1 and into ``edge_fraction`` at step 2, and both are overwritten at every later step of the pair, long before step 12.
-
-``pair_done``, ``pair_suppress`` and ``pair_inter`` come from the sequencer, the accumulator and ``inter_value``, which see the lanes only through the edge sums.
-
 Stored count of the trailer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -356,25 +337,14 @@ The mutant loads ``trailer_stored_q`` from ``frame_stored`` in every cycle excep
 
 The two values are always equal. ``frame_stored`` is ``walk_stored`` of the sorter, which changes only at ``swap`` or reset. ``swap`` needs ``deciding_free``, which ``swap`` clears and only ``bank_release`` sets again, two cycles after ``trailer_valid``. The end marker that lets ``trailer_fire`` rise comes from the walk's ``WALK_END`` state, which the walk enters only after the ``swap`` that loaded ``walk_stored``, and the walk offers that marker two cycles after the ``swap`` at the earliest. So no ``swap`` falls between the two cycles that the design and the mutant sample. After a reset ``walk_stored`` is 0 and no trailer is sent until a frame has been swapped in.
 
-Held value of a product register
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Corner places of the kept box
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The mutant of the second draw clears bit 17 of ``first_high`` in ``gen_clip[0].u_clip_unit.u_unit0`` at every clock edge where ``enable`` is low. It sits on the held input of the register's multiplexer (``clip_product_pair.v``, line 20). The other bits hold as in the design.
+The write condition of ``b_corner_places`` is unrolled into one condition for each of the four slots, and the mutant ties one of them high. Tied high in slot 0, 1 or 2, the same change fails ``geometry`` at once (scratch copies of the RTL, 24 errors each) and fails 644 to 1,761 of the clipping unit's 4,050 vectors. The survivor is therefore the condition of slot 3, which a copy with that condition tied high also shows: it passes all 4,050 vectors bit for bit.
 
-* ``enable`` is ``active``, so the bit is cleared only at edges where ``step`` is 0. The register differs from the design only in step 0 cycles after such an edge and in the step 1 cycle that follows them. The edge that ends step 1 loads the product of operands that the mutant does not reach.
-* A pair that runs to step 27 leaves the register at 0, because the operands are cleared from step 24 on. The mutant therefore shows only after a ``pair_cancel`` at step 24 or earlier, or after reset.
-* ``unit0_difference`` is taken into ``p1`` to ``p4`` only at steps 2 to 5.
-* The accumulator loads ``sum`` and ``carry`` only while ``accumulate`` is high, which is the cycle after step 16, 18, 20 or 24. ``first_high`` was loaded at the edge before, with ``enable`` high. ``total_low``, ``upper_sum`` and ``upper_carry`` are loaded from ``sum`` and ``carry`` alone.
-* ``unit0_first_fraction`` is taken into ``fraction_minus`` of ``u_lane_a`` at the end of step 1. It reaches ``low`` and ``high`` one step later and ``edge_fraction`` two steps later, and each of them is reloaded at the next active edge. The edge sums are cleared at step 1 and take ``edge_fraction`` only at steps 12 to 19. ``step`` reaches 12 only through steps 1 to 11 in consecutive cycles, so the sums use ``first_high`` as loaded at steps 8 to 15.
-
-``pair_busy`` and ``pair_done`` come from the sequencer, ``pair_suppress`` from ``total_high`` and ``inter_nonzero``, and ``pair_inter`` is left open at the top. None of them sees the mutant.
-
-The mutants check gave this mutant to ABC, which found no failing output in 7 frames and stopped at its limit of 8, far short of a 28-cycle pair. We also ran ``clip_unit`` beside a copy with the mutant in a scratch folder for two million cycles, with random operands, random starts and cancels, and an occasional reset. The mutated register differed in about 10% of the cycles and ``fraction_minus`` of lane A in about 2.4%, but the four outputs, the edge sums, the cross products, the operands and the accumulator never differed. The twelve bench runs also pass with the mutant in place.
-
-Formal attempts
-^^^^^^^^^^^^^^^
-
-We tried to confirm the lane mutant with a tool, on ``clip_unit`` alone with the lane copy altered in a scratch folder. Yosys ``equiv_simple`` and ``equiv_induct`` with ``-seq 6`` had not finished after 10 minutes, and with ``equiv_struct`` first they still had 4,467 of about 10,000 ``$equiv`` cells to prove when we stopped them. An ABC miter of the same two modules, from a start of zeros, ran ``&scorr`` and then ``pdr``, which reached frame 14 and stopped undecided at its 300 s limit. The two suppressor mutants were not given to a tool, because their reasons span the sorter, the decoder and the suppressor. The arguments for the lane and suppressor mutants therefore rest on reading the RTL alone.
+* Slot 3 is the last corner written in a pair, at step 10. Its value is ``b_corner_place`` of ``u_corner_b``, a function of ``value``, which loads only at steps 6 to 9, and of ``bound_a``, which loads only at ``pair_start``.
+* From step 10 to the next ``pair_start`` neither changes, so the extra writes store the value that the slot already holds.
+* Between a ``pair_start`` and step 10 of the next pair the slot can take other values, but the plan of the pieces reads the places only from step 11 on (``plan_load``), after the design has written slot 3 again.
 
 Running
 ~~~~~~~

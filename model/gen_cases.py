@@ -1,7 +1,9 @@
 import itertools
+import math
 import os
 import random
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -70,6 +72,196 @@ def write_decode_vectors(path):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return len(lines) - 1
+
+
+# TRUE AREA
+
+def corners(box):
+    return [(box.cx + s * box.ux + t * box.vx, box.cy + s * box.uy + t * box.vy) for s, t in qm.VERTICES]
+
+
+def left_of(start, end, point):
+    return (end[0] - start[0]) * (point[1] - start[1]) - (end[1] - start[1]) * (point[0] - start[0])
+
+
+def clip_half_plane(polygon, start, end):
+    kept = []
+    for index, point in enumerate(polygon):
+        following = polygon[(index + 1) % len(polygon)]
+        side = left_of(start, end, point)
+        side_next = left_of(start, end, following)
+        if side >= 0:
+            kept.append(point)
+        if side * side_next < 0:
+            t = Fraction(side) / (side - side_next)
+            kept.append((point[0] + t * (following[0] - point[0]), point[1] + t * (following[1] - point[1])))
+    return kept
+
+
+def true_intersection(a, b):
+    """Exact area of the intersection of two boxes in Q10."""
+    polygon = corners(a)
+    sides = corners(b)
+    for index in range(4):
+        polygon = clip_half_plane(polygon, sides[index], sides[(index + 1) % 4])
+        if not polygon:
+            return Fraction(0)
+    twice = 0
+    for index, (x0, y0) in enumerate(polygon):
+        x1, y1 = polygon[(index + 1) % len(polygon)]
+        twice += x0 * y1 - x1 * y0
+    return Fraction(twice) / 2
+
+
+def stated_error(area_b):
+    return Fraction(area_b, 7000) + 1
+
+
+def true_suppresses(area, area_a, area_b, iou):
+    return area > 0 and area * (256 + iou) >= iou * (area_a + area_b)
+
+
+def true_thresholds(area, area_a, area_b):
+    """Thresholds either side of the true IoU at which any I within the stated error gives the true verdict."""
+    if area == 0:
+        return [0]
+    error = stated_error(area_b)
+    thresholds = []
+    if area > error:
+        thresholds.append(min(255, (256 * (area - error)) // (area_a + area_b - area + error)))
+    keep = (256 * (area + error)) // (area_a + area_b - area - error) + 1
+    if keep <= 255:
+        thresholds.append(keep)
+    return thresholds
+
+
+# CROSSINGS
+
+# Lines of the kept box's sides: (axis, sign), axis 0 is a and 1 is b
+SIDE_LINES = [(1, -1), (0, 1), (1, 1), (0, -1)]
+
+
+def spec_crossing(a, b, edge, side):
+    """num and den of the crossing of edge j of a with the line of side k of b."""
+    dx = a.cx - b.cx
+    dy = a.cy - b.cy
+    p2 = qm.cross(a.ux, a.uy, b.vx, b.vy)
+    p3 = qm.cross(a.vx, a.vy, b.vx, b.vy)
+    p4 = qm.cross(dx, dy, a.vx, a.vy)
+    q2 = qm.cross(b.ux, b.uy, a.ux, a.uy)
+    q3 = qm.cross(b.ux, b.uy, a.vx, a.vy)
+    q4 = qm.cross(a.ux, a.uy, dx, dy)
+    ka = a.area >> 2
+    axis, sign = SIDE_LINES[side]
+    if edge in (0, 2):
+        tau = -1 if edge == 0 else 1
+        if axis == 0:
+            return sign * q2 + q4 + tau * ka, p2
+        return sign * p2 - q4 - tau * ka, q2
+    sigma = 1 if edge == 1 else -1
+    if axis == 0:
+        return sign * q3 - p4 - sigma * ka, p3
+    return sign * p3 + p4 + sigma * ka, q3
+
+
+def reciprocal_index(den):
+    magnitude = abs(den)
+    shift = 16 - magnitude.bit_length()
+    scaled = magnitude << shift if shift >= 0 else magnitude >> -shift
+    return (scaled >> 7) - 256
+
+
+def reciprocal_indices(a, b):
+    """Entries of the reciprocal table read for the crossings of a pair."""
+    indices = set()
+    for edge, side in qm.intersection_terms(a, b)[1]["crossings"]:
+        num, den = spec_crossing(a, b, edge, side)
+        if abs(num) < abs(den):
+            indices.add(reciprocal_index(den))
+    return indices
+
+
+# LONG THIN PAIRS
+
+def long_thin_shape(generator):
+    return (generator.randint(40, 127), generator.randint(-128, -50), random_byte(generator), random_byte(generator))
+
+
+def long_thin_pair(generator, disjoint=False, cells_limit=None, nearest=0.4):
+    """Shapes, center offset (candidate less kept) and true area of two long thin boxes whose bounds overlap.
+
+    Their axes cross at least nearest of each half length away from both centers, or beyond an end of the kept box
+    for a disjoint pair."""
+    while True:
+        shapes = [long_thin_shape(generator) for _ in range(2)]
+        kept, candidate = [qm.decode(0, 0, 0, 0, 0, shape[0], shape[1], 0, shape[2], shape[3]) for shape in shapes]
+        along_kept = generator.uniform(1.02, 1.4) if disjoint else generator.uniform(nearest, 0.97)
+        along_kept *= generator.choice((-1, 1))
+        along_candidate = generator.choice((-1, 1)) * generator.uniform(nearest, 0.97)
+        across_kept = generator.uniform(-1, 1)
+        across_candidate = generator.uniform(-1, 1)
+        dx = round(along_kept * kept.ux + across_kept * kept.vx - along_candidate * candidate.ux - across_candidate * candidate.vx)
+        dy = round(along_kept * kept.uy + across_kept * kept.vy - along_candidate * candidate.uy - across_candidate * candidate.vy)
+        if cells_limit and (abs(dx) // 32 + 3) * (abs(dy) // 32 + 3) > cells_limit:
+            continue
+        moved = shifted(candidate, dx, dy)
+        if not qm.bounds_overlap(moved, kept):
+            continue
+        area = true_intersection(moved, kept)
+        if (area == 0) == disjoint:
+            return shapes[0], shapes[1], dx, dy, area
+
+
+# Points of a box as multiples of (u, v): edge middles and corners
+TOUCH_POINTS = [(1, 0), (-1, 0), (0, 1), (0, -1), (1, 1), (1, -1), (-1, 1), (-1, -1)]
+
+
+def touching_long_thin_pair(generator, gap=0, cells_limit=None):
+    """Shapes and center offset of two long thin boxes whose interiors are apart and whose bounds overlap.
+
+    A corner of the kept box lies on the candidate's outline, or about gap Q5 units outside one of its edges."""
+    while True:
+        shapes = [long_thin_shape(generator) for _ in range(2)]
+        kept, candidate = [qm.decode(0, 0, 0, 0, 0, shape[0], shape[1], 0, shape[2], shape[3]) for shape in shapes]
+        side = generator.choice((-1, 1))
+        if not gap:
+            along, across = generator.choice(TOUCH_POINTS)
+        elif generator.random() < 0.5:
+            along = generator.uniform(-0.97, 0.97)
+            across = side * (1 + generator.uniform(0.5, gap) / math.hypot(candidate.vx, candidate.vy))
+        else:
+            along = side * (1 + generator.uniform(0.5, gap) / math.hypot(candidate.ux, candidate.uy))
+            across = generator.uniform(-0.97, 0.97)
+        sigma, tau = generator.choice(qm.VERTICES)
+        dx = round(sigma * kept.ux + tau * kept.vx - along * candidate.ux - across * candidate.vx)
+        dy = round(sigma * kept.uy + tau * kept.vy - along * candidate.uy - across * candidate.vy)
+        if cells_limit and (abs(dx) // 32 + 3) * (abs(dy) // 32 + 3) > cells_limit:
+            continue
+        moved = shifted(candidate, dx, dy)
+        if qm.bounds_overlap(moved, kept) and true_intersection(moved, kept) == 0:
+            return shapes[0], shapes[1], dx, dy
+
+
+def long_thin_vector_pairs(generator, count):
+    pairs = []
+    for number in range(count):
+        kind = number % 8
+        if kind >= 6:
+            kept_shape, candidate_shape, dx, dy = touching_long_thin_pair(generator, gap=2 if kind == 6 else 0)
+        else:
+            kept_shape, candidate_shape, dx, dy, area = long_thin_pair(generator, disjoint=kind == 5)
+        kept_x = generator.randint(4000, 12000)
+        kept_y = generator.randint(4000, 12000)
+        kept = place(kept_x, kept_y, *kept_shape)
+        candidate = place(kept_x + dx, kept_y + dy, *candidate_shape)
+        if kind >= 5:
+            iou = generator.choice((0, 0, generator.randint(1, 255)))
+        else:
+            thresholds = true_thresholds(area, candidate.area, kept.area)
+            thresholds += bracket_thresholds(qm.intersection(candidate, kept), candidate.area, kept.area)
+            iou = generator.choice(thresholds)
+        pairs.append((candidate, kept, iou))
+    return pairs
 
 
 # CLIP PAIR VECTORS
@@ -185,7 +377,7 @@ def random_pairs(generator, count):
 
 def write_clip_vectors(path):
     generator = random.Random(7)
-    pairs = special_pairs() + random_pairs(generator, 3000)
+    pairs = special_pairs() + random_pairs(generator, 3000) + long_thin_vector_pairs(random.Random(71), LONG_THIN_VECTORS)
     lines = ["# a_cx a_cy a_ux a_uy a_vx a_vy a_area b_cx b_cy b_ux b_uy b_vx b_vy b_area iou expected_I expected_suppress"]
     for a, b, iou in pairs:
         if qm.bounds_overlap(a, b):
@@ -193,6 +385,9 @@ def write_clip_vectors(path):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return len(lines) - 1
+
+
+LONG_THIN_VECTORS = 512
 
 
 # SCENES
@@ -642,7 +837,51 @@ def case_table_sweep(directory, quiet=False):
                                      sin=random_byte(generator), cos=random_byte(generator))
     case.config(1, 1, 1, 160, 16, 16, 256)
     case.frame(16, 16, cells)
+
+    # Small pairs chosen so that their crossings read every reciprocal table entry, each pair on its own
+    pairs = reciprocal_pairs(random.Random(23))
+    per_row = 512 // RECIPROCAL_SPACING
+    width = RECIPROCAL_SPACING * min(per_row, len(pairs))
+    height = RECIPROCAL_SPACING * ((len(pairs) + per_row - 1) // per_row)
+    cells = {}
+    for number, (kept_shape, candidate_shape, dx, dy, within) in enumerate(pairs):
+        kept_x = (RECIPROCAL_SPACING * (number % per_row) + RECIPROCAL_SPACING // 2) * 32 + within[0]
+        kept_y = (RECIPROCAL_SPACING * (number // per_row) + RECIPROCAL_SPACING // 2) * 32 + within[1]
+        put(cells, kept_x, kept_y, 200, 0, log_l=kept_shape[0], log_w=kept_shape[1], sin=kept_shape[2], cos=kept_shape[3])
+        put(cells, kept_x + dx, kept_y + dy, 100, 1, log_l=candidate_shape[0], log_w=candidate_shape[1],
+            sin=candidate_shape[2], cos=candidate_shape[3])
+    case.comment("%d pairs for the reciprocal table" % len(pairs))
+    case.config(1, 1, 1, 255, width, height, 256)
+    case.frame(width, height, cells)
     return case.finish(directory, quiet)
+
+
+def reciprocal_pairs(generator):
+    """Fewest pairs of a random pool, taken greedily, whose crossings read all 256 reciprocal table entries."""
+    pool = []
+    while len(pool) < 6000:
+        shapes = [(generator.randint(-128, -100), generator.randint(-128, -80), random_byte(generator),
+                   random_byte(generator)) for _ in range(2)]
+        within = (generator.randint(0, 31), generator.randint(0, 31))
+        dx = generator.randint(-64, 64)
+        dy = generator.randint(-64, 64)
+        if (within[0] + dx) // 32 == 0 and (within[1] + dy) // 32 == 0:
+            continue
+        kept = place(1000 + within[0], 1000 + within[1], *shapes[0])
+        candidate = place(kept.cx + dx, kept.cy + dy, *shapes[1])
+        if qm.bounds_overlap(candidate, kept):
+            pool.append((shapes[0], shapes[1], dx, dy, within, reciprocal_indices(candidate, kept)))
+    chosen = []
+    missing = set(range(256))
+    while missing:
+        best = max(pool, key=lambda entry: len(entry[5] & missing))
+        assert best[5] & missing
+        chosen.append(best[:5])
+        missing -= best[5]
+    return chosen
+
+
+RECIPROCAL_SPACING = 11
 
 
 # TIGHT KEEP TESTS
@@ -944,6 +1183,47 @@ def case_slivers(directory, quiet=False):
     return case.finish(directory, quiet)
 
 
+# LONG THIN CROSSINGS
+
+def case_far_crossing(directory, quiet=False):
+    case = Case("far_crossing", "Two long thin boxes crossing near their ends, true IoU 0.05% under T = 6/256, both kept")
+    cells = {(76, 145): cell(200, 1, -16, -2, log_l=103, log_w=-124, sin=-32, cos=-21),
+             (100, 100): cell(150, 0, 84, -43, log_l=124, log_w=-122, sin=-97, cos=56)}
+    case.config(129, 129, 129, 6, 160, 120, 256)
+    case.frame(160, 120, cells)
+    return case.finish(directory, quiet)
+
+
+def case_thin_crossings(directory, quiet=False):
+    case = Case("thin_crossings", "Long thin boxes crossing away from their centers, or disjoint with overlapping bounds, "
+                "at thresholds either side of the true IoU by more than the error of I")
+    generator = random.Random(81)
+    counts = {True: 0, False: 0}
+    for number in range(THIN_CROSSINGS):
+        if number % 8 == 7:
+            kept_shape, candidate_shape, dx, dy = touching_long_thin_pair(generator, gap=2, cells_limit=THIN_CELLS)
+            area = 0
+        else:
+            kept_shape, candidate_shape, dx, dy, area = long_thin_pair(generator, number % 8 == 3, THIN_CELLS, nearest=0.7)
+        kept_x = 16 + max(0, -dx) + generator.randint(0, 31)
+        kept_y = 16 + max(0, -dy) + generator.randint(0, 31)
+        kept = (kept_x, kept_y) + kept_shape
+        candidate = (kept_x + dx, kept_y + dy) + candidate_shape
+        areas = [qm.decode(0, 0, 0, 0, 0, shape[0], shape[1], 0, shape[2], shape[3]).area
+                 for shape in (candidate_shape, kept_shape)]
+        for iou in true_thresholds(area, *areas):
+            boxes = pair_frame(case, kept, candidate, iou)
+            verdict = true_suppresses(area, boxes[1].area, boxes[0].area, iou)
+            assert qm.pair_verdict(boxes[1], boxes[0], iou)[1] == verdict
+            counts[verdict] += 1
+    case.comment("%d frames suppress and %d keep by the true area" % (counts[True], counts[False]))
+    return case.finish(directory, quiet)
+
+
+THIN_CROSSINGS = 56
+THIN_CELLS = 800
+
+
 def signed_byte(byte):
     return byte - 256 if byte >= 128 else byte
 
@@ -1014,7 +1294,7 @@ def main(directory=CASES, quiet=False):
 SCENES = [case_tie_rule, case_borders, case_classes, case_config_change, case_frame_idle, case_narrower_grid,
           case_eviction, case_trucks, case_zero_threshold, case_limit, case_malformed, case_short_frames,
           case_heading_duplicates, case_table_sweep, case_tight_pairs, case_shared_lines, case_large_pairs,
-          case_slivers, case_workload]
+          case_slivers, case_far_crossing, case_thin_crossings, case_workload]
 
 
 if __name__ == "__main__":

@@ -5,8 +5,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tables import HALF_LEN, HALF_WID, SIZE_Z, RSQRT, RECIP  # noqa: E402
 
-ONE_T = 4096
-
 
 # ARITHMETIC HELPERS
 
@@ -94,47 +92,49 @@ def bounds_overlap(a, b):
 
 # INTERSECTION AREA
 
-def tparam(num, den):
+FRACTION = 14
+ONE_R = 1 << FRACTION
+VERTICES = [(-1, -1), (1, -1), (1, 1), (-1, 1)]
+
+# Lines of the kept box's sides in side order: (axis, sign), axis 0 is a and 1 is b
+SIDES = [(1, -1), (0, 1), (1, 1), (0, -1)]
+
+
+def ratio(num, den):
     n = abs(num)
     d = abs(den)
     negative = (num < 0) != (den < 0)
     if n >= d:
-        return -ONE_T if negative else ONE_T
-    shift = 11 - (d.bit_length() - 1)
-    if shift >= 0:
-        n <<= shift
-        d <<= shift
+        value = ONE_R
     else:
-        n >>= -shift
-        d >>= -shift
-    t = rnd(n * RECIP[(d >> 3) - 256], 15)
-    return -t if negative else t
+        shift = 16 - d.bit_length()
+        if shift >= 0:
+            n <<= shift
+            d <<= shift
+        else:
+            n >>= -shift
+            d >>= -shift
+        seed = RECIP[(d >> 7) - 256]
+        error = (1 << 31) - d * seed
+        inverse = (seed << 8) + rnd(seed * error, 23)
+        value = min(ONE_R, rnd(n * inverse, 25))
+    return -value if negative else value
 
 
-def interval(x0, dx, bound, owner_is_b, along_positive):
-    if dx == 0:
-        if abs(x0) < bound:
-            return 0, ONE_T
-        if abs(x0) > bound or owner_is_b:
-            return None
-        return (0, ONE_T) if along_positive else None
-    tm = tparam(-bound - x0, dx)
-    tp = tparam(bound - x0, dx)
-    return max(0, min(tm, tp)), min(ONE_T, max(tm, tp))
+def crossing_terms(edge, axis, sign, p2, p3, p4, q2, q3, q4, ka):
+    if edge % 2 == 0:
+        tau = -1 if edge == 0 else 1
+        if axis == 0:
+            return sign * q2 + q4 + tau * ka, p2
+        return sign * p2 - q4 - tau * ka, q2
+    sigma = 1 if edge == 1 else -1
+    if axis == 0:
+        return sign * q3 - p4 - sigma * ka, p3
+    return sign * p3 + p4 + sigma * ka, q3
 
 
-def edge_fraction(a0, da, b0, db, bound, owner_is_b):
-    # On a = +K the other box runs toward +b, on a = -K toward -b, on b = +K toward -a, on b = -K toward +a
-    same_a = (db > 0) if a0 > 0 else (db < 0)
-    same_b = (da < 0) if b0 > 0 else (da > 0)
-    span_a = interval(a0, da, bound, owner_is_b, same_a)
-    span_b = interval(b0, db, bound, owner_is_b, same_b)
-    if span_a is None or span_b is None:
-        return 0
-    return max(0, min(span_a[1], span_b[1]) - max(span_a[0], span_b[0]))
-
-
-VERTICES = [(-1, -1), (1, -1), (1, 1), (-1, 1)]
+def cross_points(first, second):
+    return first[0] * second[1] - first[1] * second[0]
 
 
 def intersection_terms(a, b):
@@ -150,27 +150,99 @@ def intersection_terms(a, b):
     q4 = cross(a.ux, a.uy, dx, dy)
     ka = a.area >> 2
     kb = b.area >> 2
+    terms = {"crossings": {}, "pieces": [], "separated": False}
 
-    a_edges = []
-    b_edges = []
-    for j in range(4):
-        s0, t0 = VERTICES[j]
-        s1, t1 = VERTICES[(j + 1) % 4]
+    # A's vertices in B's frame (bound KB) and B's corners in A's frame (bound KA)
+    vertex = [(p1 + s * p2 + t * p3, q1 + s * q2 + t * q3) for s, t in VERTICES]
+    corner = [(-p4 + s * q3 - t * p3, -q4 - s * q2 + t * p2) for s, t in VERTICES]
 
-        a_start = p1 + s0 * p2 + t0 * p3
-        b_start = q1 + s0 * q2 + t0 * q3
-        a_step = (p1 + s1 * p2 + t1 * p3) - a_start
-        b_step = (q1 + s1 * q2 + t1 * q3) - b_start
-        a_edges.append(edge_fraction(a_start, a_step, b_start, b_step, kb, False))
+    # Interiors disjoint: an edge line of one box has the whole other box on its outer side
+    for points, bound in ((vertex, kb), (corner, ka)):
+        for axis in (0, 1):
+            if all(point[axis] >= bound for point in points) or all(point[axis] <= -bound for point in points):
+                terms["separated"] = True
+    if terms["separated"]:
+        return 0, terms, 0
 
-        a_start = -p4 + s0 * q3 - t0 * p3
-        b_start = -q4 - s0 * q2 + t0 * p2
-        a_step = (-p4 + s1 * q3 - t1 * p3) - a_start
-        b_step = (-q4 - s1 * q2 + t1 * p2) - b_start
-        b_edges.append(edge_fraction(a_start, a_step, b_start, b_step, ka, True))
+    # Crossings of A's edges with B's side lines
+    crossing = {}
+    for edge in range(4):
+        start = vertex[edge]
+        end = vertex[(edge + 1) % 4]
+        for side, (axis, sign) in enumerate(SIDES):
+            line = sign * kb
+            if start[axis] == end[axis]:
+                continue
+            if not min(start[axis], end[axis]) <= line <= max(start[axis], end[axis]):
+                continue
+            num, den = crossing_terms(edge, axis, sign, p2, p3, p4, q2, q3, q4, ka)
+            if abs(num) > abs(den):
+                continue
+            value = ratio(num, den)
+            point = (sign * ONE_R, value) if axis == 0 else (value, sign * ONE_R)
+            leaving = (end[axis] - start[axis]) * sign > 0
+            crossing[edge, side] = (point, leaving)
+    terms["crossings"] = crossing
 
-    acc = ka * sum(a_edges) + kb * sum(b_edges) + q1 * (b_edges[0] - b_edges[2]) - p1 * (b_edges[1] - b_edges[3])
-    return max(0, rnd(acc, 12)), a_edges, b_edges, acc
+    # A's edges inside B: from an inner vertex or the entry crossing to an inner vertex or the exit crossing
+    pieces = []
+    for edge in range(4):
+        start = vertex[edge]
+        end = vertex[(edge + 1) % 4]
+        on_side = any(start[axis] == end[axis] and abs(start[axis]) == kb for axis in (0, 1))
+        if on_side:
+            continue
+        first = last = None
+        if abs(start[0]) <= kb and abs(start[1]) <= kb:
+            first = ("vertex", start)
+        if abs(end[0]) <= kb and abs(end[1]) <= kb:
+            last = ("vertex", end)
+        for side in range(4):
+            if (edge, side) in crossing:
+                point, leaving = crossing[edge, side]
+                if leaving and last is None:
+                    last = ("crossing", point)
+                if not leaving and first is None:
+                    first = ("crossing", point)
+        if first is not None and last is not None:
+            pieces.append((edge, first, last))
+
+    # B's sides inside A: from the start corner or the side's entry into A to the end corner or its exit
+    for side in range(4):
+        first = last = None
+        for position, index in ((0, side), (1, (side + 1) % 4)):
+            if abs(corner[index][0]) <= ka and abs(corner[index][1]) <= ka:
+                s, t = VERTICES[index]
+                if position == 0:
+                    first = ("crossing", (s * ONE_R, t * ONE_R))
+                else:
+                    last = ("crossing", (s * ONE_R, t * ONE_R))
+        for edge in range(4):
+            if (edge, side) in crossing:
+                point, leaving = crossing[edge, side]
+                if leaving and first is None:
+                    first = ("crossing", point)
+                if not leaving and last is None:
+                    last = ("crossing", point)
+        if first is not None and last is not None:
+            pieces.append((4 + side, first, last))
+    terms["pieces"] = pieces
+
+    # Twice the area in B's frame over KB, in three scales
+    whole_edge = [2 * (ka - q4), 2 * (ka + p4), 2 * (ka + q4), 2 * (ka - p4)]
+    whole = 0
+    mixed = 0
+    normal = 0
+    for index, first, last in pieces:
+        if first[0] == "vertex" and last[0] == "vertex":
+            whole += whole_edge[index]
+        elif first[0] == "vertex" or last[0] == "vertex":
+            mixed += cross_points(first[1], last[1])
+        else:
+            normal += cross_points(first[1], last[1])
+    total = (whole << (2 * FRACTION)) + (mixed << FRACTION) + kb * normal
+    terms.update(whole=whole, mixed=mixed, normal=normal, vertex=vertex, corner=corner)
+    return max(0, rnd(total, 2 * FRACTION + 1)), terms, total
 
 
 def intersection(a, b):

@@ -25,7 +25,7 @@ TABLES = [
     ("half_wid_table", 15, HALF_WID, "Half box width in Q5 cells, indexed by the log_w byte."),
     ("size_z_table", 12, SIZE_Z, "Box height in Q5 cells, indexed by the log_h byte."),
     ("rsqrt_table", 11, RSQRT, "Reciprocal square root for the heading normalisation."),
-    ("recip_table", 16, RECIP, "Reciprocal of the edge-parameter divisor mantissa."),
+    ("recip_table", 16, RECIP, "Reciprocal seed for the crossing divisor mantissa."),
 ]
 
 

@@ -6,6 +6,7 @@ import re
 import sys
 import tempfile
 import unittest
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -16,43 +17,29 @@ import tables  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
-# FLOAT REFERENCE
+# EXACT REFERENCE
 
-def corners(box):
-    return [(box.cx + s * box.ux + t * box.vx, box.cy + s * box.uy + t * box.vy) for s, t in qm.VERTICES]
-
-
-def clip_half_plane(polygon, start, end):
-    kept = []
-    for index, point in enumerate(polygon):
-        following = polygon[(index + 1) % len(polygon)]
-        side = (end[0] - start[0]) * (point[1] - start[1]) - (end[1] - start[1]) * (point[0] - start[0])
-        side_next = (end[0] - start[0]) * (following[1] - start[1]) - (end[1] - start[1]) * (following[0] - start[0])
-        if side >= 0:
-            kept.append(point)
-        if (side >= 0) != (side_next >= 0):
-            t = side / (side - side_next)
-            kept.append((point[0] + t * (following[0] - point[0]), point[1] + t * (following[1] - point[1])))
-    return kept
+STATED_DELTA = 6.5e-5
 
 
-def float_intersection(a, b):
-    polygon = corners(a)
-    edges = corners(b)
-    for index in range(4):
-        polygon = clip_half_plane(polygon, edges[index], edges[(index + 1) % 4])
-        if not polygon:
-            return 0.0
-    twice = 0.0
-    for index, (x0, y0) in enumerate(polygon):
-        x1, y1 = polygon[(index + 1) % len(polygon)]
-        twice += x0 * y1 - x1 * y0
-    return twice / 2
+def within_stated_error(inter, a, b):
+    return abs(inter - gen_cases.true_intersection(a, b)) <= gen_cases.stated_error(b.area)
 
 
-def close_to_float(inter, a, b):
-    # The reciprocal table errs by up to 0.2% of t along the longer box's edges, so the bound scales with the larger area
-    return abs(inter - float_intersection(a, b)) <= 0.004 * max(a.area, b.area) + 64
+def frame_point(point, b):
+    """Coordinates (a, b) of a point in the kept box's own frame."""
+    dx = point[0] - b.cx
+    dy = point[1] - b.cy
+    return qm.cross(dx, dy, b.vx, b.vy), qm.cross(b.ux, b.uy, dx, dy)
+
+
+def long_thin_boxes(generator, count, disjoint=False):
+    pairs = []
+    for _ in range(count):
+        kept_shape, candidate_shape, dx, dy, area = gen_cases.long_thin_pair(generator, disjoint)
+        kept = square_box(8000, 8000, *kept_shape)
+        pairs.append((square_box(8000 + dx, 8000 + dy, *candidate_shape), kept, area))
+    return pairs
 
 
 def random_overlapping_pairs(seed, count):
@@ -113,8 +100,8 @@ class Decode(unittest.TestCase):
         for _ in range(2000):
             box = qm.decode(generator.randint(0, 511), generator.randint(0, 511),
                             *[generator.randint(-128, 127) for _ in range(8)])
-            xs = [x for x, y in corners(box)]
-            ys = [y for x, y in corners(box)]
+            xs = [x for x, y in gen_cases.corners(box)]
+            ys = [y for x, y in gen_cases.corners(box)]
             self.assertEqual((box.xmin, box.xmax, box.ymin, box.ymax), (min(xs), max(xs), min(ys), max(ys)))
             self.assertGreater(box.area, 0)
             self.assertLess(box.area, 1 << 32)
@@ -128,18 +115,111 @@ class Decode(unittest.TestCase):
 
 class Intersection(unittest.TestCase):
 
-    def test_near_float_reference(self):
+    def test_within_stated_error(self):
         for a, b in random_overlapping_pairs(5, 3000):
-            self.assertTrue(close_to_float(qm.intersection(a, b), a, b))
+            inter = qm.intersection(a, b)
+            self.assertTrue(within_stated_error(inter, a, b))
+            if gen_cases.true_intersection(a, b) == 0:
+                self.assertEqual(inter, 0)
 
     def test_reference_catches_a_wrong_formula(self):
         misses = 0
         for a, b in random_overlapping_pairs(6, 300):
-            inter, a_edges, b_edges, acc = qm.intersection_terms(a, b)
-            wrong = max(0, qm.rnd(acc - (a.area >> 2) * a_edges[0], 12))
-            if not close_to_float(wrong, a, b):
+            terms = qm.intersection_terms(a, b)[1]
+            if terms["separated"]:
+                continue
+            wrong = max(0, qm.rnd((terms["whole"] << 28) + (terms["mixed"] << 14), 29))
+            if not within_stated_error(wrong, a, b):
                 misses += 1
         self.assertGreater(misses, 100)
+
+    def test_far_crossing_pair(self):
+        kept = qm.decode(145, 76, -16, -2, 0, 103, -124, 0, -32, -21)
+        candidate = qm.decode(100, 100, 84, -43, 0, 124, -122, 0, -97, 56)
+        self.assertTrue(qm.bounds_overlap(candidate, kept))
+        area = gen_cases.true_intersection(candidate, kept)
+        self.assertLess(area * 256, 6 * (candidate.area + kept.area - area))
+        inter, verdict = qm.pair_verdict(candidate, kept, 6)
+        self.assertTrue(within_stated_error(inter, candidate, kept))
+        self.assertTrue(90 <= inter <= 110)
+        self.assertFalse(verdict)
+
+    def test_long_thin_crossings(self):
+        generator = random.Random(12)
+        for a, b, area in long_thin_boxes(generator, 3000):
+            self.assertGreater(area, 0)
+            inter = qm.intersection(a, b)
+            self.assertLessEqual(abs(inter - area), gen_cases.stated_error(b.area))
+
+    def test_long_thin_disjoint_pairs(self):
+        generator = random.Random(13)
+        pairs = [(a, b) for a, b, area in long_thin_boxes(generator, 300, disjoint=True)]
+        for _ in range(600):
+            kept_shape, candidate_shape, dx, dy = gen_cases.touching_long_thin_pair(generator, gap=2)
+            pairs.append((square_box(8000 + dx, 8000 + dy, *candidate_shape), square_box(8000, 8000, *kept_shape)))
+        for a, b in pairs:
+            self.assertTrue(qm.bounds_overlap(a, b))
+            self.assertEqual(gen_cases.true_intersection(a, b), 0)
+            self.assertEqual(qm.pair_verdict(a, b, 0), (0, False))
+            self.assertEqual(qm.pair_verdict(b, a, 0), (0, False))
+
+    def test_long_thin_touching_pairs(self):
+        generator = random.Random(14)
+        for _ in range(400):
+            kept_shape, candidate_shape, dx, dy = gen_cases.touching_long_thin_pair(generator)
+            kept = square_box(8000, 8000, *kept_shape)
+            candidate = square_box(8000 + dx, 8000 + dy, *candidate_shape)
+            outline = {(candidate.cx + s * candidate.ux + t * candidate.vx, candidate.cy + s * candidate.uy + t * candidate.vy)
+                       for s, t in gen_cases.TOUCH_POINTS}
+            self.assertTrue(set(gen_cases.corners(kept)) & outline)
+            self.assertEqual(qm.pair_verdict(candidate, kept, 0), (0, False))
+            self.assertEqual(qm.pair_verdict(kept, candidate, 0), (0, False))
+
+    def test_crossings_where_specified(self):
+        generator = random.Random(15)
+        pairs = [(a, b) for a, b, area in long_thin_boxes(generator, 500)] + random_overlapping_pairs(16, 500)
+        used = 0
+        for a, b in pairs:
+            terms = qm.intersection_terms(a, b)[1]
+            kb = b.area >> 2
+            vertex = [frame_point(point, b) for point in gen_cases.corners(a)]
+            if terms["separated"]:
+                self.assertEqual(gen_cases.true_intersection(a, b), 0)
+                continue
+            self.assertEqual(terms["vertex"], vertex)
+            for edge in range(4):
+                start = vertex[edge]
+                end = vertex[(edge + 1) % 4]
+                for side, (axis, sign) in enumerate(gen_cases.SIDE_LINES):
+                    line = sign * kb
+                    crosses = start[axis] != end[axis] and min(start[axis], end[axis]) <= line <= max(start[axis], end[axis])
+                    if crosses:
+                        t = Fraction(line - start[axis], end[axis] - start[axis])
+                        along = start[1 - axis] + t * (end[1 - axis] - start[1 - axis])
+                        crosses = abs(along) <= kb
+                    self.assertEqual((edge, side) in terms["crossings"], crosses)
+                    if not crosses:
+                        continue
+                    used += 1
+                    num, den = gen_cases.spec_crossing(a, b, edge, side)
+                    self.assertEqual(Fraction(num, den) * kb, along)
+                    point, leaving = terms["crossings"][edge, side]
+                    value = qm.ratio(num, den)
+                    self.assertEqual(point, (sign * qm.ONE_R, value) if axis == 0 else (value, sign * qm.ONE_R))
+                    self.assertLessEqual(abs(value - along * qm.ONE_R / kb), STATED_DELTA * qm.ONE_R)
+                    self.assertEqual(leaving, (end[axis] - start[axis]) * sign > 0)
+        self.assertGreater(used, 2000)
+
+    def test_ratio_within_stated_error(self):
+        generator = random.Random(17)
+        for _ in range(20000):
+            den = generator.choice((-1, 1)) * generator.randint(1, 1 << generator.randint(1, 46))
+            num = generator.randint(-abs(den), abs(den))
+            value = qm.ratio(num, den)
+            self.assertLessEqual(abs(value - Fraction(num * qm.ONE_R, den)), STATED_DELTA * qm.ONE_R)
+            self.assertLessEqual(abs(value), qm.ONE_R)
+        self.assertEqual(qm.ratio(-7, 7), -qm.ONE_R)
+        self.assertEqual(qm.ratio(0, -5), 0)
 
     def test_identical_boxes(self):
         for heading in ((0, 127), (90, 90), (-37, 101), (64, 64), (0, 0)):
@@ -153,7 +233,7 @@ class Intersection(unittest.TestCase):
 
             # Shifted by u: the long edges coincide and run the same way
             b = square_box(a.cx + a.ux, a.cy + a.uy, 20, 10, *heading)
-            self.assertTrue(close_to_float(qm.intersection(a, b), a, b))
+            self.assertTrue(within_stated_error(qm.intersection(a, b), a, b))
             self.assertGreater(qm.intersection(a, b), a.area // 3)
 
             # Shifted by 2v: the boxes touch along an edge running opposite ways
@@ -165,21 +245,24 @@ class Intersection(unittest.TestCase):
     def test_axis_aligned_overlap_is_exact(self):
         a = square_box(2000, 2000, 0, 0, 0, 127)
         b = square_box(2000 + a.ux, 2000 + a.vy, 0, 0, 0, 127)
+        self.assertEqual(gen_cases.true_intersection(a, b), a.area // 4)
         self.assertEqual(qm.intersection(a, b), a.area // 4)
 
     def test_containment(self):
         big = square_box(5000, 5000, 60, 40, 30, 100)
         small = square_box(5003, 4998, -20, -30, 100, -30)
-        self.assertEqual(qm.intersection(big, small), qm.intersection(small, big))
-        self.assertTrue(close_to_float(qm.intersection(big, small), big, small))
-        self.assertTrue(abs(qm.intersection(big, small) - small.area) <= small.area // 200)
+        self.assertEqual(gen_cases.true_intersection(big, small), small.area)
+
+        # No crossing is rounded, so I is exact both ways
+        self.assertEqual(qm.intersection(big, small), small.area)
+        self.assertEqual(qm.intersection(small, big), small.area)
 
     def test_disjoint_with_overlapping_bounds_at_zero_threshold(self):
         # DR-14: squares turned 45 degrees, 4.5 cells apart on both axes
         a = square_box(3000, 3000, -89, -36, 90, 90)
         b = square_box(3144, 3144, -89, -36, 90, 90)
         self.assertTrue(qm.bounds_overlap(a, b))
-        self.assertEqual(float_intersection(a, b), 0.0)
+        self.assertEqual(gen_cases.true_intersection(a, b), 0)
         self.assertEqual(qm.intersection(a, b), 0)
         self.assertEqual(qm.pair_verdict(a, b, 0), (0, False))
         self.assertTrue(0 * (256 + 0) >= 0 * (a.area + b.area))
@@ -192,7 +275,7 @@ class Intersection(unittest.TestCase):
         for shift in range(0, 1300, 4):
             b = square_box(6000 + shift, 6000, 58, 9, 0, 127)
             inter, verdict = qm.pair_verdict(a, b, 128)
-            self.assertTrue(close_to_float(inter, a, b))
+            self.assertTrue(within_stated_error(inter, a, b))
             wrapped = qm.suppresses(inter, a.area & 0xffff, b.area & 0xffff, 128)
             if verdict != wrapped:
                 flips += 1
@@ -304,6 +387,17 @@ class Block(unittest.TestCase):
         self.assertEqual(len(frames[0].kept), 2)
         self.assertEqual(frames[0].exact_pairs, [0, 1])
 
+    def test_far_crossing_keeps_both(self):
+        cells = {(76, 145): [-128, 72, -128, -16, -2, 0, 103, -124, 0, -32, -21],
+                 (100, 100): [22, -128, -128, 84, -43, 0, 124, -122, 0, -97, 56]}
+        beats = stream((129, 129, 129, 6, 160, 120, 256), 160, 120, cells)
+        self.assertEqual(len(beats), 1 + 19200)
+        outputs, frames = qm.run_stream(beats)
+        self.assertEqual([is_trailer for word, is_trailer in outputs], [False, False, True])
+        self.assertEqual((outputs[-1][0] >> 8) & 511, 2)
+        self.assertEqual([(box.row, box.col) for box in frames[0].kept], [(76, 145), (100, 100)])
+        self.assertEqual(qm.read_case(os.path.join(ROOT, "tests", "cases", "far_crossing.case"))[0], beats)
+
     def test_trucks_use_full_area(self):
         # DR-3: the second truck overlaps with an IoU of about 0.6
         cells = {(5, 10): peak(200, log_l=58, log_w=9), (5, 18): peak(190, 1, log_l=58, log_w=9)}
@@ -356,21 +450,19 @@ class Cases(unittest.TestCase):
 
     def test_table_sweep_reaches_every_entry(self):
         reciprocal = set()
-        plain_tparam = qm.tparam
+        plain_ratio = qm.ratio
 
-        def recording_tparam(num, den):
+        def recording_ratio(num, den):
             if abs(num) < abs(den):
-                shift = 11 - (abs(den).bit_length() - 1)
-                scaled = abs(den) << shift if shift >= 0 else abs(den) >> -shift
-                reciprocal.add((scaled >> 3) - 256)
-            return plain_tparam(num, den)
+                reciprocal.add(gen_cases.reciprocal_index(den))
+            return plain_ratio(num, den)
 
-        qm.tparam = recording_tparam
+        qm.ratio = recording_ratio
         try:
             beats, expects = qm.read_case(os.path.join(ROOT, "tests", "cases", "table_sweep.case"))
             outputs, frames = qm.run_stream(beats)
         finally:
-            qm.tparam = plain_tparam
+            qm.ratio = plain_ratio
 
         sizes = [set(), set(), set()]
         normalised = set()
@@ -387,6 +479,29 @@ class Cases(unittest.TestCase):
         self.assertEqual([len(entries) for entries in sizes], [256, 256, 256])
         self.assertEqual(normalised, set(range(64, 256)))
         self.assertEqual(reciprocal, set(range(256)))
+
+    def test_thin_crossings_follow_true_area(self):
+        beats, expects = qm.read_case(os.path.join(ROOT, "tests", "cases", "thin_crossings.case"))
+        outputs, frames = qm.run_stream(beats)
+        seen = set()
+        for frame in frames:
+            kept, candidate = [qm.decode(col, row, *regression) for row, col, cls, score, regression in frame.walk]
+            iou = frame.config["iou"]
+            area = gen_cases.true_intersection(candidate, kept)
+            error = gen_cases.stated_error(kept.area)
+            verdict = gen_cases.true_suppresses(area, candidate.area, kept.area, iou)
+            self.assertTrue(qm.bounds_overlap(candidate, kept))
+            self.assertEqual(len(frame.kept) == 1, verdict)
+            if area == 0:
+                self.assertEqual(iou, 0)
+            elif verdict:
+                self.assertGreaterEqual((area - error) * (256 + iou), iou * (candidate.area + kept.area))
+                self.assertGreater(area, error)
+            else:
+                self.assertLess((area + error) * (256 + iou), iou * (candidate.area + kept.area))
+            seen.add((area == 0, verdict))
+        self.assertEqual(seen, {(True, False), (False, True), (False, False)})
+        self.assertGreater(len(frames), 40)
 
     def test_committed_cases_are_current(self):
         committed = os.path.join(ROOT, "tests", "cases")

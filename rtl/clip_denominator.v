@@ -1,104 +1,90 @@
-// Normalises the four edge denominators of a pair and looks up their reciprocals.
+// Normalised denominators of a pair and their reciprocals after one Newton step.
 module clip_denominator (
     input  wire               clk,
-    input  wire               load,
-    input  wire         [1:0] index,
+    input  wire               absolute_load,
     input  wire signed [23:0] value,
-    output wire        [95:0] magnitudes,   // 2|value| per entry, 24 bits each
-    output wire        [19:0] shifts,       // leading one of the magnitude, 5 bits each
-    output wire         [3:0] negatives,
-    output wire         [3:0] zeros,
-    output wire        [63:0] reciprocals   // RECIP entry, 16 bits each
+    input  wire               normal_load,
+    input  wire         [1:0] normal_index,
+    input  wire               seed_load,
+    input  wire         [1:0] seed_index,
+    input  wire               hold_load,
+    input  wire         [1:0] hold_index,
+    input  wire               correction_load,
+    input  wire         [1:0] correction_index,
+    input  wire signed [16:0] correction,        // rnd(seed * error, 23)
+    input  wire         [1:0] read_index,
+    output reg         [15:0] mantissa,          // D'
+    output wire        [15:0] seed,              // RECIP entry of the mantissa
+    output wire        [23:0] inverse,           // about 2^39 / D' once corrected
+    output wire         [4:0] position,          // leading one of |den|
+    output wire         [3:0] zeros
 );
 
     // ABSOLUTE VALUE
-    // The largest slope is 2 q2, below 2^24, so |value| fits 23 bits.
-    reg        [22:0] absolute;
-    reg               absolute_negative;
-    reg         [1:0] absolute_index;
-    reg               absolute_valid;
+    // The largest denominator is q2, below 2^23 in magnitude.
+    reg [22:0] absolute;
 
     always @(posedge clk) begin
-        if (load) begin
+        if (absolute_load) begin
             absolute <= value[23] ? -value[22:0] : value[22:0];
-            absolute_negative <= value[23];
-            absolute_index <= index;
         end
     end
 
-    always @(posedge clk) begin
-        absolute_valid <= load;
-    end
-
-    // LEADING ONE AND TABLE ADDRESS
-    wire [23:0] doubled = {absolute, 1'b0};
-
+    // LEADING ONE AND SHIFT
     reg [4:0] leading;
     integer k;
 
     always @(*) begin
         leading = 5'd0;
-        for (k = 1; k < 24; k = k + 1) begin
-            if (doubled[k]) begin
+        for (k = 1; k < 23; k = k + 1) begin
+            if (absolute[k]) begin
                 leading = k;
             end
         end
     end
 
-    wire [34:0] normalised = {doubled, 11'b0} >> leading;
+    wire [37:0] spread = {absolute, 15'd0} >> leading;
 
-    reg  [7:0] address;
-    reg  [1:0] address_index;
-    reg        address_valid;
-
-    reg [23:0] magnitude_store [0:3];
-    reg  [4:0] shift_store [0:3];
-    reg  [3:0] negative_store;
-    reg  [3:0] zero_store;
+    reg [4:0] position_store [0:3];
+    reg [3:0] zero_store;
 
     always @(posedge clk) begin
-        if (absolute_valid) begin
-            address <= normalised[10:3];
-            address_index <= absolute_index;
-            magnitude_store[absolute_index] <= doubled;
-            shift_store[absolute_index] <= leading;
-            negative_store[absolute_index] <= absolute_negative;
-            zero_store[absolute_index] <= (absolute == 23'd0);
+        if (normal_load) begin
+            mantissa <= spread[15:0];
+            position_store[normal_index] <= leading;
+            zero_store[normal_index] <= (absolute == 23'd0);
+        end
+    end
+
+    // RECIPROCAL SEED
+    recip_table u_recip_table (
+        .index (mantissa[14:7]),
+        .value (seed)
+    );
+
+    // NEWTON STEP
+    // The seed waits here until its correction arrives, and is read out a step ahead of it.
+    reg [23:0] inverse_store [0:3];
+    reg [15:0] seed_hold;
+
+    always @(posedge clk) begin
+        if (hold_load) begin
+            seed_hold <= inverse_store[hold_index][23:8];
         end
     end
 
     always @(posedge clk) begin
-        address_valid <= absolute_valid;
-    end
-
-    // RECIPROCAL TABLE
-    wire [15:0] table_value;
-
-    recip_table u_recip_table (
-        .index (address),
-        .value (table_value)
-    );
-
-    reg [15:0] reciprocal_store [0:3];
-
-    always @(posedge clk) begin
-        if (address_valid) begin
-            reciprocal_store[address_index] <= table_value;
+        if (seed_load) begin
+            inverse_store[seed_index] <= {seed, 8'd0};
+        end
+        if (correction_load) begin
+            inverse_store[correction_index] <= {seed_hold + {{7{correction[16]}}, correction[16:8]}, correction[7:0]};
         end
     end
 
     // OUTPUTS
-    genvar i;
-
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : gen_entry
-            assign magnitudes[24*i +: 24] = magnitude_store[i];
-            assign shifts[5*i +: 5] = shift_store[i];
-            assign reciprocals[16*i +: 16] = reciprocal_store[i];
-        end
-    endgenerate
-
-    assign negatives = negative_store;
+    assign inverse = inverse_store[read_index];
+    assign position = position_store[read_index];
     assign zeros = zero_store;
 
 endmodule

@@ -979,7 +979,7 @@ module quay_nms_tb;
         run_listed_cases(400000);
       end
       "geometry": begin
-        set_cases("trucks,borders,zero_threshold,heading_duplicates,table_sweep,tight_pairs,shared_lines,slivers");
+        set_cases("trucks,borders,zero_threshold,heading_duplicates,table_sweep,tight_pairs,shared_lines,slivers,far_crossing,thin_crossings");
         run_listed_cases(200000);
       end
       "backpressure": begin

@@ -2,7 +2,7 @@
 
 module clip_unit_tb;
 
-    localparam LATENCY = 28;
+    localparam LATENCY = 36;
     localparam MAX_PAIRS = 8192;
 
     reg         clk = 1'b0;

@@ -4,7 +4,7 @@ set -eu
 cd "$(dirname "$0")/../.."
 build=${CLIP_BUILD:-build/clip}
 vectors=${1:-tests/cases/clip_pairs.vec}
-sources="tests/unit/clip_unit_tb.v rtl/clip_unit.v rtl/clip_product_pair.v rtl/clip_denominator.v rtl/clip_edge_lane.v rtl/clip_accumulator.v rtl/clip_full_adders.v rtl/recip_table.v"
+sources="tests/unit/clip_unit_tb.v rtl/clip_unit.v rtl/clip_multiplier.v rtl/clip_denominator.v rtl/clip_vertex.v rtl/clip_crossing_lane.v rtl/clip_pieces.v rtl/recip_table.v"
 mkdir -p "$build"
 
 # ICARUS
