@@ -40,7 +40,7 @@ The block comes in two outlines with the same frozen scan-inserted netlist, chai
      - 50.7%
      - 54.5%
    * - supply feed points
-     - ``signoff/feed_points-base.toml``, 140 a net
+     - ``signoff/feed_points-base.toml``, 140 for VDD and 131 for VSS
      - ``signoff/feed_points-strip.toml``, 135 a net
 
 Each ``vox_`` pin keeps its offset from the notch's inner corner, which moves west by the strip's width.
@@ -72,7 +72,7 @@ Budgets
 Supply
 ------
 
-The block's supply pins are its vertical M7 straps (10.8 um pitch). M8 and M9 belong to the top, whose horizontal M8 straps feed the block where they cross the M7 pins. The block's own static drop is held to 3% per rail from those crossings down, with 2 mW counted for each active SRAM macro, so the top's drop adds to it. The top feeds the block from horizontal M8 straps in VDD and VSS pairs every 21.6 um, twice the pitch of the M7 pins. In block coordinates the VDD strap centres lie at y = 3.956 + 21.6 k um and the VSS centres at y = 6.356 + 21.6 k um (k = 0 to 9), both on the M8 track grid. Each net then has 140 feed points, and no point of an M7 pin is more than 10.8 um from one along its strap. ``scripts/feed_points.tcl`` writes these points into ``signoff/feed_points-base.toml``, which the sign-off configuration includes as the supplies' sources, and CI checks that they still lie on the pins. A static analysis of an earlier placed database at the typical corner, with default activity and 2 mW for each macro, gave 2.4% drop on VDD and 2.1% on VSS at this pitch, against 3.3% and 2.9% at 43.2 um. These are estimates. That analysis also showed the rail on the notch's south wall fed only from the west, so the row under the wall is now cut back to the notch's west wall, and the southeast arm's top rail lies below the wall where the M5 straps reach it.
+The block's supply pins are its vertical M7 straps (10.8 um pitch). M8 and M9 belong to the top, whose horizontal M8 straps feed the block where they cross the M7 pins. The block's own static drop is held to 3% per rail from those crossings down, with 2 mW counted for each active SRAM macro, so the top's drop adds to it. The top feeds the block from horizontal M8 straps in VDD and VSS pairs every 21.6 um, twice the pitch of the M7 pins. In block coordinates the VDD strap centres lie at y = 3.956 + 21.6 k um and the VSS centres at y = 6.356 + 21.6 k um (k = 0 to 9), both on the M8 track grid. On the 201.42 um outline the last VSS strap falls beyond the M7 pins' north ends, so VDD has 140 feed points and VSS 131. No point of a VDD pin is more than 10.8 um from a feed point along its strap, and no point of a VSS pin more than 21.2 um. ``scripts/feed_points.tcl`` writes these points into ``signoff/feed_points-base.toml``, which the sign-off configuration includes as the supplies' sources, and CI checks that they still lie on the pins. A static analysis of an earlier placed database at the typical corner, with default activity and 2 mW for each macro, gave 2.4% drop on VDD and 2.1% on VSS at this pitch, against 3.3% and 2.9% at 43.2 um. These are estimates. That analysis also showed the rail on the notch's south wall fed only from the west, so the row under the wall is now cut back to the notch's west wall, and the southeast arm's top rail lies below the wall where the M5 straps reach it.
 
 Views
 -----

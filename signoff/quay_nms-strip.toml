@@ -103,14 +103,6 @@ reason = "scan flip-flops are swapped in after floorplan and the chains are stit
 # Each of these moves holds once the registers have been written after reset, so the rtl check's proof from an
 # arbitrary start cannot pair them (runs/rtl-1.rst).
 [[retimed]]
-registers = ["gen_clip[0].u_clip_unit.u_denominator.reciprocal_store*", "gen_clip[0].u_clip_unit.u_denominator.address*"]
-reason = "synthesis maps the reciprocal table to a ROM, moves its address register to the ROM's output (table_value) and drops bit 15 of the stored reciprocals, which the table holds at 1"
-
-[[retimed]]
-registers = ["gen_clip[0].u_clip_unit.unit0_shift*"]
-reason = "unit0_shift[2] and unit1_shift[0] load the same step == 24 compare, and synthesis keeps one of the two"
-
-[[retimed]]
 registers = ["u_suppressor.u_prefilter.last_lanes[0]", "u_suppressor.u_prefilter.read_lanes[0]", "u_suppressor.u_prefilter.data_lanes[0]", "u_suppressor.u_prefilter.compare_lanes[0]"]
 reason = "bit 0 of the prefilter's lane masks is loaded with 1 at every write, and synthesis ties it to 1"
 

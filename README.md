@@ -2,52 +2,52 @@
 
 Quay-NMS is the rotated 3-D box decode and non-maximum suppression block of the lidar perception chip. It takes the detection head's bird's-eye-view maps on a 128-bit AXI4-Stream, one cell per cycle at 1.1 GHz, picks the 3x3 local maxima of three class heatmaps, keeps the best 512 candidates of a frame in score buckets, decodes each into a rotated box, and runs greedy suppression with an exact rotated intersection. Kept boxes leave on a second stream in the fusion cluster's 800 MHz clock, with one trailer per frame. It is implemented flat in ASAP7 with 23 fakeram macros, in an L-shaped outline whose northeast quarter belongs to the voxelizer.
 
-![Routed base layout, run signoff-7 (ECO run eco-7; the release run release-1 rebuilt the same layout)](runs/signoff-7.png)
+![Routed base layout of release 1.0, with the earlier clipping unit, run signoff-7 (ECO run eco-7; the release run release-1 rebuilt the same layout)](runs/signoff-7.png)
 
 The design is one level: there is no hierarchy of hardened blocks, so there is no flat-versus-hierarchical timing to compare. It comes in two outlines with the same frozen netlist: `quay_nms-base`, and `quay_nms-strip`, whose notch is 10.8 um wider to the west (doc/integration.rst, "Two outlines").
 
 ## Status
 
-Version 1.0, tag `v1.0`, is the release: `make signoff` on a clean checkout of commit 4ef3488 with an empty build folder (release run release-1, 5 h 28 min, `runs/release-1.rst`) signed off the base and left the strip open. Since then the flow has a routed ECO pass (`make eco-route`, commit 45b8310, revised after its review in f918834, which gives the same strip database byte for byte), which `make signoff` runs after each outline's ECO, and `make signoff-resume`, which continues a stopped `make signoff` of the same commit. The pass was run on release-1's build folder: on the base it found nothing to repair and kept the database byte for byte, and on the strip it cleared the slew misses and router markers (run strip-8, `runs/strip-8.rst`); the strip's sign-off was then run again there at commit 91ac534 (run signoff-strip-3, recorded). Release run release-2, a clean-checkout `make signoff` of commit 14a92fc (`runs/release-2.rst`), signed off the base again (run signoff-9, every figure equal to signoff-8) and built the strip through its ECO to a database byte for byte equal to release-1's. It was stopped before the strip's routed ECO pass, which, with the strip's own checks, sign-off and views, is still to run in the same build folder. The base figures below are from release-1 and release-2, the strip's from signoff-strip-3. No release after 1.0 is made until release-2 is complete.
+The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bcc7, doc/specification.rst, "Intersection area" and "RTL freeze"). Its earlier intersection was off by up to 3.9% of the larger box's area for long thin boxes crossing away from their centers, far beyond the 0.4% that the specification then stated, and gave `I > 0` for some pairs that do not intersect, so candidates that barely touched a kept box could be suppressed. The unit now works in the kept box's frame, with every decision exact and `|I - true area| <= areaB / 7,000 + 1`. The smaller netlist gives a smaller outline (W = 201.42 um), so both outlines must be laid out again.
 
-- **quay_nms-base is signed off**: run signoff-8 of release-1 (signoff 1.6d, recorded with `--record` in `runs/signoff.csv`) gave SIGNOFF PASS, 28 checks passed, with every figure equal to signoff-7 of the same flow, and run signoff-9 of release-2 gave the same. Setup and hold are met in both modes at every corner (setup +3.8 ps at SS, hold +5.8 ps at FF), and no pin is over the slew or capacitance limit. The own checks pass (`make check-layout clock-tree-report check-feed-points density-report scan-shift`), as do the four-state reset check and the bad-input check; only the plan's 60% region density stays open (`signoff/pending`). The base views were built in the same run.
-- **quay_nms-strip passes every sign-off check but one, which is the sign-off command's own**: run signoff-strip-3 (signoff 1.6d, recorded with `--record`) gave SIGNOFF OPEN, 28 checks passed, open: frozen. The open item is the `[frozen]` pin order, which sign-off misreads on the L-shaped outline (a `tool:` row in `signoff/pending`): the same check's `pins` item passes, and `make check-pin-order` finds the 284 kept pins equal to the base's. Until sign-off reads that item right, the strip is not formally signed off. Setup, hold, slew, capacitance, clock slew and port skew are met at every corner in both modes, the router left 0 markers, and LVS, DRC and IR drop pass. Its own checks pass, apart from the plan's 60% region density (`signoff/pending`), and its views were built from this layout.
+- **The current RTL is not signed off.** Its function checks pass (`make function` at 6e4bcc7: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst). Neither outline of it has been routed yet. The run records of its first layout are in `runs/`. The whole `make signoff` on a clean checkout is the next step.
+- **Version 1.0**, tag `v1.0`, stays the last release, of the earlier RTL: `make signoff` on a clean checkout of commit 4ef3488 (release run release-1, `runs/release-1.rst`) signed off the base (signoff-8, SIGNOFF PASS, 28 checks) and left the strip open on the `[frozen]` pin-order item, which sign-off misreads on the L-shaped outline (a `tool:` row in `signoff/pending`). Release run release-2 repeated the base's figures at commit 14a92fc. The layout columns of the table below are from those runs and describe that earlier design.
 
-| Target (specification) | base | strip | Source |
-|---|---|---|---|
-| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: +3.8 ps at SS, extracted | met: +7.2 ps at SS | signoff-8 (release-1) and signoff-9 (release-2), signoff-strip-3 |
-| hold at SS and FF, 10 ps uncertainty | met: +5.8 ps at FF, +29.4 ps at SS | met: +6.9 ps at FF, +4.6 ps at SS | signoff-8, signoff-strip-3 |
-| shift mode, setup and hold | met: setup +413.6 ps at SS, hold +5.8 ps at FF | met: setup +400.1 ps at SS, hold +4.6 ps at SS | signoff-8, signoff-strip-3 |
-| clock skew and port registers within 5% of the mean arrival | passes (port registers within 31.6 ps against 45.5 ps at SS) | passes (port registers within 40.9 ps at SS) | signoff-8, signoff-strip-3 |
-| clock pin slew at most 60 ps at typical | passes (55.5 ps worst) | passes (45.8 ps worst) | signoff-8, signoff-strip-3 |
-| slew, capacitance | passes (worst 291.5 ps at SS against 320 ps) | passes (worst 313.9 ps at FF, 307.7 ps at SS) | signoff-8, signoff-strip-3 |
-| routing, LVS, DRC | 0 router markers, LVS and DRC pass | 0 router markers, LVS and DRC pass | signoff-8, signoff-strip-3 |
-| utilisation 50% at base, 54% after the strip | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
-| region density at most 60% (plan, DR-6) | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1; strip-8 for the strip) |
-| static IR drop 3% per rail, fed at the top's M8 crossings | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-8, signoff-strip-3 |
-| strip free of cells, wires and vias; kept pins unchanged | not applicable | passes: no cell, wire or via in the keep-out; 284 kept pins equal the base's; sign-off's pin-order item **open** (`tool:`) | `scripts/check_layout.tcl`, `make check-pin-order`, signoff-strip-3 |
-| workload decided within 35,000 cycles, no input stall | 24,459 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | bench (signoff-8, signoff-strip-3) |
-| about 48,000 cells | 56,185 after synthesis with `CLIP_UNITS = 1` | same netlist | synthesis (pass 5) |
-| bench, coverage, mutants, rtl, equiv, gatesim | all pass; coverage 99.84% of lines, 99.89% of branches; three mutants survive, argued in doc/verification.rst | all pass | signoff-8, signoff-strip-3 |
+| Target (specification) | current RTL (6e4bcc7) | v1.0 base | v1.0 strip | Source |
+|---|---|---|---|---|
+| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | not routed yet | met: +3.8 ps at SS, extracted | met: +7.2 ps at SS | signoff-8 (release-1) and signoff-9 (release-2), signoff-strip-3 |
+| hold at SS and FF, 10 ps uncertainty | not routed yet | met: +5.8 ps at FF, +29.4 ps at SS | met: +6.9 ps at FF, +4.6 ps at SS | signoff-8, signoff-strip-3 |
+| shift mode, setup and hold | not routed yet | met: setup +413.6 ps at SS, hold +5.8 ps at FF | met: setup +400.1 ps at SS, hold +4.6 ps at SS | signoff-8, signoff-strip-3 |
+| clock skew and port registers within 5% of the mean arrival | not routed yet | passes (port registers within 31.6 ps against 45.5 ps at SS) | passes (port registers within 40.9 ps at SS) | signoff-8, signoff-strip-3 |
+| clock pin slew at most 60 ps at typical | not routed yet | passes (55.5 ps worst) | passes (45.8 ps worst) | signoff-8, signoff-strip-3 |
+| slew, capacitance | not routed yet | passes (worst 291.5 ps at SS against 320 ps) | passes (worst 313.9 ps at FF, 307.7 ps at SS) | signoff-8, signoff-strip-3 |
+| routing, LVS, DRC | not routed yet | 0 router markers, LVS and DRC pass | 0 router markers, LVS and DRC pass | signoff-8, signoff-strip-3 |
+| utilisation 50% at base, 54% after the strip | 50.7% and 54.5% (`flow/size_die.tcl`, run place-5) | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
+| region density at most 60% (plan, DR-6) | not routed yet | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1; strip-8 for the strip) |
+| static IR drop 3% per rail, fed at the top's M8 crossings | not routed yet | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-8, signoff-strip-3 |
+| strip free of cells, wires and vias; kept pins unchanged | not routed yet | not applicable | passes: no cell, wire or via in the keep-out; 284 kept pins equal the base's; sign-off's pin-order item **open** (`tool:`) | `scripts/check_layout.tcl`, `make check-pin-order`, signoff-strip-3 |
+| workload decided within 35,000 cycles, no input stall | 30,039 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | bench (`make function` at 6e4bcc7; signoff-8, signoff-strip-3) |
+| about 48,000 cells (72,000 allowed) | 55,918 after synthesis with `CLIP_UNITS = 1` | 56,185 | same netlist | synthesis (place-5; pass 5) |
+| bench, coverage, mutants, rtl, equiv, gatesim | bench, coverage and mutants pass; rtl, equiv and gatesim need the layout | all pass | all pass | `make function` at 6e4bcc7; signoff-8, signoff-strip-3 |
 
 ## RTL freeze
 
-The RTL is frozen from commit 129bafa. One change was made since, with its reason from run signoff-1: the sorter's bitmap lookups run in parallel (commit 2ab10e7, doc/specification.rst, "RTL freeze"). The frozen figures: `CLIP_UNITS = 1`, 56,185 cells after synthesis, an outline of W = H = 202.5 um with the northeast quarter notched out, a die area of 30,754.7 um2 for the L (41,006.25 um2 for the bounding square), 14,981.1 um2 of macros, and 7,945.9 um2 of scan-inserted standard cells (50.4% of the free L).
+The RTL is frozen from commit 129bafa. Two changes were made since, each with its reason (doc/specification.rst, "RTL freeze"): the sorter's bitmap lookups run in parallel (commit 2ab10e7, from run signoff-1), and the clipping unit takes the intersection in the kept box's frame (commit 6e4bcc7, from the failing case `far_crossing`). The figures now: `CLIP_UNITS = 1`, 55,918 cells after synthesis, an outline of W = H = 201.42 um with the northeast quarter notched out, a die area of 30,427.5 um2 for the L (40,570.0 um2 for the bounding square), 14,981.1 um2 of macros, and 7,832.2 um2 of scan-inserted standard cells (50.7% of the free L).
 
 ## Open items and weaknesses
 
 Open items stand in `signoff/pending`. Known weaknesses:
 
-- The strip is not formally signed off while sign-off misreads its pin order (above). Its figures come from the routed ECO pass run on release-1's build folder. The clean-checkout run release-2 was stopped before that pass on the strip, so its completion is the next step for a release.
+- The current RTL has no layout yet (above). In release 1.0 the strip was not formally signed off while sign-off misreads its pin order.
 - The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). An earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet; if it comes, the stage fails and its log names the pin.
 - The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only. It reads the newest router report by date, which a reused build folder can make the wrong one (`runs/strip-8.rst`, review R-5).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
 - Region densities are above the plan's 60% in both outlines, most in the elbow. Both route clean at them, the strip only after its routed ECO pass.
 - Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
 - The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-7 layout they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`), on strip-8's +12.3 ps (from -12.5 to +34.4 ps).
-- Three mutants of the first draw and one of the second survive. doc/verification.rst argues from the RTL that none can reach the ports; the formal attempts on the lane mutant were undecided, and the mutants check's own bounded proof of the second draw's survivor stopped at 8 frames.
-- The rtl check rests 237 to 359 compare points on random cycles, and the moved registers are listed under `[[retimed]]` (`runs/rtl-1.rst`).
-- The clipping unit's intersection is within about 0.4% of the larger box's area of the true area, not of the smaller one's (doc/specification.rst, "Intersection area").
+- Three mutants survive the mutants check. doc/verification.rst argues from the RTL that none can reach the ports; none of the arguments is a proof by a tool. The second draw has not been run on the current RTL.
+- The rtl check rested 237 to 359 compare points on random cycles in release 1.0, and the moved registers are listed under `[[retimed]]`, each by the bits that synthesis moves (`runs/rtl-1.rst`). It has not been run on the current RTL, whose clipping unit may move others.
+- The clipping unit's intersection is within `areaB / 7,000 + 1` of the true area (doc/specification.rst, "Intersection area"), so at the smallest kept boxes the final rounding alone moves the IoU by up to 0.1 percentage points. The unit takes 36 cycles a pair, against 28 before, which leaves the workload at 30,039 of its 35,000 cycles.
 - A reset of one clock domain alone cannot be applied, because `rst_n` feeds both domains.
 - The scan flush test has no delays; shift timing is left to sign-off's `shift` mode. Capture with `scan_en` low is not tested.
 - The SRAM timing views are typical-only, so paths through the macros are estimates.
