@@ -37,8 +37,8 @@ The block comes in two outlines with the same frozen scan-inserted netlist, chai
      - as ``flow/pins.tcl``
      - unchanged in position, layer and shape
    * - scan-inserted netlist over the free L
-     - 50.7%
-     - 54.5%
+     - 50.2%
+     - 54.0%
    * - supply feed points
      - ``signoff/feed_points-base.toml``, 140 for VDD and 131 for VSS
      - ``signoff/feed_points-strip.toml``, 135 a net

@@ -394,3 +394,13 @@ Runs
      - 0 router markers; LVS and DRC pass; 0 slew misses
      - 65,762
      - 9,497.3
+   * - place-5
+     - 6e4bcc7
+     - placement and repair
+     - -4.6
+     - -52.2
+     - +17.0 (SS)
+     - not routed
+     - not routed
+     - 55,213
+     - 7,757 (scan-inserted netlist)

@@ -22,17 +22,17 @@ The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bc
 | clock pin slew at most 60 ps at typical | not routed yet | passes (55.5 ps worst) | passes (45.8 ps worst) | signoff-8, signoff-strip-3 |
 | slew, capacitance | not routed yet | passes (worst 291.5 ps at SS against 320 ps) | passes (worst 313.9 ps at FF, 307.7 ps at SS) | signoff-8, signoff-strip-3 |
 | routing, LVS, DRC | not routed yet | 0 router markers, LVS and DRC pass | 0 router markers, LVS and DRC pass | signoff-8, signoff-strip-3 |
-| utilisation 50% at base, 54% after the strip | 50.7% and 54.5% (`flow/size_die.tcl`, run place-5) | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
+| utilisation 50% at base, 54% after the strip | 50.2% and 54.0% (`flow/size_die.tcl`, run place-5) | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
 | region density at most 60% (plan, DR-6) | not routed yet | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1; strip-8 for the strip) |
 | static IR drop 3% per rail, fed at the top's M8 crossings | not routed yet | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-8, signoff-strip-3 |
 | strip free of cells, wires and vias; kept pins unchanged | not routed yet | not applicable | passes: no cell, wire or via in the keep-out; 284 kept pins equal the base's; sign-off's pin-order item **open** (`tool:`) | `scripts/check_layout.tcl`, `make check-pin-order`, signoff-strip-3 |
 | workload decided within 35,000 cycles, no input stall | 30,039 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | bench (`make function` at 6e4bcc7; signoff-8, signoff-strip-3) |
-| about 48,000 cells (72,000 allowed) | 55,918 after synthesis with `CLIP_UNITS = 1` | 56,185 | same netlist | synthesis (place-5; pass 5) |
+| about 48,000 cells (72,000 allowed) | 55,213 after synthesis with `CLIP_UNITS = 1` | 56,185 | same netlist | synthesis (place-5; pass 5) |
 | bench, coverage, mutants, rtl, equiv, gatesim | bench, coverage and mutants pass; rtl, equiv and gatesim need the layout | all pass | all pass | `make function` at 6e4bcc7; signoff-8, signoff-strip-3 |
 
 ## RTL freeze
 
-The RTL is frozen from commit 129bafa. Two changes were made since, each with its reason (doc/specification.rst, "RTL freeze"): the sorter's bitmap lookups run in parallel (commit 2ab10e7, from run signoff-1), and the clipping unit takes the intersection in the kept box's frame (commit 6e4bcc7, from the failing case `far_crossing`). The figures now: `CLIP_UNITS = 1`, 55,918 cells after synthesis, an outline of W = H = 201.42 um with the northeast quarter notched out, a die area of 30,427.5 um2 for the L (40,570.0 um2 for the bounding square), 14,981.1 um2 of macros, and 7,832.2 um2 of scan-inserted standard cells (50.7% of the free L).
+The RTL is frozen from commit 129bafa. Two changes were made since, each with its reason (doc/specification.rst, "RTL freeze"): the sorter's bitmap lookups run in parallel (commit 2ab10e7, from run signoff-1), and the clipping unit takes the intersection in the kept box's frame (commit 6e4bcc7, from the failing case `far_crossing`). The figures now: `CLIP_UNITS = 1`, 55,213 cells after synthesis, an outline of W = H = 201.42 um with the northeast quarter notched out, a die area of 30,427.5 um2 for the L (40,570.0 um2 for the bounding square), 14,981.1 um2 of macros, and 7,756.8 um2 of scan-inserted standard cells (50.2% of the free L).
 
 ## Open items and weaknesses
 
