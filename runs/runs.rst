@@ -404,3 +404,13 @@ Runs
      - not routed
      - 55,213
      - 7,757 (scan-inserted netlist)
+   * - cts-6
+     - 6e4bcc7 (place-5's database)
+     - clock tree and global route with repair
+     - -3.3 (SS, global-route RC)
+     - -3.3
+     - +25.3 (SS)
+     - 0
+     - not routed
+     - 67,719
+     - not reported
