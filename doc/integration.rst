@@ -41,7 +41,7 @@ The block comes in two outlines with the same frozen scan-inserted netlist, chai
      - 54.0%
    * - supply feed points
      - ``signoff/feed_points-base.toml``, 140 for VDD and 131 for VSS
-     - ``signoff/feed_points-strip.toml``, 135 a net
+     - ``signoff/feed_points-strip.toml``, 135 for VDD and 127 for VSS
 
 Each ``vox_`` pin keeps its offset from the notch's inner corner, which moves west by the strip's width.
 

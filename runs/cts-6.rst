@@ -40,3 +40,5 @@ Before and after
      - 0
 
 Not checked: hold at FF, detailed routing, extraction and every sign-off check. By the rule of the flow, detailed routing may start from here, since global routing has no overflow and timing is nearly met.
+
+The strip's floorplan was then made from this database (``make strip-floorplan``): the strip is 10.80 um wide with its west wall at x = 89.91 um, and ``scripts/check_layout.tcl`` on that floorplan passes with the strip at least ``W/20`` (10.071 um) and the scan-inserted netlist at 54.2% of the free L with the strip. ``signoff/feed_points-strip.toml`` was written from it (135 feed points for VDD, 127 for VSS).

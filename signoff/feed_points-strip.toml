@@ -202,7 +202,6 @@ sources.VSS = [
     ["M7", 79.380, 135.956],
     ["M7", 79.380, 157.556],
     ["M7", 79.380, 179.156],
-    ["M7", 79.380, 200.756],
     ["M7", 68.580, 6.356],
     ["M7", 68.580, 27.956],
     ["M7", 68.580, 49.556],
@@ -212,7 +211,6 @@ sources.VSS = [
     ["M7", 68.580, 135.956],
     ["M7", 68.580, 157.556],
     ["M7", 68.580, 179.156],
-    ["M7", 68.580, 200.756],
     ["M7", 57.780, 6.356],
     ["M7", 57.780, 27.956],
     ["M7", 57.780, 49.556],
@@ -222,7 +220,6 @@ sources.VSS = [
     ["M7", 57.780, 135.956],
     ["M7", 57.780, 157.556],
     ["M7", 57.780, 179.156],
-    ["M7", 57.780, 200.756],
     ["M7", 46.980, 6.356],
     ["M7", 46.980, 27.956],
     ["M7", 46.980, 49.556],
@@ -232,7 +229,6 @@ sources.VSS = [
     ["M7", 46.980, 135.956],
     ["M7", 46.980, 157.556],
     ["M7", 46.980, 179.156],
-    ["M7", 46.980, 200.756],
     ["M7", 36.180, 6.356],
     ["M7", 36.180, 27.956],
     ["M7", 36.180, 49.556],
@@ -242,7 +238,6 @@ sources.VSS = [
     ["M7", 36.180, 135.956],
     ["M7", 36.180, 157.556],
     ["M7", 36.180, 179.156],
-    ["M7", 36.180, 200.756],
     ["M7", 25.380, 6.356],
     ["M7", 25.380, 27.956],
     ["M7", 25.380, 49.556],
@@ -252,7 +247,6 @@ sources.VSS = [
     ["M7", 25.380, 135.956],
     ["M7", 25.380, 157.556],
     ["M7", 25.380, 179.156],
-    ["M7", 25.380, 200.756],
     ["M7", 14.580, 6.356],
     ["M7", 14.580, 27.956],
     ["M7", 14.580, 49.556],
@@ -262,7 +256,6 @@ sources.VSS = [
     ["M7", 14.580, 135.956],
     ["M7", 14.580, 157.556],
     ["M7", 14.580, 179.156],
-    ["M7", 14.580, 200.756],
     ["M7", 3.780, 6.356],
     ["M7", 3.780, 27.956],
     ["M7", 3.780, 49.556],
@@ -272,5 +265,4 @@ sources.VSS = [
     ["M7", 3.780, 135.956],
     ["M7", 3.780, 157.556],
     ["M7", 3.780, 179.156],
-    ["M7", 3.780, 200.756],
 ]
