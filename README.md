@@ -39,6 +39,8 @@ The RTL is frozen from commit 129bafa. Two changes were made since, each with it
 Open items stand in `signoff/pending`. Known weaknesses:
 
 - The current RTL has no layout yet (above). In release 1.0 the strip was not formally signed off while sign-off misreads its pin order.
+- The smaller outline and the rule that steps `W` down for the strip (`flow/size_die.tcl`) have not had a design review by someone with no part in them; the new arithmetic has (doc/design_review.rst, I-1 to I-3).
+- The clipping unit's multiplier parts (17 by 14 and 17 by 12 bits) and three-operand sums held the worst paths before each repair (runs place-5 and cts-6), and the placement repair took 39 minutes.
 - The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). An earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet; if it comes, the stage fails and its log names the pin.
 - The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only. It reads the newest router report by date, which a reused build folder can make the wrong one (`runs/strip-8.rst`, review R-5).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
