@@ -11,7 +11,7 @@ def main():
 
     # NEWEST CHECKOUT FILE
     # A checkout laid again has new dates, so make would build every result again. make signoff's resume calls
-    # this only after it has found the checkout equal in content to the commit that built the results.
+    # this only after it has found the checkout's build inputs equal in content to those that built the results.
     listed = subprocess.run(["git", "ls-files", "-z"], capture_output=True, check=True).stdout.split(b"\0")
     newest_source = max(os.lstat(path).st_mtime_ns for path in listed if path and os.path.lexists(path))
 

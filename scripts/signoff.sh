@@ -16,7 +16,8 @@
 # so that a shortage of memory ends a check (which then fails) and never the router.
 #
 # The whole command takes longer than a working session. With SIGNOFF_RESUME=1 (make signoff-resume) it keeps
-# every build stage that finished at the same commit, and builds the rest; the checks all run again.
+# every build stage that finished with the same committed build inputs, and builds the rest; the checks all run
+# again.
 set -u
 cd "$(dirname "$0")/.."
 MAKE=${MAKE:-make}
@@ -25,13 +26,18 @@ STEPS=build/signoff_steps
 RESULTS=build/flow/results/asap7/quay_nms
 RESUME=${SIGNOFF_RESUME:-0}
 
-# A finished build stage leaves a marker with the commit's tree. A checkout with changes leaves none.
+# A finished build stage leaves a marker with the content of the committed build inputs: the RTL, constraints,
+# flow scripts and make files. A commit that changes only documents, records, tests or sign-off configurations
+# keeps every stage; one that changes an input builds again from the first stage. A checkout whose build inputs
+# have uncommitted changes leaves no marker.
+BUILD_INPUTS="Makefile design.json rtl constraints flow scripts"
 KEY=""
-if [ -z "$(git status --porcelain 2>/dev/null)" ]; then
-    KEY=$(git rev-parse 'HEAD^{tree}' 2>/dev/null) || KEY=""
+if [ -z "$(git status --porcelain -- $BUILD_INPUTS 2>/dev/null)" ]; then
+    KEY=$(git ls-tree HEAD -- $BUILD_INPUTS 2>/dev/null | sha1sum | cut -d ' ' -f 1)
+    git rev-parse -q --verify HEAD >/dev/null 2>&1 || KEY=""
 fi
 if [ "$RESUME" = 1 ]; then
-    [ -n "$KEY" ] || { echo "signoff: a resume needs a git checkout without changes"; exit 1; }
+    [ -n "$KEY" ] || { echo "signoff: a resume needs a git checkout whose build inputs have no changes"; exit 1; }
     mkdir -p "$LOGS" "$STEPS"
     if [ -d build/flow ]; then
         python3 scripts/redate_results.py build/flow || exit 1
@@ -73,7 +79,7 @@ declare -A LATER=(
     [strip_eco_route]=""
 )
 
-# build NAME COMMAND...: a build stage, kept on a resume when its marker has this commit's tree.
+# build NAME COMMAND...: a build stage, kept on a resume when its marker has this checkout's build-input key.
 build() {
     local name=$1 later
     shift

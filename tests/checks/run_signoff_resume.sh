@@ -86,8 +86,26 @@ SIGNOFF_RESUME=1 bash scripts/signoff.sh >"$work/again.log" 2>&1
 expect "later stages built again" "$(grep -E '^(global-route|final|strip-|eco)' build/calls.txt | tr '\n' ' ')" \
     "strip-final base eco strip eco-route strip "
 
-# BAD INPUT: A CHECKOUT WITH CHANGES
+# A COMMIT THAT CHANGES NO BUILD INPUT KEEPS EVERY STAGE
 echo changed >>README.md
+echo changed >>signoff/quay_nms.toml
+git -c user.name=check -c user.email=check@localhost commit -qam documents || exit 1
+: >build/calls.txt
+SIGNOFF_RESUME=1 bash scripts/signoff.sh >"$work/documents.log" 2>&1
+expect "stages kept after a commit of documents" "$(grep -c ' kept ' "$work/documents.log")" 9
+expect "nothing built after a commit of documents" \
+    "$(grep -E '^(global-route|final|strip-|eco)' build/calls.txt | tr '\n' ' ')" ""
+
+# A COMMITTED CHANGE OF A BUILD INPUT BUILDS EVERY STAGE AGAIN
+echo "// changed" >>rtl/quay_nms.v
+git -c user.name=check -c user.email=check@localhost commit -qam rtl || exit 1
+: >build/calls.txt
+SIGNOFF_RESUME=1 bash scripts/signoff.sh >"$work/input.log" 2>&1
+expect "stages kept after a commit of the RTL" "$(grep -c ' kept ' "$work/input.log")" 0
+expect "first stage built after a commit of the RTL" "$(head -n 1 build/calls.txt)" "global-route base"
+
+# BAD INPUT: A CHECKOUT WHOSE BUILD INPUTS HAVE CHANGES
+echo "// changed" >>flow/config.mk
 SIGNOFF_RESUME=1 bash scripts/signoff.sh >"$work/changed.log" 2>&1
 expect "resume refused on a changed checkout" "$?" 1
 
