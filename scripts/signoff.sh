@@ -27,10 +27,11 @@ RESULTS=build/flow/results/asap7/quay_nms
 RESUME=${SIGNOFF_RESUME:-0}
 
 # A finished build stage leaves a marker with the content of the committed build inputs: the RTL, constraints,
-# flow scripts and make files. A commit that changes only documents, records, tests or sign-off configurations
-# keeps every stage; one that changes an input builds again from the first stage. A checkout whose build inputs
+# flow scripts, make files and this script (which sets each stage's thread count). A commit that changes only
+# documents, records, tests, check scripts or sign-off configurations keeps every stage; one that changes an
+# input builds again from the first stage. A checkout whose build inputs
 # have uncommitted changes leaves no marker.
-BUILD_INPUTS="Makefile design.json rtl constraints flow scripts"
+BUILD_INPUTS="Makefile design.json rtl constraints flow scripts/signoff.sh"
 KEY=""
 if [ -z "$(git status --porcelain -- $BUILD_INPUTS 2>/dev/null)" ]; then
     KEY=$(git ls-tree HEAD -- $BUILD_INPUTS 2>/dev/null | sha1sum | cut -d ' ' -f 1)
