@@ -414,3 +414,13 @@ Runs
      - not routed
      - 67,719
      - not reported
+   * - rtl-3
+     - 6e4bcc7 (place-5's database), entries committed with the record
+     - rtl check with every moved register listed
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 55,213 after synthesis
+     - not applicable

@@ -10,7 +10,7 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 
 The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bcc7, doc/specification.rst, "Intersection area" and "RTL freeze"). Its earlier intersection was off by up to 3.9% of the larger box's area for long thin boxes crossing away from their centers, far beyond the 0.4% that the specification then stated, and gave `I > 0` for some pairs that do not intersect, so candidates that barely touched a kept box could be suppressed. The unit now works in the kept box's frame, with every decision exact and `|I - true area| <= areaB / 7,000 + 1`. The smaller netlist gives a smaller outline (W = 201.42 um), so both outlines must be laid out again.
 
-- **The current RTL is not signed off.** Its function checks pass (`make function` at 6e4bcc7: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst). Neither outline of it has been routed yet. Its base placed at -4.6 ps (run place-5) and reached global route with no overflow and -3.3 ps at SS (run cts-6), where the earlier design's runs stood at similar figures. The rtl check with the narrowed `[[retimed]]` entries fails on the placed database, because points that the earlier clipping unit's entries put on random runs must now be proved while some registers that synthesis moved are not yet listed (`runs/rtl-2.rst`). The whole `make signoff` on a clean checkout is the next step.
+- **The current RTL is not signed off.** Its function checks pass (`make function` at 6e4bcc7: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst). Neither outline of it has been routed yet. Its base placed at -4.6 ps (run place-5) and reached global route with no overflow and -3.3 ps at SS (run cts-6), where the earlier design's runs stood at similar figures. With every register that synthesis merges or moves listed bit by bit under `[[retimed]]`, the rtl check passes on the placed database (`runs/rtl-3.rst`); it has still to pass on the routed databases. The whole `make signoff` on a clean checkout is the next step.
 - **Version 1.0**, tag `v1.0`, stays the last release, of the earlier RTL: `make signoff` on a clean checkout of commit 4ef3488 (release run release-1, `runs/release-1.rst`) signed off the base (signoff-8, SIGNOFF PASS, 28 checks) and left the strip open on the `[frozen]` pin-order item, which sign-off misreads on the L-shaped outline (a `tool:` row in `signoff/pending`). Release run release-2 repeated the base's figures at commit 14a92fc. The layout columns of the table below are from those runs and describe that earlier design.
 
 | Target (specification) | current RTL (6e4bcc7) | v1.0 base | v1.0 strip | Source |
@@ -48,7 +48,7 @@ Open items stand in `signoff/pending`. Known weaknesses:
 - Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
 - The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-7 layout they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`), on strip-8's +12.3 ps (from -12.5 to +34.4 ps).
 - Three mutants survive the mutants check. doc/verification.rst argues from the RTL that none can reach the ports; none of the arguments is a proof by a tool. The second draw has not been run on the current RTL.
-- The rtl check rested 237 to 359 compare points on random cycles in release 1.0, and the moved registers are listed under `[[retimed]]`, each by the bits that synthesis moves (`runs/rtl-1.rst`). On the current RTL it fails until the registers that synthesis moves in the new clipping unit and the output stage's sign copies are found and listed (`runs/rtl-2.rst`).
+- The rtl check rested 237 to 359 compare points on random cycles in release 1.0, and the moved registers are listed under `[[retimed]]`, each by the bits that synthesis moves (`runs/rtl-1.rst`). On the current RTL, 1,460 of 33,047 compare points rest on random cycles, and 346 of those never changed in them, so they are checked only by the bench and the gate-level simulation (`runs/rtl-3.rst`).
 - The clipping unit's intersection is within `areaB / 7,000 + 1` of the true area (doc/specification.rst, "Intersection area"), so at the smallest kept boxes the final rounding alone moves the IoU by up to 0.1 percentage points. The unit takes 36 cycles a pair, against 28 before, which leaves the workload at 30,039 of its 35,000 cycles.
 - A reset of one clock domain alone cannot be applied, because `rst_n` feeds both domains.
 - The scan flush test has no delays; shift timing is left to sign-off's `shift` mode. Capture with `scan_en` low is not tested.
