@@ -4,6 +4,10 @@ set tech [ord::get_db_tech]
 set PROJECT_ROOT [file normalize [file join [file dirname [info script]] ..]]
 source $PROJECT_ROOT/flow/outline.tcl
 
+# The macros keep clear of W/20 and of the strip that the strip outline builds, whichever is wider.
+source $PROJECT_ROOT/flow/strip_width.tcl
+set strip_x [expr {min($strip_x, $notch_x - $strip_width)}]
+
 # A miss whose key stands in signoff/pending is printed as open and does not fail the check.
 set pending {}
 set pending_file [file join $PROJECT_ROOT signoff pending]

@@ -195,6 +195,25 @@ switch $fault {
         $bpin setPlacementStatus FIRM
         puts "moved vox_sync_req back to the notch's own west wall"
     }
+    macro_at_strip_wall {
+        source [file join [file dirname [info script]] .. .. flow strip_outline.tcl]
+        set wall [ord::microns_to_dbu $strip_wall]
+        set east_x 0
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[[$inst getMaster] isBlock] && [$box xMax] < $wall && [$box xMax] > $east_x} {
+                set east_x [$box xMax]
+                set macro $inst
+            }
+        }
+        # East by 0.5 um, into the strip but short of W/2 - W/20.
+        set shift [expr {$wall - $east_x + [ord::microns_to_dbu 0.5]}]
+        set location [$macro getLocation]
+        $macro setPlacementStatus PLACED
+        $macro setLocation [expr {[lindex $location 0] + $shift}] [lindex $location 1]
+        $macro setPlacementStatus FIRM
+        puts "moved [$macro getName] east to x = [ord::dbu_to_microns [[$macro getBBox] xMax]] um"
+    }
     netlist_shrunk {
         set removed 0
         set index 0

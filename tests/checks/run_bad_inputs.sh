@@ -99,6 +99,11 @@ expect_fail chains_crossed "^FAIL  eight chains .*(clocked by 'clk_core'|2 scan 
 expect_fail chains_first_stage "^FAIL  eight chains .*ends on the synchronizer stage" \
     PLACED_ODB=$work/inputs/chain_on_first_stage.odb FLOORPLAN_ODB=$floorplan_odb $openroad_run scripts/check_floorplan.tcl
 
+# STRIP WALL IN CHECK_FLOORPLAN
+make_bad macro_at_strip_wall "$work/inputs/placed.odb"
+expect_fail floorplan_macro_at_strip_wall "^FAIL  no macro in the strip \\(u_row_buffers" \
+    PLACED_ODB=$work/inputs/macro_at_strip_wall.odb FLOORPLAN_ODB=$floorplan_odb $openroad_run scripts/check_floorplan.tcl
+
 # FEED_POINTS
 for fault in vss_pins_removed strap_removed; do
     make_bad $fault "$work/inputs/placed.odb"
