@@ -296,3 +296,75 @@ These cases were worked and found sound:
 * Pairs with a corner of ``A`` on a corner of ``B`` (470k), a corner inside a side or an edge (189k and 188k), an edge of ``A`` on a side's line, shared edges in the same direction included (331k), containment (92k), identical boxes (7k), the smallest kept box (72k) and touching or disjoint pairs (459k or more). Every pair with disjoint or touching interiors gave 0, and no pair exceeded the stated bound (the worst reached 0.41 of it).
 * ``ratio`` over all 32,768 values of ``D'``: ``|error|`` at most ``2^22``, ``inverse`` below ``2^24``, the Newton step within a relative ``3.81 * 10^-6``, and crossings within ``6.21 * 10^-5`` against ``δ = 6.5 * 10^-5``.
 * The widths: the largest ``K`` (1,530,739), ``area < 2^23``, ``R`` in 16 bits, ``acc`` within 54 bits signed, ``|den|`` up to 3,486,221.
+
+Outline sizing
+--------------
+
+The rule that sizes the outline (``flow/size_die.tcl``, ``flow/strip_width.tcl``, the strip outline's scripts and the two layout checks) was reviewed by a reviewer who had no part in it, against the requirements, the plan, the locked limits and the floorplan databases of run place-5. The reviewer ran the rule read-only on the synthesised netlist and got W = 201.42 um, 50.2% and 54.0%, and modelled the rule with the checks over netlist areas from 6,000 to 9,500 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O-1
+     - ``make signoff-resume`` dates every result after the checkout before it compares the stage markers with the build inputs. After a committed change of an input, each stage runs again, but make finds its results current, so the stale result is marked as built with the new inputs (shown on a small model of the script and make).
+     - high
+     - Date the results again only when every marker carries the current inputs' key, and otherwise start from an empty flow folder.
+     - the resume check, ``tests/checks/run_signoff_resume.sh``
+     - open: ``scripts/signoff.sh`` is a build input of the layout now being built, so the mend follows that run. A clean build folder, as every sign-off run so far has used, is not affected.
+   * - O-2
+     - ``build/flow/die.mk`` is written again only when the synthesised netlist is newer than it, so an edit of ``flow/size_die.tcl`` or ``flow/strip_width.tcl`` keeps the old ``W`` in an incremental build, and the flow's floorplan step does not depend on ``die.mk``, ``flow/floorplan.tcl`` or ``flow/outline.tcl``.
+     - medium
+     - Make ``die.mk`` a file target of the netlist and both scripts, and remove the floorplan result when it changes.
+     - an incremental build after an edit of ``flow/strip_width.tcl``
+     - open, with O-1. Clean builds are not affected.
+   * - O-3
+     - Two strip lines: ``flow/outline.tcl`` sets ``W/2 - W/20`` (x = 90.639 um), against which the row buffers are placed and which alone ``scripts/check_floorplan.tcl`` guarded, while the strip outline builds a 10.8 um strip (wall at x = 89.91 um). The row buffers clear the real wall by 0.271 um, and only while ``W/20 + 1 >= 10.8``, that is ``W >= 196`` um.
+     - medium
+     - The check guards the wider of the two (commit 37cfd4f). The macro placement takes its line from the strip width at the next layout change.
+     - ``make check-bad-inputs``: a row buffer moved 0.5 um into the strip fails the check, and passed the old one
+     - check fixed; placement open
+   * - O-4
+     - The rule's only stop, the base above 51%, cannot fire within the die-area goal, where the rule steps at most once, while the bounds that do bind are not checked: above 8,014.5 um2 of cells ``W`` reaches 203.04 um and breaks the locked 41,006.25 um2 only at sign-off; below 6,900.5 um2 ``W`` falls under 196 um and the row buffers enter the strip; and with a cell area of 0 the loop never ends.
+     - medium
+     - After the loop, stop when ``W`` squared exceeds the goal, when 10.8 um is under ``W/20`` or when ``W/20 + 1`` is under 10.8 um, and bound the loop by that smallest ``W``.
+     - a sizing run on a shrunk and a grown netlist
+     - open, with O-1
+   * - O-5
+     - The rule leaves out the 461 tie cells (20.2 um2) that the floorplan step adds, so its 50.2% and 54.0% differ from the checks' 50.3% and 54.2%, and the documents quoted the rule's figures as the checks'.
+     - low
+     - The documents give both counts. The rule counts the tie cells at the next layout change.
+     - reading
+     - documents fixed; rule open
+   * - O-6
+     - The specification stated two rules: ``W`` stepping down with a fixed strip, and a strip as wide as the larger of ``W/20`` and the 54% width, which at W = 201.96 um would need 13.5 um, past the row buffers. Its example of a step is not what the committed netlist does (its rounded side, 201.42 um, needs no step), the 51% stop was not derived, and the locked die-area goal was in no document.
+     - low
+     - One rule, with the die-area goal and the stop stated.
+     - reading
+     - fixed in the specification
+   * - O-7
+     - Run place-5's record printed recomputed sizing figures as the run's own output line.
+     - low
+     - Say that they were recomputed on the committed netlist.
+     - reading
+     - fixed in the record
+   * - O-8
+     - ``die.mk`` holds ``201.42000000000002``, harmless once rounded to database units.
+     - low
+     - Write the side with three decimals.
+     - reading
+     - open, with O-1
+   * - O-9
+     - The netlist at 50% of the free L already fills 60.9% of the base's row area (12,762 um2) and 66.2% of the strip's (11,749 um2) before taps, the tree and repair, which the integration notes did not say.
+     - low
+     - State the figure in the integration notes.
+     - reading
+     - fixed in doc/integration.rst
+
+These cases were worked and found sound: ``W`` = 373 x 0.54 um; the notch wall on a row boundary and on the site grid; the strip wall at 1,645 sites; 10.8 um as four M5 pitches, one M7 pitch, 200 sites and 225 pin tracks, at least ``W/20`` = 10.071 um; every macro pin and the moved ``vox_`` pins on their tracks in both floorplans; the bounding square (40,570.0 um2) under the goal; and both layout checks passing on run place-5's databases. Not worked: routing, timing, IR drop, the straps at the new walls and region densities at another ``W``.

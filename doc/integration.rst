@@ -37,13 +37,16 @@ The block comes in two outlines with the same frozen scan-inserted netlist, chai
      - as ``flow/pins.tcl``
      - unchanged in position, layer and shape
    * - scan-inserted netlist over the free L
-     - 50.2%
-     - 54.0%
+     - 50.3%
+     - 54.2%
+   * - the same over the placement rows
+     - 60.9%
+     - 66.2%
    * - supply feed points
      - ``signoff/feed_points-base.toml``, 140 for VDD and 131 for VSS
      - ``signoff/feed_points-strip.toml``, 135 for VDD and 127 for VSS
 
-Each ``vox_`` pin keeps its offset from the notch's inner corner, which moves west by the strip's width.
+Each ``vox_`` pin keeps its offset from the notch's inner corner, which moves west by the strip's width. The utilisation counts the tie cells, as ``scripts/check_floorplan.tcl`` and ``scripts/check_layout.tcl`` do. Over the rows alone (12,762 um2 at the base, 11,749 um2 with the strip) the netlist fills more than 60% before taps, the clock tree and repair buffers, which is why the region densities stand above the plan's 60% (``signoff/pending``; figures from doc/design_review.rst, O-9).
 
 Clocks and resets
 -----------------

@@ -403,7 +403,7 @@ The limit is 35,000 cycles with two units, and its exact-pair share of 18,432 cy
 Floorplan
 ---------
 
-The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``, given to the voxelizer. The notch has a hard placement blockage, no rows and a routing blockage on every layer. ``flow/size_die.tcl`` sets ``W`` from the synthesised netlist, counting every flip-flop but the four reset synchroniser stages as the SDFHx1 that replaces it, so that the scan-inserted standard-cell area is 50% of the L less the macros. ``W`` is rounded to 0.54 um, so the notch corner falls on a row boundary and on the site grid. The strip below must bring the same netlist to 54% of what it leaves. At 201.96 um the base would be at 49.7% and the strip at 53.4%, so the script steps ``W`` down the grid until the strip reaches 54%, as long as the base stays within 51%.
+The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``, given to the voxelizer. The notch has a hard placement blockage, no rows and a routing blockage on every layer. ``flow/size_die.tcl`` sets ``W`` from the synthesised netlist, counting every flip-flop but the four reset synchroniser stages as the SDFHx1 that replaces it. ``W`` is the side at which the scan-inserted standard-cell area fills 50% of the L less the macros, rounded to 0.54 um so that the notch corner falls on a row boundary and on the site grid. The strip below is 10.8 um wide whatever ``W`` is, so where the rounded side leaves the netlist under 54% of the strip outline's free area, the script steps ``W`` down the grid until it reaches 54%, and stops with an error if the base is then more than one point over its 50%. With the committed netlist the rounded side already gives 54.0%, and no step is taken. The die's bounding square may not exceed 41,006.25 um2 (``signoff/quay_nms.limits.toml``), so ``W`` is at most 202.5 um. The script leaves out the 461 tie cells (20.2 um2) that the floorplan step adds. The layout checks count them, and read 50.3% at the base (``scripts/check_floorplan.tcl``) and 54.2% with the strip (``scripts/check_layout.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -420,19 +420,21 @@ The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``
      - 30,427.5 um2
    * - free area (L less macros)
      - 15,446.4 um2
+   * - bounding square
+     - 40,570.0 um2
    * - utilisation
-     - 50.2%
+     - 50.2% (50.3% with the tie cells)
    * - strip, by ``W/2``
-     - 10.80 um by 100.71 um, 1,087.7 um2 (54.0% with the same netlist)
+     - 10.80 um by 100.71 um, 1,087.7 um2 (54.0% with the same netlist, 54.2% with the tie cells)
 
-For the next stepping the voxelizer also takes a strip west of the notch, along its full height. The strip gets the notch's treatment: no rows, a hard placement blockage, a routing blockage on every layer and no straps. The rows whose top reaches the notch's south wall end at the strip's west wall. The strip's width is the larger of ``W/20`` and the width that brings the frozen scan-inserted netlist (7,756.8 um2, run place-5) to 54% of the new L less the macros, put on the site and strap grids. We derive it as follows:
+For the next stepping the voxelizer also takes a strip west of the notch, along its full height. The strip gets the notch's treatment: no rows, a hard placement blockage, a routing blockage on every layer and no straps. The rows whose top reaches the notch's south wall end at the strip's west wall. The strip is 10.8 um wide (``flow/strip_width.tcl``). That width is at least ``W/20``, brings the frozen scan-inserted netlist (7,756.8 um2, run place-5) to 54% of the new L less the macros, and lies on the site and strap grids. We derive it as follows:
 
 * ``W/20`` is 10.071 um.
 * At 54% the netlist needs 7,756.8 / 0.54 = 14,364.4 um2 of free area. The strip then takes 1,082.0 um2 of the 15,446.4 um2, which is 10.74 um over the notch's height of 100.71 um.
 * The heatmap row buffers of slot 2 end 1 um west of ``W/2 - W/20``, at x = 89.639 um, and the macros keep their base places, so the strip can be at most 11.071 um wide.
 * The only multiple of the M5 strap pitch (2.7 um) between 10.74 um and 11.071 um is 10.8 um. It is also one M7 pitch, two M6 pitches, 200 sites and 225 tracks of the M4 and M5 pins, so the moved wall meets the grid exactly as the notch wall does, and the ``vox_`` pins stay on their tracks.
 
-The strip is therefore 10.8 um wide, with its west wall at x = 89.91 um. The free area becomes 14,358.7 um2 and the utilisation of the frozen netlist 54.0%. The four ``vox_`` pins move west with the walls by the same 10.8 um, so each keeps its offset from the inner corner, and every other pin keeps its base place.
+The strip is therefore 10.8 um wide, with its west wall at x = 89.91 um. The free area becomes 14,358.7 um2 and the utilisation of the frozen netlist 54.0% (54.2% with the tie cells). The four ``vox_`` pins move west with the walls by the same 10.8 um, so each keeps its offset from the inner corner, and every other pin keeps its base place.
 
 The macros stand R0 or MY only, because every fakeram has its signal pins on its left edge on M4. They stand in mirrored pairs facing a shared channel, at the arms' outer ends, so the logic keeps contiguous bands next to the elbow.
 

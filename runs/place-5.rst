@@ -10,6 +10,7 @@ What the tools said
 
    synthesis            55,213 cells, 114 clock gates
    die (size_die.tcl)   W = 201.42 um, scan-inserted cells 7,756.8 um2 = 50.2% of the free L, 54.0% after the strip
+                        (size_die.tcl run again on the committed netlist; the run itself was sized from 7,832.2 um2)
    before repair        WNS -153.4 ps  213 endpoints, all but the decoder's inside gen_clip[0]
    repair_timing        WNS +0.005 ps after 1,983 resizes (1,442 of them Vt swaps), 65 buffers, 21 clones; 98 hold buffers; 39 minutes
    placed timing        WNS -4.6 ps   TNS -52.2 ps   worst hold at SS +17.0 ps   (scripts/report_timing_units.tcl)

@@ -22,7 +22,7 @@ The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bc
 | clock pin slew at most 60 ps at typical | not routed yet | passes (55.5 ps worst) | passes (45.8 ps worst) | signoff-8, signoff-strip-3 |
 | slew, capacitance | not routed yet | passes (worst 291.5 ps at SS against 320 ps) | passes (worst 313.9 ps at FF, 307.7 ps at SS) | signoff-8, signoff-strip-3 |
 | routing, LVS, DRC | not routed yet | 0 router markers, LVS and DRC pass | 0 router markers, LVS and DRC pass | signoff-8, signoff-strip-3 |
-| utilisation 50% at base, 54% after the strip | 50.2% and 54.0% (`flow/size_die.tcl`, run place-5) | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
+| utilisation 50% at base, 54% after the strip | 50.3% and 54.2% with the tie cells (50.2% and 54.0% in `flow/size_die.tcl`'s count) | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
 | region density at most 60% (plan, DR-6) | not routed yet | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1; strip-8 for the strip) |
 | static IR drop 3% per rail, fed at the top's M8 crossings | not routed yet | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-8, signoff-strip-3 |
 | strip free of cells, wires and vias; kept pins unchanged | not routed yet | not applicable | passes: no cell, wire or via in the keep-out; 284 kept pins equal the base's; sign-off's pin-order item **open** (`tool:`) | `scripts/check_layout.tcl`, `make check-pin-order`, signoff-strip-3 |
@@ -39,7 +39,7 @@ The RTL is frozen from commit 129bafa. Two changes were made since, each with it
 Open items stand in `signoff/pending`. Known weaknesses:
 
 - The current RTL has no layout yet (above). In release 1.0 the strip was not formally signed off while sign-off misreads its pin order.
-- The smaller outline and the rule that steps `W` down for the strip (`flow/size_die.tcl`) have not had a design review by someone with no part in them; the new arithmetic has (doc/design_review.rst, I-1 to I-3).
+- The outline's sizing rule has had its design review (doc/design_review.rst, O-1 to O-9). Still open: `make signoff-resume` after a committed change of a build input keeps stale results (O-1), so such a change needs an empty build folder; `build/flow/die.mk` follows the netlist's date only (O-2); the rule checks neither the die-area goal nor the row buffers' clearance of the strip (O-4); and the macros are placed against `W/2 - W/20`, which clears the 10.8 um strip by 0.271 um (O-3, now guarded by `scripts/check_floorplan.tcl`).
 - The clipping unit's multiplier parts (17 by 14 and 17 by 12 bits) and three-operand sums held the worst paths before each repair (runs place-5 and cts-6), and the placement repair took 39 minutes.
 - The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). An earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet; if it comes, the stage fails and its log names the pin.
 - The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only. It reads the newest router report by date, which a reused build folder can make the wrong one (`runs/strip-8.rst`, review R-5).
