@@ -303,7 +303,7 @@ Mutants
 
 The first mutant runs left mutants in the clipping unit and the decoder that show only when a pair's verdict lies close to its threshold, or when an overlap lies within the outer 4 Q5 units of a box's x bounds. No earlier case had such a pair, so we added ``tight_pairs``, ``shared_lines`` and ``slivers`` to ``geometry`` and ``large_pairs`` to ``fast_sys``, and later ``far_crossing`` and ``thin_crossings`` for the clipping unit of the kept box's frame.
 
-On the RTL of that clipping unit the mutants check (``make function``) catches 29 of 30 general mutants, one more being proved equivalent, and 18 of 20 control mutants, against bars of 26 and 14. The second draw (``--seed 2``) has not been run on this RTL. Three mutants survive:
+On the RTL of that clipping unit the mutants check (``make function``) catches 29 of 30 general mutants, one more being proved equivalent, and 18 of 20 control mutants, against bars of 26 and 14. The second draw (``signoff run signoff/quay_nms.toml --only mutants --seed 2``, at commit 0d4af1b) catches all 30 general and all 20 control mutants. Three mutants of the first draw survive:
 
 .. list-table::
    :header-rows: 1
