@@ -424,3 +424,13 @@ Runs
      - not applicable
      - 55,213 after synthesis
      - not applicable
+   * - signoff-10
+     - b4286fb (build inputs), 97d32c0 (checks)
+     - base detailed route and ECO repair; strip global route stopped
+     - -46.2 (SS, extracted, before the ECO)
+     - -206.3
+     - -6.5 (SS, before the ECO)
+     - base 0; strip not converging
+     - base 0 router markers
+     - 122,187 instances with fill and taps
+     - not reported

@@ -10,22 +10,22 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 
 The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bcc7, doc/specification.rst, "Intersection area" and "RTL freeze"). Its earlier intersection was off by up to 3.9% of the larger box's area for long thin boxes crossing away from their centers, far beyond the 0.4% that the specification then stated, and gave `I > 0` for some pairs that do not intersect, so candidates that barely touched a kept box could be suppressed. The unit now works in the kept box's frame, with every decision exact and `|I - true area| <= areaB / 7,000 + 1`. The smaller netlist gives a smaller outline (W = 201.42 um), so both outlines must be laid out again.
 
-- **The current RTL is not signed off.** Its function checks pass (`make function` at 6e4bcc7: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst). Neither outline of it has been routed yet. Its base placed at -4.6 ps (run place-5) and reached global route with no overflow and -3.3 ps at SS (run cts-6), where the earlier design's runs stood at similar figures. With every register that synthesis merges or moves listed bit by bit under `[[retimed]]`, the rtl check passes on the placed database (`runs/rtl-3.rst`); it has still to pass on the routed databases. The whole `make signoff` on a clean checkout is the next step.
+- **The current RTL is not signed off.** Its function checks pass (`make function` at 6e4bcc7: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst; the second draw catches all 50). `make signoff` on a clean checkout with the build inputs of commit b4286fb (run signoff-10, `runs/signoff-10.rst`) routed the base with no router marker, but at -46.2 ps setup and -6.5 ps hold at SS before its ECO, after a clock tree that needed 5,523 hold buffers (3,139 in run cts-6) and a global route that its repair left at -32.9 ps. The strip's global route did not converge (overflow 705 to 1,319) in the elbow's channel between the suppressor's bounds macros and the sorter's list macros, and was stopped, so the strip was not routed. The base's ECO and sign-off were still running when this was written. With every register that synthesis merges or moves listed bit by bit under `[[retimed]]`, the rtl check passes on the placed database (`runs/rtl-3.rst`).
 - **Version 1.0**, tag `v1.0`, stays the last release, of the earlier RTL: `make signoff` on a clean checkout of commit 4ef3488 (release run release-1, `runs/release-1.rst`) signed off the base (signoff-8, SIGNOFF PASS, 28 checks) and left the strip open on the `[frozen]` pin-order item, which sign-off misreads on the L-shaped outline (a `tool:` row in `signoff/pending`). Release run release-2 repeated the base's figures at commit 14a92fc. The layout columns of the table below are from those runs and describe that earlier design.
 
 | Target (specification) | current RTL (6e4bcc7) | v1.0 base | v1.0 strip | Source |
 |---|---|---|---|---|
-| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | not routed yet; -3.3 ps at SS after global route (cts-6) | met: +3.8 ps at SS, extracted | met: +7.2 ps at SS | signoff-8 (release-1) and signoff-9 (release-2), signoff-strip-3 |
-| hold at SS and FF, 10 ps uncertainty | not routed yet | met: +5.8 ps at FF, +29.4 ps at SS | met: +6.9 ps at FF, +4.6 ps at SS | signoff-8, signoff-strip-3 |
-| shift mode, setup and hold | not routed yet | met: setup +413.6 ps at SS, hold +5.8 ps at FF | met: setup +400.1 ps at SS, hold +4.6 ps at SS | signoff-8, signoff-strip-3 |
-| clock skew and port registers within 5% of the mean arrival | not routed yet | passes (port registers within 31.6 ps against 45.5 ps at SS) | passes (port registers within 40.9 ps at SS) | signoff-8, signoff-strip-3 |
-| clock pin slew at most 60 ps at typical | not routed yet | passes (55.5 ps worst) | passes (45.8 ps worst) | signoff-8, signoff-strip-3 |
-| slew, capacitance | not routed yet | passes (worst 291.5 ps at SS against 320 ps) | passes (worst 313.9 ps at FF, 307.7 ps at SS) | signoff-8, signoff-strip-3 |
-| routing, LVS, DRC | not routed yet | 0 router markers, LVS and DRC pass | 0 router markers, LVS and DRC pass | signoff-8, signoff-strip-3 |
+| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | base routed at -46.2 ps at SS before its ECO (signoff-10); strip not routed | met: +3.8 ps at SS, extracted | met: +7.2 ps at SS | signoff-8 (release-1) and signoff-9 (release-2), signoff-strip-3 |
+| hold at SS and FF, 10 ps uncertainty | base -6.5 ps before its ECO (signoff-10) | met: +5.8 ps at FF, +29.4 ps at SS | met: +6.9 ps at FF, +4.6 ps at SS | signoff-8, signoff-strip-3 |
+| shift mode, setup and hold | not signed off yet | met: setup +413.6 ps at SS, hold +5.8 ps at FF | met: setup +400.1 ps at SS, hold +4.6 ps at SS | signoff-8, signoff-strip-3 |
+| clock skew and port registers within 5% of the mean arrival | not signed off yet | passes (port registers within 31.6 ps against 45.5 ps at SS) | passes (port registers within 40.9 ps at SS) | signoff-8, signoff-strip-3 |
+| clock pin slew at most 60 ps at typical | not signed off yet | passes (55.5 ps worst) | passes (45.8 ps worst) | signoff-8, signoff-strip-3 |
+| slew, capacitance | not signed off yet | passes (worst 291.5 ps at SS against 320 ps) | passes (worst 313.9 ps at FF, 307.7 ps at SS) | signoff-8, signoff-strip-3 |
+| routing, LVS, DRC | base 0 router markers (signoff-10); strip's global route overflowed | 0 router markers, LVS and DRC pass | 0 router markers, LVS and DRC pass | signoff-8, signoff-strip-3 |
 | utilisation 50% at base, 54% after the strip | 50.3% and 54.2% with the tie cells (50.2% and 54.0% in `flow/size_die.tcl`'s count) | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
-| region density at most 60% (plan, DR-6) | not routed yet | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1; strip-8 for the strip) |
-| static IR drop 3% per rail, fed at the top's M8 crossings | not routed yet | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-8, signoff-strip-3 |
-| strip free of cells, wires and vias; kept pins unchanged | not routed yet | not applicable | passes: no cell, wire or via in the keep-out; 284 kept pins equal the base's; sign-off's pin-order item **open** (`tool:`) | `scripts/check_layout.tcl`, `make check-pin-order`, signoff-strip-3 |
+| region density at most 60% (plan, DR-6) | not signed off yet | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1; strip-8 for the strip) |
+| static IR drop 3% per rail, fed at the top's M8 crossings | not signed off yet | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-8, signoff-strip-3 |
+| strip free of cells, wires and vias; kept pins unchanged | not signed off yet | not applicable | passes: no cell, wire or via in the keep-out; 284 kept pins equal the base's; sign-off's pin-order item **open** (`tool:`) | `scripts/check_layout.tcl`, `make check-pin-order`, signoff-strip-3 |
 | workload decided within 35,000 cycles, no input stall | 30,039 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | bench (`make function` at 6e4bcc7; signoff-8, signoff-strip-3) |
 | about 48,000 cells (72,000 allowed) | 55,213 after synthesis with `CLIP_UNITS = 1` | 56,185 | same netlist | synthesis (place-5; pass 5) |
 | bench, coverage, mutants, rtl, equiv, gatesim | bench, coverage and mutants pass; rtl, equiv and gatesim need the layout | all pass | all pass | `make function` at 6e4bcc7; signoff-8, signoff-strip-3 |
