@@ -22,13 +22,23 @@ synth:
 	$(ORFS) synth
 	grep -E " cells$$|Chip area" $(FLOW_REPORTS)/synth_stat.txt
 
-# The die size follows the synthesised netlist; it is worked out again only when that netlist is newer, so that
-# a second make in the same build folder (the strip's stages beside the base's router) never sees it rewritten.
+# The die size follows the synthesised netlist and the sizing scripts. die.mk is replaced only when its content
+# changes, and the flow's floorplan, which does not depend on it or on the floorplan scripts, is then removed.
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 floorplan: synth
 	$(STRIP_GUARD)
-	if [ ! -s $(FLOW_WORK)/die.mk -o $(FLOW_RESULTS)/1_synth.odb -nt $(FLOW_WORK)/die.mk ]; then \
-	    SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb DIE_MK=$(FLOW_WORK)/die.mk $(OPENROAD_RUN) flow/size_die.tcl; \
+	if [ ! -s $(FLOW_WORK)/die.mk -o $(FLOW_RESULTS)/1_synth.odb -nt $(FLOW_WORK)/die.mk \
+	    -o flow/size_die.tcl -nt $(FLOW_WORK)/die.mk -o flow/strip_width.tcl -nt $(FLOW_WORK)/die.mk ]; then \
+	    SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb DIE_MK=$(FLOW_WORK)/die.mk.new $(OPENROAD_RUN) flow/size_die.tcl || exit 1; \
+	    if cmp -s $(FLOW_WORK)/die.mk.new $(FLOW_WORK)/die.mk; then \
+	        rm $(FLOW_WORK)/die.mk.new; touch $(FLOW_WORK)/die.mk; \
+	    else \
+	        mv $(FLOW_WORK)/die.mk.new $(FLOW_WORK)/die.mk; rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; \
+	    fi; \
 	fi
+	for script in $(FLOORPLAN_SCRIPTS); do \
+	    if [ $$script -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi; \
+	done
 	$(ORFS) floorplan
 
 place-global: floorplan

@@ -49,18 +49,47 @@ source [file join [file dirname [info script]] strip_width.tcl]
 proc strip_free {side free strip_width} {
     return [expr {$free - $strip_width * $side / 2.0}]
 }
-while {$cell_area / [strip_free $side $free $strip_width] < 0.54} {
+# The row buffers end 1 um west of W/2 - W/20 (flow/macros.tcl), so the strip clears them only down to this side.
+set smallest_side [expr {20.0 * ($strip_width - 1.0)}]
+while {$cell_area / [strip_free $side $free $strip_width] < 0.54 && $side - 0.54 >= $smallest_side} {
     set side [expr {$side - 0.54}]
     set free [expr {0.75 * $side * $side - $macro_area}]
 }
+
+# LIMITS
+# The die-area goal of the locked limits bounds the bounding square.
+set limits_file [file join [file dirname [info script]] .. signoff quay_nms.limits.toml]
+set handle [open $limits_file r]
+set limits [read $handle]
+close $handle
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_goal]} {
+    error "no die_area_um2 goal in $limits_file"
+}
+set problems {}
+if {$cell_area / [strip_free $side $free $strip_width] < 0.54} {
+    lappend problems [format "the strip leaves %.1f%%, under 54%%" [expr {100.0 * $cell_area / [strip_free $side $free $strip_width]}]]
+}
 if {$cell_area / $free > 0.51} {
-    error [format "no side on the grid gives both outlines their utilisation (%.1f%% at base)" [expr {100.0 * $cell_area / $free}]]
+    lappend problems [format "the base is at %.1f%%, more than one point over 50%%" [expr {100.0 * $cell_area / $free}]]
+}
+if {$side * $side > $die_goal} {
+    lappend problems [format "the bounding square is %.1f um2, over the goal of %.2f um2" [expr {$side * $side}] $die_goal]
+}
+if {$strip_width < $side / 20.0 - 0.001} {
+    lappend problems [format "the %.2f um strip is narrower than W/20 = %.3f um" $strip_width [expr {$side / 20.0}]]
+}
+if {$side < $smallest_side - 0.001} {
+    lappend problems [format "W/20 + 1 = %.3f um is under the strip's %.2f um, so the row buffers would enter it" \
+        [expr {$side / 20.0 + 1.0}] $strip_width]
+}
+if {[llength $problems] > 0} {
+    error [format "no side on the grid suits the netlist (W = %.2f um): %s" $side [join $problems "; "]]
 }
 puts [format "Scan-inserted cell area %.1f um2 (%d scan flops), macros %.1f um2" $cell_area $flops $macro_area]
 puts [format "Side %.2f um, L %.1f um2, free %.1f um2, utilisation %.1f%%, %.1f%% after the strip" $side [expr {0.75 * $side * $side}] $free \
     [expr {100.0 * $cell_area / $free}] [expr {100.0 * $cell_area / [strip_free $side $free $strip_width]}]]
 
 set out [open $::env(DIE_MK) w]
-puts $out "export DIE_AREA = 0 0 $side $side"
-puts $out "export CORE_AREA = $margin $margin [expr {$side - $margin}] [expr {$side - $margin}]"
+puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $side $side]
+puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr {$side - $margin}] [expr {$side - $margin}]]
 close $out

@@ -40,8 +40,24 @@ fi
 if [ "$RESUME" = 1 ]; then
     [ -n "$KEY" ] || { echo "signoff: a resume needs a git checkout whose build inputs have no changes"; exit 1; }
     mkdir -p "$LOGS" "$STEPS"
-    if [ -d build/flow ]; then
-        python3 scripts/redate_results.py build/flow || exit 1
+    # Results are kept only when some stage finished and every finished stage has these build inputs. Otherwise
+    # make would take results of other inputs, once dated after the checkout, as current.
+    kept=0
+    for marker in "$STEPS"/*.done; do
+        [ -e "$marker" ] || continue
+        if [ "$(head -n 1 "$marker")" = "$KEY" ]; then
+            kept=1
+        else
+            kept=0
+            break
+        fi
+    done
+    if [ $kept = 1 ]; then
+        [ -d build/flow ] && { python3 scripts/redate_results.py build/flow || exit 1; }
+    else
+        echo "signoff: no finished stage has these build inputs, so the build starts from an empty flow folder"
+        rm -rf build/flow "$STEPS"
+        mkdir -p "$STEPS"
     fi
 else
     rm -rf "$LOGS" "$STEPS"

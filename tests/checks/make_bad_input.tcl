@@ -225,6 +225,24 @@ switch $fault {
         }
         puts "removed $removed cells from the netlist"
     }
+    netlist_cut_fifth {
+        set removed 0
+        set index 0
+        foreach inst [standard_cells] {
+            if {[incr index] % 5 == 0} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        puts "removed $removed cells from the netlist"
+    }
+    netlist_grown {
+        set master [$db findMaster DFFHQNx1_ASAP7_75t_L]
+        for {set index 0} {$index < 1000} {incr index} {
+            odb::dbInst_create $block $master extra_flop_$index
+        }
+        puts "added 1000 unconnected flops"
+    }
     default {
         error "unknown fault $fault"
     }

@@ -99,6 +99,20 @@ expect_fail chains_crossed "^FAIL  eight chains .*(clocked by 'clk_core'|2 scan 
 expect_fail chains_first_stage "^FAIL  eight chains .*ends on the synchronizer stage" \
     PLACED_ODB=$work/inputs/chain_on_first_stage.odb FLOORPLAN_ODB=$floorplan_odb $openroad_run scripts/check_floorplan.tcl
 
+# SIZE_DIE
+# The synthesised netlist a fifth smaller puts the row buffers into the strip, and 1,000 more flops break the
+# die-area goal.
+cp "$results/1_synth.odb" "$work/inputs/synth.odb" || exit 1
+for fault in netlist_cut_fifth netlist_grown; do
+    make_bad $fault "$work/inputs/synth.odb"
+done
+expect_pass size_die_synth "^Side 201.42 um" SYNTH_ODB=$work/inputs/synth.odb DIE_MK=$work/inputs/die.mk \
+    $openroad_run flow/size_die.tcl
+expect_fail size_die_cut_fifth "no side on the grid suits the netlist .*row buffers would enter it" \
+    SYNTH_ODB=$work/inputs/netlist_cut_fifth.odb DIE_MK=$work/inputs/die_cut_fifth.mk $openroad_run flow/size_die.tcl
+expect_fail size_die_grown "no side on the grid suits the netlist .*over the goal" \
+    SYNTH_ODB=$work/inputs/netlist_grown.odb DIE_MK=$work/inputs/die_grown.mk $openroad_run flow/size_die.tcl
+
 # STRIP WALL IN CHECK_FLOORPLAN
 make_bad macro_at_strip_wall "$work/inputs/placed.odb"
 expect_fail floorplan_macro_at_strip_wall "^FAIL  no macro in the strip \\(u_row_buffers" \

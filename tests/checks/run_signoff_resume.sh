@@ -96,13 +96,15 @@ expect "stages kept after a commit of documents" "$(grep -c ' kept ' "$work/docu
 expect "nothing built after a commit of documents" \
     "$(grep -E '^(global-route|final|strip-|eco)' build/calls.txt | tr '\n' ' ')" ""
 
-# A COMMITTED CHANGE OF A BUILD INPUT BUILDS EVERY STAGE AGAIN
+# A COMMITTED CHANGE OF A BUILD INPUT BUILDS EVERY STAGE AGAIN, FROM AN EMPTY FLOW FOLDER
 echo "// changed" >>rtl/quay_nms.v
 git -c user.name=check -c user.email=check@localhost commit -qam rtl || exit 1
 : >build/calls.txt
+: >build/flow/old_result
 SIGNOFF_RESUME=1 bash scripts/signoff.sh >"$work/input.log" 2>&1
 expect "stages kept after a commit of the RTL" "$(grep -c ' kept ' "$work/input.log")" 0
 expect "first stage built after a commit of the RTL" "$(head -n 1 build/calls.txt)" "global-route base"
+expect "earlier results removed after a commit of the RTL" "$(ls build/flow/old_result 2>/dev/null)" ""
 
 # BAD INPUT: A CHECKOUT WHOSE BUILD INPUTS HAVE CHANGES
 echo "// changed" >>flow/config.mk
