@@ -317,13 +317,13 @@ The rule that sizes the outline (``flow/size_die.tcl``, ``flow/strip_width.tcl``
      - high
      - Date the results again only when every marker carries the current inputs' key, and otherwise start from an empty flow folder.
      - the resume check, ``tests/checks/run_signoff_resume.sh``
-     - open: ``scripts/signoff.sh`` is a build input of the layout now being built, so the mend follows that run. A clean build folder, as every sign-off run so far has used, is not affected.
+     - fixed (commit 16dabdf, after run signoff-10 had taken its build inputs); the resume check removes an earlier result after a commit of the RTL
    * - O-2
      - ``build/flow/die.mk`` is written again only when the synthesised netlist is newer than it, so an edit of ``flow/size_die.tcl`` or ``flow/strip_width.tcl`` keeps the old ``W`` in an incremental build, and the flow's floorplan step does not depend on ``die.mk``, ``flow/floorplan.tcl`` or ``flow/outline.tcl``.
      - medium
      - Make ``die.mk`` a file target of the netlist and both scripts, and remove the floorplan result when it changes.
      - an incremental build after an edit of ``flow/strip_width.tcl``
-     - open, with O-1. Clean builds are not affected.
+     - fixed (commit 16dabdf)
    * - O-3
      - Two strip lines: ``flow/outline.tcl`` sets ``W/2 - W/20`` (x = 90.639 um), against which the row buffers are placed and which alone ``scripts/check_floorplan.tcl`` guarded, while the strip outline builds a 10.8 um strip (wall at x = 89.91 um). The row buffers clear the real wall by 0.271 um, and only while ``W/20 + 1 >= 10.8``, that is ``W >= 196`` um.
      - medium
@@ -334,8 +334,8 @@ The rule that sizes the outline (``flow/size_die.tcl``, ``flow/strip_width.tcl``
      - The rule's only stop, the base above 51%, cannot fire within the die-area goal, where the rule steps at most once, while the bounds that do bind are not checked: above 8,014.5 um2 of cells ``W`` reaches 203.04 um and breaks the locked 41,006.25 um2 only at sign-off; below 6,900.5 um2 ``W`` falls under 196 um and the row buffers enter the strip; and with a cell area of 0 the loop never ends.
      - medium
      - After the loop, stop when ``W`` squared exceeds the goal, when 10.8 um is under ``W/20`` or when ``W/20 + 1`` is under 10.8 um, and bound the loop by that smallest ``W``.
-     - a sizing run on a shrunk and a grown netlist
-     - open, with O-1
+     - ``make check-bad-inputs``: the netlist a fifth smaller and 1,000 flops larger each stop the script with its cause
+     - fixed (commit 16dabdf)
    * - O-5
      - The rule leaves out the 461 tie cells (20.2 um2) that the floorplan step adds, so its 50.2% and 54.0% differ from the checks' 50.3% and 54.2%, and the documents quoted the rule's figures as the checks'.
      - low
@@ -359,7 +359,7 @@ The rule that sizes the outline (``flow/size_die.tcl``, ``flow/strip_width.tcl``
      - low
      - Write the side with three decimals.
      - reading
-     - open, with O-1
+     - fixed (commit 16dabdf)
    * - O-9
      - The netlist at 50% of the free L already fills 60.9% of the base's row area (12,762 um2) and 66.2% of the strip's (11,749 um2) before taps, the tree and repair, which the integration notes did not say.
      - low

@@ -39,7 +39,7 @@ The RTL is frozen from commit 129bafa. Two changes were made since, each with it
 Open items stand in `signoff/pending`. Known weaknesses:
 
 - The current RTL has no layout yet (above). In release 1.0 the strip was not formally signed off while sign-off misreads its pin order.
-- The outline's sizing rule has had its design review (doc/design_review.rst, O-1 to O-9). Still open: `make signoff-resume` after a committed change of a build input keeps stale results (O-1), so such a change needs an empty build folder; `build/flow/die.mk` follows the netlist's date only (O-2); the rule checks neither the die-area goal nor the row buffers' clearance of the strip (O-4); and the macros are placed against `W/2 - W/20`, which clears the 10.8 um strip by 0.271 um (O-3, now guarded by `scripts/check_floorplan.tcl`).
+- The outline's sizing rule has had its design review (doc/design_review.rst, O-1 to O-9). Still open: the macros are placed against `W/2 - W/20`, which clears the 10.8 um strip by 0.271 um (O-3, guarded by `scripts/check_floorplan.tcl` and by `flow/size_die.tcl`'s stop), and the rule leaves out the tie cells that the checks count (O-5). The mends of O-1, O-2, O-4 and O-8 (commit 16dabdf) came after run signoff-10 had taken its build inputs, so that run's flow is the one before them.
 - The clipping unit's multiplier parts (17 by 14 and 17 by 12 bits) and three-operand sums held the worst paths before each repair (runs place-5 and cts-6), and the placement repair took 39 minutes.
 - The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). An earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet; if it comes, the stage fails and its log names the pin.
 - The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only. It reads the newest router report by date, which a reused build folder can make the wrong one (`runs/strip-8.rst`, review R-5).
