@@ -79,6 +79,8 @@ The entries were written into ``signoff/quay_nms.toml`` and ``signoff/quay_nms-s
      - 1,460 of 33,047
      - as the first trial: 346 points never changed in the random cycles
 
+The committed entries were also run on run signoff-10's synthesised netlist (``1_synth.odb``, three threads): PASS, 7 of 7 items, 641 s, 1,458 points on random cycles, 1,205 never changed and 32 output bits (the ``m_box_tdata`` sign copies first) always X in the RTL's random cycles and so not compared there. Which points the random cycles reach thus changes from one netlist to the next.
+
 The table's address register stays in the list, since the run without it left 30 output bits uncompared in the random cycles. The check must pass again on the routed database of each outline, in the sign-off runs of ``make signoff``.
 
 Not done: the points that rest on random cycles are not proved by any other means. Points that never changed in the random cycles are, in effect, checked only by the bench and the gate-level simulation.
