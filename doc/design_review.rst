@@ -295,7 +295,7 @@ These cases were worked and found sound:
 * A second implementation from the text equals the model on every pair, and with exact crossings in place of ``ratio`` it equals the exact area on every pair, so the separation test, the crossing filter, the leaving rule, the ends of the pieces, the tie rules and the rule for an edge on a side's line give the true polygon.
 * Pairs with a corner of ``A`` on a corner of ``B`` (470k), a corner inside a side or an edge (189k and 188k), an edge of ``A`` on a side's line, shared edges in the same direction included (331k), containment (92k), identical boxes (7k), the smallest kept box (72k) and touching or disjoint pairs (459k or more). Every pair with disjoint or touching interiors gave 0, and no pair exceeded the stated bound (the worst reached 0.41 of it).
 * ``ratio`` over all 32,768 values of ``D'``: ``|error|`` at most ``2^22``, ``inverse`` below ``2^24``, the Newton step within a relative ``3.81 * 10^-6``, and crossings within ``6.21 * 10^-5`` against ``δ = 6.5 * 10^-5``.
-* The widths: the largest ``K`` (1,530,739), ``area < 2^23``, ``R`` in 16 bits, ``acc`` within 54 bits signed, ``|den|`` up to 3,486,221.
+* The widths: the largest ``K`` (1,530,739), ``area < 2^23``, ``R`` in 16 bits, ``acc`` within 54 bits signed, ``|den|`` up to 3,497,476.
 
 Outline sizing
 --------------

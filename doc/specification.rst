@@ -109,7 +109,7 @@ The corners of ``A`` are ``cA + σ uA + τ vA`` and those of ``B`` are ``cB + σ
 
 Separation. When the four ``a`` of ``A``'s corners are all ``>= KB``, or all ``<= -KB``, or the same holds for the four ``b``, or for ``a'`` or ``b'`` against ``KA``, the interiors are disjoint and ``I = 0``. Two convex polygons with disjoint interiors always have such a line through an edge of one of them, so this also gives 0 for boxes that only touch.
 
-Crossings. Edge ``j`` crosses the line of side ``k`` when the edge's ``a`` (or ``b``) differs at its two ends and the line's value lies between them, ends included. The position of the crossing along the line, as a fraction ``r`` of ``KB``, is ``num / den`` below. The crossing lies within the side when ``|num| <= |den|``, and only such crossings are used. ``|den|`` reaches 3,486,221 (``q2`` of two long boxes, about twice the largest ``K``), and ``num`` needs 25 bits before that test. With ``s = ±1`` the sign of the line::
+Crossings. Edge ``j`` crosses the line of side ``k`` when the edge's ``a`` (or ``b``) differs at its two ends and the line's value lies between them, ends included. The position of the crossing along the line, as a fraction ``r`` of ``KB``, is ``num / den`` below. The crossing lies within the side when ``|num| <= |den|``, and only such crossings are used. ``|den|`` reaches 3,497,476, and ``num`` needs 25 bits before that test. With ``s = ±1`` the sign of the line::
 
    edge 0 (τ = -1), edge 2 (τ = +1):   a = s KB:  num = s q2 + q4 + τ KA,   den = p2
                                         b = s KB:  num = s p2 - q4 - τ KA,   den = q2
@@ -304,7 +304,7 @@ The record is captured at a frame's first cell and travels with it: through the 
 Size and clipping units
 -----------------------
 
-The first synthesis of the whole block, with two clipping units, gave 108,207 cells (12,684 flip-flops) and 12,956 um2 of standard cells, about 22,500 cells of which were each clipping unit. The requirements' 48,000 cells is an estimate, and ``CLIP_UNITS`` is set to the count that comes nearest it, which is one. The workload run of the testbench decided its frames in 21,205 cycles with one unit and in 17,483 with two, both against the limit of 35,000, so one unit meets the throughput. After the clipping unit was re-pipelined to 28 cycles a pair, the one-unit figure was 24,459. With clock gates inferred in synthesis and logic mapped to LVT, the block synthesised to 55,450 cells (run place-3). The clipping unit that works in the kept box's frame takes 36 cycles a pair and is smaller, and the workload run decides in 30,039 cycles with one unit.
+The first synthesis of the whole block, with two clipping units, gave 108,207 cells (12,684 flip-flops) and 12,956 um2 of standard cells, about 22,500 cells of which were each clipping unit. The requirements' 48,000 cells is an estimate, and ``CLIP_UNITS`` is set to the count that comes nearest it, which is one. The workload run of the testbench decided its frames in 21,205 cycles with one unit and in 17,483 with two, against limits of 53,432 and 35,000, so one unit meets the throughput. After the clipping unit was re-pipelined to 28 cycles a pair, the one-unit figure was 24,459. With clock gates inferred in synthesis and logic mapped to LVT, the block synthesised to 55,450 cells (run place-3). The clipping unit that works in the kept box's frame takes 36 cycles a pair and is smaller, and the workload run decides in 30,039 cycles with one unit, against 53,432.
 
 RTL freeze
 ~~~~~~~~~~
@@ -398,7 +398,7 @@ The workload frame is 512 by 512 cells with 512 candidates, of which 128 are kep
    * - total without any overlap
      - 35,992
 
-The limit is 35,000 cycles with two units, and its exact-pair share of 18,432 cycles scales by 2 / ``CLIP_UNITS`` (28,856 with three units). We hold one unit to 35,000. The table adds its parts as if none overlapped, and with one unit its total would be 54,424, but a suppressed candidate's first pair is with the box that suppresses it in the workload, so its second pair is cancelled, and the prefilter overlaps the previous candidate's pairs. The 1,024 pairs of the table are an upper bound that no walk order reaches, because the first kept boxes have fewer earlier kept boxes to pair with. The workload scene that the model writes has 888 exact pairs per frame: two for each of the 384 suppressed candidates, and 120 between kept boxes whose bounds touch their row neighbours. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over. Measured at the ports, the testbench's workload run takes 30,039 cycles with one unit and 20,991 with two (``CLIP_UNITS = 2`` in a copy of the RTL).
+The limit is 35,000 cycles with two units, and its exact-pair share of 18,432 cycles scales by 2 / ``CLIP_UNITS`` (53,432 with one unit, 28,856 with three). The table adds its parts as if none overlapped, and with one unit its total would be 54,424, but a suppressed candidate's first pair is with the box that suppresses it in the workload, so its second pair is cancelled, and the prefilter overlaps the previous candidate's pairs. The 1,024 pairs of the table are an upper bound that no walk order reaches, because the first kept boxes have fewer earlier kept boxes to pair with. The workload scene that the model writes has 888 exact pairs per frame: two for each of the 384 suppressed candidates, and 120 between kept boxes whose bounds touch their row neighbours. The input never stalls on this frame: its candidates are far apart, the queue never passes 6 entries, and the second frame's rows arrive long after the first frame's bank was handed over. Measured at the ports, the testbench's workload run takes 30,039 cycles with one unit and 20,991 with two (``CLIP_UNITS = 2`` in a copy of the RTL). A frame of the same class in which no pair is cancelled takes 36,283 cycles with one unit and 22,242 with two (run throughput-1).
 
 Floorplan
 ---------

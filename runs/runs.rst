@@ -434,3 +434,13 @@ Runs
      - base 0 router markers
      - 122,187 instances with fill and taps
      - not reported
+   * - throughput-1
+     - 95e8776
+     - bench workload run on a frame in which no pair is cancelled
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
