@@ -104,7 +104,16 @@ repair_design_helper
 # smallest. With all four freed, pass 2 got 9,088 HB4xp67 (927 um2), mostly on scan steps, and 7,718 SI pins then
 # had more than 50 ps of hold slack at FF in run signoff-1.
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_*}]
+
+# A scan step joins neighbours on one leaf net, so nearly all of its clock path is common and detailed routing
+# barely moves its hold slack. At the flow's 15 ps hold margin 3,700 of these steps each took a hold buffer in
+# run cts-7, with 15 ps of slack already standing at FF. The scan inputs are therefore left out of the first
+# repair and repaired afterwards to 5 ps, the margin of the global-route repair. The exception is removed before the second pass.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+set_false_path -hold -to $scan_inputs
 repair_timing_helper -max_buffer_percent 30
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -45,9 +45,12 @@ place-global: floorplan
 	$(STRIP_GUARD)
 	$(ORFS) place
 
+# The flow's tree step reads 3_place.odb, which the flow copies from detailed placement before any repair. The
+# repaired database takes its place, so that the tree starts from repaired timing.
 place: place-global
 	$(STRIP_GUARD)
 	$(ORFS) place_repair_timing
+	cp -p $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 
 ci-place: place-global
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_RUN) scripts/check_place.tcl
@@ -209,6 +212,7 @@ $(STRIP_RESULTS)/3_place.odb: $(STRIP_RESULTS)/2_floorplan.odb flow/release_chan
 		$(STRIP_COMMON)
 	$(STRIP_ORFS) do-place
 	$(STRIP_ORFS) do-3_6_place_repair_timing
+	cp -p $(STRIP_RESULTS)/3_6_place_repair_timing.odb $(STRIP_RESULTS)/3_place.odb
 
 strip-place-report: strip-place
 	PLACED_ODB=$(STRIP_RESULTS)/3_6_place_repair_timing.odb $(OPENROAD_RUN) scripts/report_timing_units.tcl \
