@@ -46,7 +46,15 @@ module clip_multiplier (
     end
 
     // SUM OF PARTS
-    assign sum = high_product + (low_product >>> 11) + $signed({17'd0, round});
+    wire [30:0] high_term = {high_product[29], high_product};
+    wire [30:0] low_term = {{14{low_product[27]}}, low_product[27:11]};
+    wire [30:0] round_term = {17'd0, round};
+
+    // Carry-save stage
+    wire [30:0] save_sum = high_term ^ low_term ^ round_term;
+    wire [30:0] save_carry = (high_term & low_term) | (high_term & round_term) | (low_term & round_term);
+
+    assign sum = save_sum + {save_carry[29:0], 1'b0};
 
     always @(posedge clk) begin
         if (result_load) begin

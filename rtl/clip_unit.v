@@ -149,7 +149,6 @@ module clip_unit (
     reg [1:0] den_value_slot;
     reg [1:0] den_normal_slot;
     reg [1:0] seed_slot;
-    reg [1:0] corner_slot;
     reg [1:0] vertex_place_slot;
     reg [1:0] corner_place_slot;
     reg [1:0] den_hold_slot;
@@ -163,7 +162,6 @@ module clip_unit (
         den_value_slot <= den_value_next[1:0];
         den_normal_slot <= den_normal_next[1:0];
         seed_slot <= vertex_next[1:0];
-        corner_slot <= corner_next[1:0];
         vertex_place_slot <= corner_next[1:0];
         corner_place_slot <= den_error_next[1:0];
         den_hold_slot <= number_next[1:0];
@@ -312,14 +310,18 @@ module clip_unit (
 
     // CORNER PLACES
     // Two units give a and b of A's vertices, two give -a' and -b' of B's corners. Later the first two give a
-    // and b of the inner vertex of one edge per step.
-    reg [1:0] vertex_index;
+    // and b of the inner vertex of one edge per step. The signs of sigma and tau are decoded a step ahead, so
+    // that no decode stands in front of the sums.
     reg [1:0] vertex_edge;
+    reg       vertex_sigma_negative;
+    reg       vertex_tau_negative;
+    reg       corner_sigma_negative;
+    reg       corner_tau_negative;
 
-    wire vertex_sigma_negative = (vertex_index == 2'd0) || (vertex_index == 2'd3);
-    wire vertex_tau_negative = !vertex_index[1];
-    wire corner_sigma_negative = (corner_slot == 2'd0) || (corner_slot == 2'd3);
-    wire corner_tau_negative = !corner_slot[1];
+    always @(posedge clk) begin
+        corner_sigma_negative <= (corner_next[1:0] == 2'd0) || (corner_next[1:0] == 2'd3);
+        corner_tau_negative <= !corner_next[1];
+    end
 
     wire signed [26:0] a_value;
     wire signed [26:0] b_value;
@@ -482,9 +484,13 @@ module clip_unit (
     reg vertex_subtract;
     reg vertex_mixed;
 
+    wire [1:0] vertex_index_next = place_phase_next ? vertex_next[1:0]
+                                 : vertex_edge_next + {1'b0, view_next[vertex_edge_next]};
+
     always @(posedge clk) begin
         vertex_edge <= vertex_edge_next;
-        vertex_index <= place_phase_next ? vertex_next[1:0] : vertex_edge_next + {1'b0, view_next[vertex_edge_next]};
+        vertex_sigma_negative <= (vertex_index_next == 2'd0) || (vertex_index_next == 2'd3);
+        vertex_tau_negative <= !vertex_index_next[1];
         vertex_axis_b <= view_axis_b[vertex_edge_next];
         vertex_subtract <= view_negative[vertex_edge_next] ~^ view_line_negative[vertex_edge_next];
         vertex_mixed <= view_mixed[vertex_edge_next];
@@ -512,11 +518,15 @@ module clip_unit (
     wire       base_bound_negative = ~(base_slot[0] ^ base_slot[1]);
     wire [26:0] base_offset = base_offset_p4 ? {{2{p4[24]}}, p4} : {q4[25], q4};
 
+    wire [26:0] offset_term = base_offset ^ {27{base_offset_negative}};
+    wire [26:0] bound_term = {6'd0, bound_a} ^ {27{base_bound_negative}};
+    wire [26:0] base_save_sum = offset_term ^ bound_term ^ {26'd0, base_offset_negative};
+    wire [26:0] base_save_carry = (offset_term & bound_term) | ((offset_term ^ bound_term) & {26'd0, base_offset_negative});
+
     reg [26:0] lane_base;
 
     always @(posedge clk) begin
-        lane_base <= (base_offset ^ {27{base_offset_negative}}) + ({6'd0, bound_a} ^ {27{base_bound_negative}})
-                   + base_offset_negative + base_bound_negative;
+        lane_base <= base_save_sum + {base_save_carry[25:0], base_bound_negative};
     end
 
     reg signed [23:0] lane_slope;
@@ -798,9 +808,12 @@ module clip_unit (
     wire        x_first_carry = x_product ? carry : lane0_subtract;
     wire        x_second_carry = !x_product && lane1_subtract;
 
+    wire [18:0] x_save_sum = x_base ^ x_first ^ x_second;
+    wire [18:0] x_save_carry = (x_base & x_first) | (x_base & x_second) | (x_first & x_second);
+
     always @(posedge clk) begin
         if (lane_consume || x_product) begin
-            x_high <= x_base + x_first + x_second + x_first_carry + x_second_carry;
+            x_high <= x_save_sum + {x_save_carry[17:0], x_first_carry} + x_second_carry;
         end
     end
 
@@ -833,16 +846,24 @@ module clip_unit (
     wire        m_first_carry = (m_product && carry) || (m_mixed && value_subtract) || m_sign;
     wire        m_second_carry = m_whole && whole_subtract;
 
+    wire [26:0] m_save_sum = m_base ^ m_first ^ m_second;
+    wire [26:0] m_save_carry = (m_base & m_first) | (m_base & m_second) | (m_first & m_second);
+
     always @(posedge clk) begin
         if (term_add || m_product || m_sign) begin
-            m_high <= m_base + m_first + m_second + m_first_carry + m_second_carry;
+            m_high <= m_save_sum + {m_save_carry[25:0], m_first_carry} + m_second_carry;
         end
     end
 
     // INTERSECTION
     // acc + 2^28 = M 2^14 + KB X_low + KB X_high 2^16, with X_high unsigned and the 2^28 already in M. The low
     // 28 bits leave only their carry, and I is the upper part above bit 29, floored at zero.
-    wire [29:0] final_low = {2'd0, unit0_result[27:0]} + {2'd0, unit1_result[11:0], 16'd0} + {2'd0, m_low, 14'd0};
+    wire [29:0] low_first = {2'd0, unit0_result[27:0]};
+    wire [29:0] low_second = {2'd0, unit1_result[11:0], 16'd0};
+    wire [29:0] low_third = {2'd0, m_low, 14'd0};
+    wire [29:0] low_save_sum = low_first ^ low_second ^ low_third;
+    wire [29:0] low_save_carry = (low_first & low_second) | (low_first & low_third) | (low_second & low_third);
+    wire [29:0] final_low = low_save_sum + {low_save_carry[28:0], 1'b0};
 
     reg [1:0] final_carry;
 
@@ -852,7 +873,17 @@ module clip_unit (
         end
     end
 
-    wire [26:0] final_high = {13'd0, unit0_result[41:28]} + unit1_result[38:12] + m_high + {25'd0, final_carry};
+    // Two carry-save stages, the second taking the carry of the low part.
+    wire [26:0] high_first = {13'd0, unit0_result[41:28]};
+    wire [26:0] high_second = unit1_result[38:12];
+    wire [26:0] high_save_sum = high_first ^ high_second ^ m_high;
+    wire [26:0] high_save_carry = (high_first & high_second) | (high_first & m_high) | (high_second & m_high);
+    wire [26:0] high_carry_row = {high_save_carry[25:0], 1'b0};
+    wire [26:0] high_carry_in = {25'd0, final_carry};
+    wire [26:0] high_merge_sum = high_save_sum ^ high_carry_row ^ high_carry_in;
+    wire [26:0] high_merge_carry = (high_save_sum & high_carry_row) | (high_save_sum & high_carry_in)
+                                 | (high_carry_row & high_carry_in);
+    wire [26:0] final_high = high_merge_sum + {high_merge_carry[25:0], 1'b0};
 
     always @(posedge clk) begin
         if (final_high_take) begin

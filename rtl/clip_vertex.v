@@ -13,12 +13,19 @@ module clip_vertex (
 );
 
     // COORDINATE
+    // The signs come from flip-flops. The two carries of the negated terms enter as the free low bit of the carry
+    // row and as the adder's carry in.
+    wire [26:0] base_term = {base[25], base};
     wire [26:0] first_term = {{3{first[23]}}, first} ^ {27{first_negative}};
     wire [26:0] second_term = {{3{second[23]}}, second} ^ {27{second_negative}};
 
+    // Carry-save stage
+    wire [26:0] save_sum = base_term ^ first_term ^ second_term;
+    wire [26:0] save_carry = (base_term & first_term) | (base_term & second_term) | (first_term & second_term);
+
     always @(posedge clk) begin
         if (load) begin
-            value <= {base[25], base} + first_term + second_term + first_negative + second_negative;
+            value <= save_sum + {save_carry[25:0], first_negative} + second_negative;
         end
     end
 
