@@ -29,6 +29,9 @@ wire [255:0] clear_mask;
 wire [255:0] bits_next;
 wire         update;
 reg  [15:0]  group_next;
+reg  [15:0]  group_choice;
+reg  [255:0] group_words;
+reg  [15:0]  word_next;
 integer      g;
 
 function [3:0] encode;
@@ -71,10 +74,29 @@ end
 assign any = |group_any;
 
 // ENCODER
+// The word is selected by a one-hot form of the group that encode picks, group 0 when none is set, so that no
+// binary select fans out over the 256 bits.
+always @(*) begin
+    for (g = 0; g < 16; g = g + 1) begin
+        if (HIGHEST)
+            group_choice[g] = (group_any[g] || (g == 0 && group_any == 16'd0)) && ((group_any >> g) >> 1) == 16'd0;
+        else
+            group_choice[g] = (group_any[g] || (g == 0 && group_any == 16'd0)) && (group_any << (16 - g)) == 16'd0;
+    end
+end
+
+always @(*) begin
+    for (g = 0; g < 16; g = g + 1)
+        group_words[16 * g +: 16] = bits[16 * g +: 16] & {16{group_choice[g]}};
+    word_next = 16'd0;
+    for (g = 0; g < 16; g = g + 1)
+        word_next = word_next | group_words[16 * g +: 16];
+end
+
 // The pick lags bits by two edges, so users wait for pick_valid after every change.
 always @(posedge clk) begin
     pick_group <= encode(group_any);
-    pick_word <= bits[16 * encode(group_any) +: 16];
+    pick_word <= word_next;
     pick <= {pick_group, encode(pick_word)};
 end
 
