@@ -156,7 +156,7 @@ module clip_unit (
     reg [1:0] den_read_slot;
     reg [2:0] base_slot;
     reg [2:0] role_slot;
-    reg [2:0] consume_slot;
+    reg [1:0] consume_edge;
 
     always @(posedge clk) begin
         den_value_slot <= den_value_next[1:0];
@@ -169,7 +169,7 @@ module clip_unit (
         den_read_slot <= ((step_next >= 6'd7) && (step_next <= 6'd10)) ? den_error_next[1:0] : shift_next[2:1];
         base_slot <= base_next[2:0];
         role_slot <= add_next[2:0];
-        consume_slot <= consume_next[2:0];
+        consume_edge <= {consume_next[0], consume_next[2]};
     end
 
     // Edges take their products in the order 0, 2, 1, 3, on units 0, 1, 0 and 1.
@@ -605,8 +605,6 @@ module clip_unit (
     wire [14:0] lane1_ratio = (lane1_raw[15] | lane1_raw[14]) ? 15'd16384 : {1'b0, lane1_raw[13:0]};
 
     // EDGE FACTORS
-    wire [1:0] consume_edge = {consume_slot[0], consume_slot[2]};
-
     reg [15:0] first_factor [0:3];   // sign and magnitude of R
     reg [15:0] last_factor [0:3];
 
