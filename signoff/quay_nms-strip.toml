@@ -116,7 +116,7 @@ registers = ["box_ux[13]", "box_ux[14]", "box_ux[15]", "box_uy[13]", "box_uy[14]
 reason = "bits 15 to 13 of the decoded ux, uy, vx and vy fields are copies of bit 12, their sign, in every register that carries them from the decoder to the output, and synthesis keeps one register for each field's copies"
 
 [[retimed]]
-registers = ["gen_clip[0].u_clip_unit.base_offset_p4", "gen_clip[0].u_clip_unit.base_slot[0]", "gen_clip[0].u_clip_unit.consume_edge[1]", "gen_clip[0].u_clip_unit.corner_place_slot[0]", "gen_clip[0].u_clip_unit.corner_place_slot[1]", "gen_clip[0].u_clip_unit.corner_slot[0]", "gen_clip[0].u_clip_unit.den_hold_slot[0]", "gen_clip[0].u_clip_unit.den_hold_slot[1]", "gen_clip[0].u_clip_unit.den_normal_slot[0]", "gen_clip[0].u_clip_unit.den_normal_slot[1]", "gen_clip[0].u_clip_unit.den_update_slot[0]", "gen_clip[0].u_clip_unit.den_update_slot[1]", "gen_clip[0].u_clip_unit.den_value_slot[0]", "gen_clip[0].u_clip_unit.den_value_slot[1]", "gen_clip[0].u_clip_unit.low_unit1", "gen_clip[0].u_clip_unit.role_crossing0[3]", "gen_clip[0].u_clip_unit.seed_slot[0]", "gen_clip[0].u_clip_unit.seed_slot[1]", "gen_clip[0].u_clip_unit.step[0]", "gen_clip[0].u_clip_unit.step[1]", "gen_clip[0].u_clip_unit.vertex_place_slot[0]", "gen_clip[0].u_clip_unit.vertex_place_slot[1]", "gen_clip[0].u_clip_unit.whole_odd"]
+registers = ["gen_clip[0].u_clip_unit.base_offset_p4", "gen_clip[0].u_clip_unit.base_slot[0]", "gen_clip[0].u_clip_unit.consume_edge[1]", "gen_clip[0].u_clip_unit.corner_place_slot[0]", "gen_clip[0].u_clip_unit.corner_place_slot[1]", "gen_clip[0].u_clip_unit.corner_tau_negative", "gen_clip[0].u_clip_unit.den_hold_slot[0]", "gen_clip[0].u_clip_unit.den_hold_slot[1]", "gen_clip[0].u_clip_unit.den_normal_slot[0]", "gen_clip[0].u_clip_unit.den_normal_slot[1]", "gen_clip[0].u_clip_unit.den_update_slot[0]", "gen_clip[0].u_clip_unit.den_update_slot[1]", "gen_clip[0].u_clip_unit.den_value_slot[0]", "gen_clip[0].u_clip_unit.den_value_slot[1]", "gen_clip[0].u_clip_unit.low_unit1", "gen_clip[0].u_clip_unit.role_crossing0[3]", "gen_clip[0].u_clip_unit.seed_slot[0]", "gen_clip[0].u_clip_unit.seed_slot[1]", "gen_clip[0].u_clip_unit.step[0]", "gen_clip[0].u_clip_unit.step[1]", "gen_clip[0].u_clip_unit.vertex_place_slot[0]", "gen_clip[0].u_clip_unit.vertex_place_slot[1]", "gen_clip[0].u_clip_unit.whole_odd"]
 reason = "the clipping unit's slot registers take the next step less a constant, so bits whose constants agree modulo 2, 4 or 8 have the same next state as each other or as the step counter's low bits, and synthesis keeps one register for each such set"
 
 [[retimed]]
