@@ -434,3 +434,23 @@ Runs
      - base 0 router markers
      - 122,187 instances with fill and taps
      - not reported
+   * - rtl-4
+     - 8e528ed (synthesised netlist), entries committed with the record
+     - rtl check after the restructured sums
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 54,201 after synthesis
+     - not applicable
+   * - place-6
+     - 8e528ed
+     - placement and repair
+     - -6.0
+     - -88.6
+     - +16.3 (SS)
+     - not routed
+     - not routed
+     - 54,201
+     - 7,686 (scan-inserted netlist)
