@@ -6,7 +6,7 @@ Quay-NMS sits behind the NPU's detection head, abutting it on the west, with the
 Outline and pins
 ----------------
 
-- The block is an L: a square of side ``W`` = 201.42 um less its northeast quarter, which belongs to the voxelizer. The RTL and this outline are frozen.
+- The block is an L: a square of side ``W`` = 200.88 um less its northeast quarter, which belongs to the voxelizer. The RTL and this outline are frozen.
 - West edge, M4: ``s_head_*``, ``clk_core``, ``rst_n``, beside the picker band just above the elbow.
 - South edge, M5: ``m_box_*``, ``clk_sys``, ``scan_en``, ``scan_in``, ``scan_out``, at the elbow end.
 - Notch west wall, M4: ``vox_sync_req``, ``vox_sync_ack``. Notch south wall, M5: ``vox_done_req``, ``vox_done_ack``.
@@ -16,7 +16,7 @@ Outline and pins
 Two outlines
 ------------
 
-The block comes in two outlines with the same frozen scan-inserted netlist, chain order and register names. ``quay_nms-base`` is the L above. ``quay_nms-strip`` gives the voxelizer a further strip, 10.8 um wide along the notch's full height, west of the notch, so the notch's west wall moves from x = 100.71 um to x = 89.91 um. The strip is treated as the notch: no rows, cells, wires, vias or straps of the block. The strip outline is built from the base's database after the tree (``make strip-final``), with new buffers, sizes and clock tree.
+The block comes in two outlines with the same frozen scan-inserted netlist, chain order and register names. ``quay_nms-base`` is the L above. ``quay_nms-strip`` gives the voxelizer a further strip, 10.8 um wide along the notch's full height, west of the notch, so the notch's west wall moves from x = 100.44 um to x = 89.64 um. The strip is treated as the notch: no rows, cells, wires, vias or straps of the block. The strip outline is built from the base's database after the tree (``make strip-final``), with new buffers, sizes and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -25,28 +25,28 @@ The block comes in two outlines with the same frozen scan-inserted netlist, chai
      - base
      - strip
    * - notch west wall
-     - x = 100.71 um
-     - x = 89.91 um
+     - x = 100.44 um
+     - x = 89.64 um
    * - ``vox_sync_req``, ``vox_sync_ack`` (M4, west wall)
-     - x = 100.71 um, y = 104.700 and 105.084 um
-     - x = 89.91 um, y = 104.700 and 105.084 um
+     - x = 100.44 um, y = 104.460 and 104.844 um
+     - x = 89.64 um, y = 104.460 and 104.844 um
    * - ``vox_done_req``, ``vox_done_ack`` (M5, south wall)
-     - y = 100.71 um, x = 104.700 and 105.084 um
-     - y = 100.71 um, x = 93.900 and 94.284 um
+     - y = 100.44 um, x = 104.460 and 104.844 um
+     - y = 100.44 um, x = 93.660 and 94.044 um
    * - west and south edge pins
      - as ``flow/pins.tcl``
      - unchanged in position, layer and shape
    * - scan-inserted netlist over the free L
-     - 50.3%
-     - 54.2%
+     - 50.4%
+     - 54.3% (computed, not yet measured by ``scripts/check_layout.tcl``)
    * - the same over the placement rows
-     - 60.9%
-     - 66.2%
+     - 61.1%
+     - not yet measured (66.2% on the 201.42 um outline)
    * - supply feed points
      - ``signoff/feed_points-base.toml``, 140 for VDD and 131 for VSS
-     - ``signoff/feed_points-strip.toml``, 135 for VDD and 127 for VSS
+     - ``signoff/feed_points-strip.toml``, 135 for VDD and 127 for VSS, written on the 201.42 um outline and not yet rebuilt
 
-Each ``vox_`` pin keeps its offset from the notch's inner corner, which moves west by the strip's width. The utilisation counts the tie cells, as ``scripts/check_floorplan.tcl`` and ``scripts/check_layout.tcl`` do. Over the rows alone (12,762 um2 at the base, 11,749 um2 with the strip) the netlist fills more than 60% before taps, the clock tree and repair buffers, which is why the region densities stand above the plan's 60% (``signoff/pending``; figures from doc/design_review.rst, O-9).
+Each ``vox_`` pin keeps its offset from the notch's inner corner, which moves west by the strip's width. The utilisation counts the tie cells, as ``scripts/check_floorplan.tcl`` and ``scripts/check_layout.tcl`` do. Over the rows alone (12,615.8 um2 at the base, 11,749 um2 with the strip on the 201.42 um outline) the netlist fills more than 60% before taps, the clock tree and repair buffers, which is why the region densities stand above the plan's 60% (``signoff/pending``; figures from doc/design_review.rst, O-9).
 
 Clocks and resets
 -----------------
@@ -75,7 +75,7 @@ Budgets
 Supply
 ------
 
-The block's supply pins are its vertical M7 straps (10.8 um pitch). M8 and M9 belong to the top, whose horizontal M8 straps feed the block where they cross the M7 pins. The block's own static drop is held to 3% per rail from those crossings down, with 2 mW counted for each active SRAM macro, so the top's drop adds to it. The top feeds the block from horizontal M8 straps in VDD and VSS pairs every 21.6 um, twice the pitch of the M7 pins. In block coordinates the VDD strap centres lie at y = 3.956 + 21.6 k um and the VSS centres at y = 6.356 + 21.6 k um (k = 0 to 9), both on the M8 track grid. On the 201.42 um outline the last VSS strap falls beyond the M7 pins' north ends, so VDD has 140 feed points and VSS 131. No point of a VDD pin is more than 10.8 um from a feed point along its strap, and no point of a VSS pin more than 21.2 um. ``scripts/feed_points.tcl`` writes these points into ``signoff/feed_points-base.toml``, which the sign-off configuration includes as the supplies' sources, and CI checks that they still lie on the pins. A static analysis of an earlier placed database at the typical corner, with default activity and 2 mW for each macro, gave 2.4% drop on VDD and 2.1% on VSS at this pitch, against 3.3% and 2.9% at 43.2 um. These are estimates. That analysis also showed the rail on the notch's south wall fed only from the west, so the row under the wall is now cut back to the notch's west wall, and the southeast arm's top rail lies below the wall where the M5 straps reach it.
+The block's supply pins are its vertical M7 straps (10.8 um pitch). M8 and M9 belong to the top, whose horizontal M8 straps feed the block where they cross the M7 pins. The block's own static drop is held to 3% per rail from those crossings down, with 2 mW counted for each active SRAM macro, so the top's drop adds to it. The top feeds the block from horizontal M8 straps in VDD and VSS pairs every 21.6 um, twice the pitch of the M7 pins. In block coordinates the VDD strap centres lie at y = 3.956 + 21.6 k um and the VSS centres at y = 6.356 + 21.6 k um (k = 0 to 9), both on the M8 track grid. On the 200.88 um outline, as on the 201.42 um one, the last VSS strap falls beyond the M7 pins' north ends, so VDD has 140 feed points and VSS 131. No point of a VDD pin is more than 10.8 um from a feed point along its strap, and no point of a VSS pin more than 20.7 um. ``scripts/feed_points.tcl`` writes these points into ``signoff/feed_points-base.toml``, which the sign-off configuration includes as the supplies' sources, and CI checks that they still lie on the pins. A static analysis of an earlier placed database at the typical corner, with default activity and 2 mW for each macro, gave 2.4% drop on VDD and 2.1% on VSS at this pitch, against 3.3% and 2.9% at 43.2 um. These are estimates. That analysis also showed the rail on the notch's south wall fed only from the west, so the row under the wall is now cut back to the notch's west wall, and the southeast arm's top rail lies below the wall where the M5 straps reach it.
 
 Views
 -----

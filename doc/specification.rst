@@ -191,7 +191,7 @@ Units and pipeline
      - frame-sync and frame-done handshakes, frame tag, done count
      -
 
-A clipping unit takes a pair in the cycle in which ``pair_start`` is high and gives ``pair_done`` for one cycle 36 cycles later, with ``pair_suppress`` and ``pair_inter``, so one unit decides one pair every 36 cycles. It forms the cross products first, then the four denominators' seeds and Newton steps, then the sixteen crossings at two a cycle, while the places of the corners and the plan of the pieces come from comparisons alone. Its two shared multipliers are 17 by 25 bits, each formed as registered 17 by 12 and 17 by 14 bit parts, and every select and load comes from a flip-flop decoded one step ahead. No stage adds more than 31 bits, and ``X``, ``M`` and ``acc`` are summed in halves with a registered carry. ``pair_busy`` is high in the cycles between, so a new pair may start in the ``pair_done`` cycle. ``pair_cancel`` in a cycle with ``pair_busy`` high ends the pair without ``pair_done``, and ``pair_busy`` is low from the next cycle.
+A clipping unit takes a pair in the cycle in which ``pair_start`` is high and gives ``pair_done`` for one cycle 36 cycles later, with ``pair_suppress`` and ``pair_inter``, so one unit decides one pair every 36 cycles. It forms the cross products first, then the four denominators' seeds and Newton steps, then the sixteen crossings at two a cycle, while the places of the corners and the plan of the pieces come from comparisons alone. Its two shared multipliers are 17 by 25 bits, each formed as registered 17 by 12 and 17 by 14 bit parts, and every select and load comes from a flip-flop decoded one step ahead. No stage adds more than 31 bits, every sum of three operands is a carry-save stage and one adder, and ``X``, ``M`` and ``acc`` are summed in halves with a registered carry. ``pair_busy`` is high in the cycles between, so a new pair may start in the ``pair_done`` cycle. ``pair_cancel`` in a cycle with ``pair_busy`` high ends the pair without ``pair_done``, and ``pair_busy`` is low from the next cycle.
 
 Wrappers: ``clock_gate`` (ICGx1, test enable on ``scan_en``), ``bit_synchronizer`` (two flip-flops), ``reset_synchronizer`` (two flip-flops), and one wrapper per macro type (``sram_256x32``, ``sram_256x64``, ``sram_256x128``, ``regfile_64x64``) around ``fakeram7_256x32``, ``fakeram_256x64``, ``fakeram_256x128`` and ``fakeregfile_64x64``. The simulation models of the four macros are in ``rtl/models/``; the fakeregfile's shipped model has other ports than its LEF and Liberty.
 
@@ -319,19 +319,21 @@ The RTL is frozen at the state of the runs place-4 and cts-2 to cts-4. From here
    * - ``CLIP_UNITS``
      - 1
    * - Cells after synthesis
-     - 55,213 (114 clock gates), 56,185 before the clipping unit change below
+     - 54,201 (114 clock gates), 55,213 before the sums were restructured, 56,185 before the clipping unit change
    * - Scan-inserted standard-cell area
-     - 7,756.8 um2 (50.2% of the free L), 7,945.9 um2 before the clipping unit change
+     - 7,686.4 um2 (50.3% of the free L), 7,756.8 um2 before the sums were restructured, 7,945.9 um2 before the clipping unit change
    * - Die outline ``W`` by ``H``
-     - 201.42 um by 201.42 um, with the northeast quarter (100.71 um by 100.71 um) notched out, 202.5 um before the clipping unit change
+     - 200.88 um by 200.88 um, with the northeast quarter (100.44 um by 100.44 um) notched out, 201.42 um before the sums were restructured, 202.5 um before the clipping unit change
    * - Die area of the L
-     - 30,427.5 um2 (40,570.0 um2 for the bounding square)
+     - 30,264.6 um2 (40,352.8 um2 for the bounding square)
    * - Macro area
      - 14,981.1 um2 (23 macros)
 
-Two changes were made after the freeze. In run signoff-1 the worst setup path (-80.9 ps at SS) ran from ``u_candidate_sorter.read_valid``, which selected the index of the 256-bit bitmap lookup, through a 57-load net to ``evict_was_set`` (runs/loss-1.rst). The sorter now looks up both scores in parallel and ``read_valid`` picks only the result. The bench gives the same figures (24,459 cycles), and the outline stayed as frozen, since ``W`` still rounded to 202.5 um.
+Three changes were made after the freeze. In run signoff-1 the worst setup path (-80.9 ps at SS) ran from ``u_candidate_sorter.read_valid``, which selected the index of the 256-bit bitmap lookup, through a 57-load net to ``evict_was_set`` (runs/loss-1.rst). The sorter now looks up both scores in parallel and ``read_valid`` picks only the result. The bench gives the same figures (24,459 cycles), and the outline stayed as frozen, since ``W`` still rounded to 202.5 um.
 
 The second change is the clipping unit's arithmetic. Its earlier mechanism clipped both boxes' edges and integrated the kept box's edges about the candidate's center, so the rounding of each crossing was weighted by the distance between the centers. Two long thin boxes crossing near their ends (``far_crossing`` in doc/verification.rst) got an IoU of 2.47% where the true one is 0.05%, and pairs that do not intersect could get ``I > 0``. The unit now works in the kept box's frame as described under "Intersection area", in 36 cycles a pair. Its netlist is smaller, so ``flow/size_die.tcl`` gives a smaller outline with the same rules.
+
+The third change restructures the worst paths of run signoff-10. After its global route's repair they lay in the clipping unit's corner places (``u_vertex_b.value``, -24.5 ps at placement RC), in the sum of its multipliers' parts (``u_unit1.high_product``, -14.6 ps) and in the sorter's walk bitmap (``pick_word``, -19.7 ps). Every sum of three operands in the clipping unit is now one carry-save stage and one adder, where Yosys had mapped part of each as a ripple chain, and the signs of σ and τ for the corner places come from flip-flops decoded a step ahead, so no decode stands in front of those sums. The bitmap selects its pick word with a one-hot form of the group that its encoder picks, in place of the encoded group number that fanned out over all 256 bits. No value and no cycle changes. The 4,050 unit pairs match the model bit for bit in 36 cycles a pair, and the bench gives the same figures (30,039 cycles for the workload). At placement (run place-6) the repair took 27.6 minutes on four threads and left -6.0 ps, against -4.6 ps in place-5, with ``u_vertex_a.value`` still the worst endpoint, because synthesis maps its final adder partly as a chain. Whether the routed paths are shorter is not yet shown. The scan-inserted area fell by 70.4 um2, which leaves 53.5% of the strip outline at ``W`` = 201.42 um, so ``flow/size_die.tcl`` steps ``W`` down once, to 200.88 um (50.3% at the base, 54.1% with the strip).
 
 Memories
 --------
@@ -403,38 +405,38 @@ The limit is 35,000 cycles with two units, and its exact-pair share of 18,432 cy
 Floorplan
 ---------
 
-The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``, given to the voxelizer. The notch has a hard placement blockage, no rows and a routing blockage on every layer. ``flow/size_die.tcl`` sets ``W`` from the synthesised netlist, counting every flip-flop but the four reset synchroniser stages as the SDFHx1 that replaces it. ``W`` is the side at which the scan-inserted standard-cell area fills 50% of the L less the macros, rounded to 0.54 um so that the notch corner falls on a row boundary and on the site grid. The strip below is 10.8 um wide whatever ``W`` is, so where the rounded side leaves the netlist under 54% of the strip outline's free area, the script steps ``W`` down the grid until it reaches 54%, and stops with an error if the base is then more than one point over its 50%. With the committed netlist the rounded side already gives 54.0%, and no step is taken. The die's bounding square may not exceed 41,006.25 um2 (``signoff/quay_nms.limits.toml``), so ``W`` is at most 202.5 um. The script leaves out the 461 tie cells (20.2 um2) that the floorplan step adds. The layout checks count them, and read 50.3% at the base (``scripts/check_floorplan.tcl``) and 54.2% with the strip (``scripts/check_layout.tcl``).
+The die is a square of side ``W`` with its northeast quarter, ``W/2`` by ``W/2``, given to the voxelizer. The notch has a hard placement blockage, no rows and a routing blockage on every layer. ``flow/size_die.tcl`` sets ``W`` from the synthesised netlist, counting every flip-flop but the four reset synchroniser stages as the SDFHx1 that replaces it. ``W`` is the side at which the scan-inserted standard-cell area fills 50% of the L less the macros, rounded to 0.54 um so that the notch corner falls on a row boundary and on the site grid. The strip below is 10.8 um wide whatever ``W`` is, so where the rounded side leaves the netlist under 54% of the strip outline's free area, the script steps ``W`` down the grid until it reaches 54%, and stops with an error if the base is then more than one point over its 50%. With the committed netlist the rounded side, 201.42 um, gives 53.5% with the strip, so the script steps once, to 200.88 um. The die's bounding square may not exceed 41,006.25 um2 (``signoff/quay_nms.limits.toml``), so ``W`` is at most 202.5 um. The script leaves out the 461 tie cells (20.2 um2) that the floorplan step adds. The layout checks count them. ``scripts/check_floorplan.tcl`` reads 50.4% at the base, and with the strip the same count gives 54.3%, which ``scripts/check_layout.tcl`` has not yet measured on this outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value (run place-5)
+     - Value (run place-6)
    * - scan-inserted standard-cell area
-     - 7,756.8 um2, 10,216 scan flip-flops
+     - 7,686.4 um2, 10,217 scan flip-flops
    * - macros
      - 14,981.1 um2
    * - ``W``
-     - 201.42 um
+     - 200.88 um
    * - L area
-     - 30,427.5 um2
+     - 30,264.6 um2
    * - free area (L less macros)
-     - 15,446.4 um2
+     - 15,283.5 um2
    * - bounding square
-     - 40,570.0 um2
+     - 40,352.8 um2
    * - utilisation
-     - 50.2% (50.3% with the tie cells)
+     - 50.3% (50.4% with the tie cells)
    * - strip, by ``W/2``
-     - 10.80 um by 100.71 um, 1,087.7 um2 (54.0% with the same netlist, 54.2% with the tie cells)
+     - 10.80 um by 100.44 um, 1,084.8 um2 (54.1% with the same netlist, 54.3% with the tie cells)
 
-For the next stepping the voxelizer also takes a strip west of the notch, along its full height. The strip gets the notch's treatment: no rows, a hard placement blockage, a routing blockage on every layer and no straps. The rows whose top reaches the notch's south wall end at the strip's west wall. The strip is 10.8 um wide (``flow/strip_width.tcl``). That width is at least ``W/20``, brings the frozen scan-inserted netlist (7,756.8 um2, run place-5) to 54% of the new L less the macros, and lies on the site and strap grids. We derive it as follows:
+For the next stepping the voxelizer also takes a strip west of the notch, along its full height. The strip gets the notch's treatment: no rows, a hard placement blockage, a routing blockage on every layer and no straps. The rows whose top reaches the notch's south wall end at the strip's west wall. The strip is 10.8 um wide (``flow/strip_width.tcl``). That width is at least ``W/20``, brings the frozen scan-inserted netlist (7,686.4 um2, run place-6) to 54% of the new L less the macros, and lies on the site and strap grids. We derive it as follows:
 
-* ``W/20`` is 10.071 um.
-* At 54% the netlist needs 7,756.8 / 0.54 = 14,364.4 um2 of free area. The strip then takes 1,082.0 um2 of the 15,446.4 um2, which is 10.74 um over the notch's height of 100.71 um.
-* The heatmap row buffers of slot 2 end 1 um west of ``W/2 - W/20``, at x = 89.639 um, and the macros keep their base places, so the strip can be at most 11.071 um wide.
-* The only multiple of the M5 strap pitch (2.7 um) between 10.74 um and 11.071 um is 10.8 um. It is also one M7 pitch, two M6 pitches, 200 sites and 225 tracks of the M4 and M5 pins, so the moved wall meets the grid exactly as the notch wall does, and the ``vox_`` pins stay on their tracks.
+* ``W/20`` is 10.044 um.
+* At 54% the netlist needs 7,686.4 / 0.54 = 14,234.1 um2 of free area. The strip then takes 1,049.4 um2 of the 15,283.5 um2, which is 10.45 um over the notch's height of 100.44 um.
+* The heatmap row buffers of slot 2 end 1 um west of ``W/2 - W/20``, at x = 89.396 um, and the macros keep their base places, so the strip can be at most 11.044 um wide.
+* The only multiple of the M5 strap pitch (2.7 um) between 10.45 um and 11.044 um is 10.8 um. It is also one M7 pitch, two M6 pitches, 200 sites and 225 tracks of the M4 and M5 pins, so the moved wall meets the grid exactly as the notch wall does, and the ``vox_`` pins stay on their tracks.
 
-The strip is therefore 10.8 um wide, with its west wall at x = 89.91 um. The free area becomes 14,358.7 um2 and the utilisation of the frozen netlist 54.0% (54.2% with the tie cells). The four ``vox_`` pins move west with the walls by the same 10.8 um, so each keeps its offset from the inner corner, and every other pin keeps its base place.
+The strip is therefore 10.8 um wide, with its west wall at x = 89.64 um. The free area becomes 14,198.7 um2 and the utilisation of the frozen netlist 54.1% (54.3% with the tie cells). The four ``vox_`` pins move west with the walls by the same 10.8 um, so each keeps its offset from the inner corner, and every other pin keeps its base place.
 
 The macros stand R0 or MY only, because every fakeram has its signal pins on its left edge on M4. They stand in mirrored pairs facing a shared channel, at the arms' outer ends, so the logic keeps contiguous bands next to the elbow.
 

@@ -106,7 +106,7 @@ cp "$results/1_synth.odb" "$work/inputs/synth.odb" || exit 1
 for fault in netlist_cut_fifth netlist_grown; do
     make_bad $fault "$work/inputs/synth.odb"
 done
-expect_pass size_die_synth "^Side 201.42 um" SYNTH_ODB=$work/inputs/synth.odb DIE_MK=$work/inputs/die.mk \
+expect_pass size_die_synth "^Side 200.88 um" SYNTH_ODB=$work/inputs/synth.odb DIE_MK=$work/inputs/die.mk \
     $openroad_run flow/size_die.tcl
 expect_fail size_die_cut_fifth "no side on the grid suits the netlist .*row buffers would enter it" \
     SYNTH_ODB=$work/inputs/netlist_cut_fifth.odb DIE_MK=$work/inputs/die_cut_fifth.mk $openroad_run flow/size_die.tcl

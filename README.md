@@ -8,7 +8,7 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 
 ## Status
 
-The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bcc7, doc/specification.rst, "Intersection area" and "RTL freeze"). Its earlier intersection was off by up to 3.9% of the larger box's area for long thin boxes crossing away from their centers, far beyond the 0.4% that the specification then stated, and gave `I > 0` for some pairs that do not intersect, so candidates that barely touched a kept box could be suppressed. The unit now works in the kept box's frame, with every decision exact and `|I - true area| <= areaB / 7,000 + 1`. The smaller netlist gives a smaller outline (W = 201.42 um), so both outlines must be laid out again.
+The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bcc7, doc/specification.rst, "Intersection area" and "RTL freeze"). Its earlier intersection was off by up to 3.9% of the larger box's area for long thin boxes crossing away from their centers, far beyond the 0.4% that the specification then stated, and gave `I > 0` for some pairs that do not intersect, so candidates that barely touched a kept box could be suppressed. The unit now works in the kept box's frame, with every decision exact and `|I - true area| <= areaB / 7,000 + 1`. The smaller netlist gives a smaller outline (W = 201.42 um, and 200.88 um after the third change under "RTL freeze" below), so both outlines must be laid out again.
 
 - **The current RTL is not signed off.** Its function checks pass (`make function` at 6e4bcc7: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst; the second draw catches all 50). `make signoff` on a clean checkout with the build inputs of commit b4286fb (run signoff-10, `runs/signoff-10.rst`) routed the base with no router marker, but at -46.2 ps setup and -6.5 ps hold at SS before its ECO, after a clock tree that needed 5,523 hold buffers (3,139 in run cts-6) and a global route that its repair left at -32.9 ps. The strip's global route did not converge (overflow 705 to 1,319) in the elbow's channel between the suppressor's bounds macros and the sorter's list macros, and was stopped, so the strip was not routed. The base's ECO and sign-off were still running when this was written. With every register that synthesis merges or moves listed bit by bit under `[[retimed]]`, the rtl check passes on the placed database (`runs/rtl-3.rst`).
 - **Version 1.0**, tag `v1.0`, stays the last release, of the earlier RTL: `make signoff` on a clean checkout of commit 4ef3488 (release run release-1, `runs/release-1.rst`) signed off the base (signoff-8, SIGNOFF PASS, 28 checks) and left the strip open on the `[frozen]` pin-order item, which sign-off misreads on the L-shaped outline (a `tool:` row in `signoff/pending`). Release run release-2 repeated the base's figures at commit 14a92fc. The layout columns of the table below are from those runs and describe that earlier design.
@@ -32,15 +32,15 @@ The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bc
 
 ## RTL freeze
 
-The RTL is frozen from commit 129bafa. Two changes were made since, each with its reason (doc/specification.rst, "RTL freeze"): the sorter's bitmap lookups run in parallel (commit 2ab10e7, from run signoff-1), and the clipping unit takes the intersection in the kept box's frame (commit 6e4bcc7, from the failing case `far_crossing`). The figures now: `CLIP_UNITS = 1`, 55,213 cells after synthesis, an outline of W = H = 201.42 um with the northeast quarter notched out, a die area of 30,427.5 um2 for the L (40,570.0 um2 for the bounding square), 14,981.1 um2 of macros, and 7,756.8 um2 of scan-inserted standard cells (50.2% of the free L).
+The RTL is frozen from commit 129bafa. Three changes were made since, each with its reason (doc/specification.rst, "RTL freeze"): the sorter's bitmap lookups run in parallel (commit 2ab10e7, from run signoff-1), the clipping unit takes the intersection in the kept box's frame (commit 6e4bcc7, from the failing case `far_crossing`), and the clipping unit's three-operand sums and the sorter's pick word are restructured for the worst paths of run signoff-10, with every value and cycle unchanged (commits fff074c to 8e528ed). The figures now: `CLIP_UNITS = 1`, 54,201 cells after synthesis, an outline of W = H = 200.88 um with the northeast quarter notched out, a die area of 30,264.6 um2 for the L (40,352.8 um2 for the bounding square), 14,981.1 um2 of macros, and 7,686.4 um2 of scan-inserted standard cells (50.3% of the free L). The smaller netlist moved the outline one grid step down (run place-6), so the strip outline, its feed points and the integration notes' strip figures still have to be rebuilt on it.
 
 ## Open items and weaknesses
 
 Open items stand in `signoff/pending`. Known weaknesses:
 
 - The current RTL has no layout yet (above). In release 1.0 the strip was not formally signed off while sign-off misreads its pin order.
-- The outline's sizing rule has had its design review (doc/design_review.rst, O-1 to O-9). Still open: the macros are placed against `W/2 - W/20`, which clears the 10.8 um strip by 0.271 um (O-3, guarded by `scripts/check_floorplan.tcl` and by `flow/size_die.tcl`'s stop), and the rule leaves out the tie cells that the checks count (O-5). The mends of O-1, O-2, O-4 and O-8 (commit 16dabdf) came after run signoff-10 had taken its build inputs, so that run's flow is the one before them.
-- The clipping unit's multiplier parts (17 by 14 and 17 by 12 bits) and three-operand sums held the worst paths before each repair (runs place-5 and cts-6), and the placement repair took 39 minutes.
+- The outline's sizing rule has had its design review (doc/design_review.rst, O-1 to O-9). Still open: the macros are placed against `W/2 - W/20`, which clears the 10.8 um strip by 0.244 um (0.271 um on the 201.42 um outline) (O-3, guarded by `scripts/check_floorplan.tcl` and by `flow/size_die.tcl`'s stop), and the rule leaves out the tie cells that the checks count (O-5). The mends of O-1, O-2, O-4 and O-8 (commit 16dabdf) came after run signoff-10 had taken its build inputs, so that run's flow is the one before them.
+- The clipping unit's multiplier parts (17 by 14 and 17 by 12 bits) and three-operand sums held the worst paths before each repair (runs place-5 and cts-6), and the placement repair took 39 minutes. With the sums in carry-save form (run place-6) the repair took 27.6 minutes on four threads and left -6.0 ps at placement (-4.6 ps in place-5), with a corner place still the worst endpoint, since synthesis maps its final adder partly as a chain. The new RTL has no clock tree or route yet.
 - The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). An earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet; if it comes, the stage fails and its log names the pin.
 - The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only. It reads the newest router report by date, which a reused build folder can make the wrong one (`runs/strip-8.rst`, review R-5).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
