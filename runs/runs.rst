@@ -438,9 +438,24 @@ Runs
      - 95e8776
      - bench workload run on a frame in which no pair is cancelled
      - not applicable
+   * - rtl-4
+     - 8e528ed (synthesised netlist), entries committed with the record
+     - rtl check after the restructured sums
      - not applicable
      - not applicable
      - not applicable
      - not applicable
      - not applicable
      - not applicable
+     - 54,201 after synthesis
+     - not applicable
+   * - place-6
+     - 8e528ed
+     - placement and repair
+     - -6.0
+     - -88.6
+     - +16.3 (SS)
+     - not routed
+     - not routed
+     - 54,201
+     - 7,686 (scan-inserted netlist)
