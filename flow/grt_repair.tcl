@@ -23,7 +23,13 @@ repair_design -verbose
 repair_timing -setup -hold -setup_margin $grt_margin -hold_margin $grt_margin -max_buffer_percent 5 -verbose
 detailed_placement
 check_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
+
+# Routing only the repaired nets can leave overflow that the first route had removed: run cts-9 met timing here
+# and stopped with GRT-0116. Every net is routed again with the stage's congestion iterations, which takes under
+# a minute, and the stage still stops if overflow remains.
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair.rpt \
+    -congestion_report_iter_step 5 -verbose
 global_connect
 
 estimate_parasitics -global_routing
