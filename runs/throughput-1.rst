@@ -56,3 +56,5 @@ Result
      - 0
 
 Both runs ended with ``BENCH PASS``. The model's own workload scene gives 30,039 and 20,991 cycles on the same RTL.
+
+The same scene on the RTL of commit 0e0e34d, with the clipping unit's carry-save sums and the sorter's one-hot pick word, again gave 36,283 cycles with no input stall, and the model's workload scene again 30,039.
