@@ -49,19 +49,21 @@ Results
    * - WNS after the global route's repair (ps, global-route RC)
      - -32.85
      - -45.49
-     - see below
+     - +1.93
      - -52.85
    * - worst hold after that repair (ps)
      - -1.15
      - +4.18
-     - see below
+     - -4.23
      - +3.65
    * - cells after global route
      - 68,162
      - 65,460
-     - see below
+     - 67,140
      - 61,771
 
 The strip's global route now converges, where signoff-10's went from 705 to 1,319 overflow in the elbow's channel. With half the hold buffers, its resources are 28.14% used. Its worst paths after the repair are the east row buffer's address (``u_regr_s2_h0`` ``addr_in[6]``, -52.8 ps) and the clipping unit's multiplier parts (``high_product``, -45.6 ps), which the carry-save sum of commit fff074c shortens.
+
+The first try of cts-9 met timing at the global route's repair (+5.1 ps setup, +5.0 ps hold at its 5 ps margin) and then stopped with GRT-0116, because routing only the repaired nets again left overflow that the first route had needed three extra iterations to remove. The repair hook now routes every net again after the repair (commit c8dcdf9, ``flow/grt_repair.tcl``), and the figures above are from that second try on the same tree database: no overflow, and the reroute moved setup to +1.93 ps and hold to -4.23 ps.
 
 Not run: the tree and global route of both changes together on the base (the next ``make signoff`` runs them), detailed routing, and every check after it.

@@ -459,3 +459,43 @@ Runs
      - not routed
      - 54,201
      - 7,686 (scan-inserted netlist)
+   * - cts-7
+     - d268440 (build inputs)
+     - clock tree and global route with repair, twelve threads
+     - -32.85 (SS, global-route RC)
+     - -357.0
+     - -1.15
+     - 0
+     - not routed
+     - 68,162
+     - not reported
+   * - cts-8
+     - d268440 with 0734def's scan hold repair
+     - clock tree and global route with repair
+     - -45.49 (SS, global-route RC)
+     - -295.9
+     - +4.18
+     - 0
+     - not routed
+     - 65,460
+     - not reported
+   * - cts-9
+     - d268440, tree from the repaired placement, c8dcdf9's reroute
+     - clock tree and global route with repair
+     - +1.93 (SS, global-route RC)
+     - 0
+     - -4.23
+     - 0
+     - not routed
+     - 67,140
+     - not reported
+   * - strip-9
+     - d268440 with 0734def, on cts-8's tree
+     - strip placement, tree and global route with repair
+     - -52.85 (SS, global-route RC)
+     - -562.3
+     - +3.65
+     - 0
+     - not routed
+     - 61,771
+     - not reported
