@@ -38,13 +38,13 @@ The block comes in two outlines with the same frozen scan-inserted netlist, chai
      - unchanged in position, layer and shape
    * - scan-inserted netlist over the free L
      - 50.4%
-     - 54.3% (computed, not yet measured by ``scripts/check_layout.tcl``)
+     - 54.3% (``scripts/check_layout.tcl`` on the strip's floorplan of run signoff-11)
    * - the same over the placement rows
      - 61.1%
      - not yet measured (66.2% on the 201.42 um outline)
    * - supply feed points
      - ``signoff/feed_points-base.toml``, 140 for VDD and 131 for VSS
-     - ``signoff/feed_points-strip.toml``, 135 for VDD and 127 for VSS, written on the 201.42 um outline and not yet rebuilt
+     - ``signoff/feed_points-strip.toml``, 135 for VDD and 127 for VSS; written again on the strip's floorplan of run signoff-11, with the same points
 
 Each ``vox_`` pin keeps its offset from the notch's inner corner, which moves west by the strip's width. The utilisation counts the tie cells, as ``scripts/check_floorplan.tcl`` and ``scripts/check_layout.tcl`` do. Over the rows alone (12,615.8 um2 at the base, 11,749 um2 with the strip on the 201.42 um outline) the netlist fills more than 60% before taps, the clock tree and repair buffers, which is why the region densities stand above the plan's 60% (``signoff/pending``; figures from doc/design_review.rst, O-9).
 
