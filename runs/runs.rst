@@ -499,3 +499,13 @@ Runs
      - not routed
      - 61,771
      - not reported
+   * - signoff-11
+     - 8ace4a1
+     - base and strip global route with repair; base detailed route
+     - base -8.82, strip -2.36 (SS, global-route RC)
+     - base -58.5, strip -7.5
+     - base +4.15, strip -8.93
+     - 0 and 0
+     - not finished
+     - base 63,388, strip 61,417
+     - not reported

@@ -1,0 +1,86 @@
+Sign-off run 11: ``make signoff`` with the restructured sums and the tree-step fixes
+===================================================================================
+
+Commit 8ace4a1 was cloned into an empty folder, its ``build/`` made a link to an empty folder, and ``make signoff`` started at 00:31:40 UTC. Its build inputs hold the clipping unit's carry-save sums and the sorter's one-hot pick word (run place-6), the tree step from the repaired placement with the scan inputs repaired for hold to 5 ps (runs cts-7 to cts-9), and the full route after the global route's repair (commit c8dcdf9).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Start (UTC)
+     - End (UTC)
+     - Minutes
+     - Result
+   * - base_global_route
+     - 8
+     - 00:31:40
+     - 01:29:04
+     - 57
+     - done (107 minutes in signoff-10)
+   * - base_final (detailed route, fill, report, GDS)
+     - 8
+     - 01:29:04
+     - running when this was written
+     -
+     -
+   * - strip_tree, beside base_final
+     - 6
+     - 01:29:04
+     - 01:44:29
+     - 15
+     - done
+   * - strip_global_route, beside base_final
+     - 3
+     - 01:44:29
+     - 02:07:43
+     - 23
+     - done, no overflow
+
+What the tools said
+-------------------
+
+::
+
+   base placement repair   -180.2 ps on 270 endpoints -> +0.015 ps, 2,341 resizes, 128 buffers, 21 clones; 108 hold buffers
+   base tree repair        +2.50 ps setup, +5.03 ps hold; 105 hold buffers, then 468 on scan inputs (5,523 in signoff-10)
+   base global route       0 overflow, 27.0% of the resources
+   base route repair       -40.05 ps setup and -26.45 ps hold before, -8.82 ps and +4.15 ps after the repair and the
+                           full route, TNS -58.5 ps (global-route RC, 5 ps margins); 61 hold buffers; 63,388 cells
+   strip placement repair  93 hold buffers
+   strip tree repair       +17.07 ps setup, +5.01 ps hold; 2 hold buffers, then 168 on scan inputs (6,010 in signoff-10)
+   strip global route      0 overflow after 10 extra iterations, 29.4% of the resources
+   strip route repair      -125.94 ps setup and -14.02 ps hold before, -2.36 ps and -8.93 ps after, TNS -7.5 ps;
+                           61,417 cells
+
+The base's worst endpoints after its global route are in the clipping unit (``m_high``, ``u_vertex_a.value``, ``high_product``, ``x_high``, from -8.8 to -0.4 ps at SS with global-route RC), with ``u_head_input.next_row[7]`` at -4.2 ps and the sorter's ``queue_above`` at -1.3 ps. The strip's are the sorter's fill bitmap (``group_any``, -2.4 ps), a list macro's write data (-2.0 ps) and the clipping unit's ``lane_base`` (-1.6 ps).
+
+Region densities after global route (``make density-report``, cell area over the free area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - northwest
+     - elbow
+     - southeast
+   * - base
+     - 70.8%
+     - 74.2%
+     - 65.9%
+   * - strip
+     - 67.6%
+     - 78.5%
+     - 75.0%
+
+The strip's floorplan measures 54.3% of the free L (``scripts/check_layout.tcl``), and the committed strip feed points were written again on it unchanged.
+
+.. image:: signoff-11-strip.png
+   :width: 480
+
+The strip outline after its global route.
+
+Not done by the time of this record: the base's detailed route (running), both ECO stages, the strip's route, both sign-offs, the own checks, the views and the pin-order comparison.

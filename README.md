@@ -10,25 +10,25 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 
 The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bcc7, doc/specification.rst, "Intersection area" and "RTL freeze"). Its earlier intersection was off by up to 3.9% of the larger box's area for long thin boxes crossing away from their centers, far beyond the 0.4% that the specification then stated, and gave `I > 0` for some pairs that do not intersect, so candidates that barely touched a kept box could be suppressed. The unit now works in the kept box's frame, with every decision exact and `|I - true area| <= areaB / 7,000 + 1`. The smaller netlist gives a smaller outline (W = 201.42 um, and 200.88 um after the third change under "RTL freeze" below), so both outlines must be laid out again.
 
-- **The current RTL is not signed off.** Its function checks pass (`make function` at 6e4bcc7: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst; the second draw catches all 50). `make signoff` on a clean checkout with the build inputs of commit b4286fb (run signoff-10, `runs/signoff-10.rst`) routed the base with no router marker, but at -46.2 ps setup and -6.5 ps hold at SS before its ECO, after a clock tree that needed 5,523 hold buffers (3,139 in run cts-6) and a global route that its repair left at -32.9 ps. The strip's global route did not converge (overflow 705 to 1,319) in the elbow's channel between the suppressor's bounds macros and the sorter's list macros, and was stopped, so the strip was not routed. The base's ECO and sign-off were still running when this was written. With every register that synthesis merges or moves listed bit by bit under `[[retimed]]`, the rtl check passes on the placed database (`runs/rtl-3.rst`).
+- **The current RTL is not signed off.** Its function checks pass (`make function` in the CI run of commit b281782: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst; the second draw caught all 50 on the RTL before the third change). Run signoff-10 (`runs/signoff-10.rst`) found the base at -46.2 ps before its ECO and the strip's global route not converging. Runs cts-7 to cts-9 and strip-9 (`runs/cts-7.rst`) traced both to the tree step, which started from the unrepaired placement and gave a hold buffer to 3,700 scan steps at the flow's 15 ps margin. With both fixed, and the clipping unit's sums in carry-save form (run place-6), `make signoff` on a clean checkout of commit 8ace4a1 (run signoff-11, `runs/signoff-11.rst`) reached both global routes with no overflow, the base at -8.8 ps and the strip at -2.4 ps setup (global-route RC), with 573 and 170 hold buffers from the tree where signoff-10 had 5,523 and 6,010. The base's detailed route was running when this was written. The ECO stages, both sign-offs, the own checks and the views of the current RTL have not run yet, and `make signoff-resume` continues the run in its build folder.
 - **Version 1.0**, tag `v1.0`, stays the last release, of the earlier RTL: `make signoff` on a clean checkout of commit 4ef3488 (release run release-1, `runs/release-1.rst`) signed off the base (signoff-8, SIGNOFF PASS, 28 checks) and left the strip open on the `[frozen]` pin-order item, which sign-off misreads on the L-shaped outline (a `tool:` row in `signoff/pending`). Release run release-2 repeated the base's figures at commit 14a92fc. The layout columns of the table below are from those runs and describe that earlier design.
 
-| Target (specification) | current RTL (6e4bcc7) | v1.0 base | v1.0 strip | Source |
+| Target (specification) | current RTL (8ace4a1, run signoff-11) | v1.0 base | v1.0 strip | Source |
 |---|---|---|---|---|
-| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | base routed at -46.2 ps at SS before its ECO (signoff-10); strip not routed | met: +3.8 ps at SS, extracted | met: +7.2 ps at SS | signoff-8 (release-1) and signoff-9 (release-2), signoff-strip-3 |
-| hold at SS and FF, 10 ps uncertainty | base -6.5 ps before its ECO (signoff-10) | met: +5.8 ps at FF, +29.4 ps at SS | met: +6.9 ps at FF, +4.6 ps at SS | signoff-8, signoff-strip-3 |
+| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | base -8.8 ps and strip -2.4 ps at SS after global route (global-route RC); not routed or extracted yet | met: +3.8 ps at SS, extracted | met: +7.2 ps at SS | signoff-8 (release-1) and signoff-9 (release-2), signoff-strip-3 |
+| hold at SS and FF, 10 ps uncertainty | base +4.2 ps and strip -8.9 ps after global route (flow corners); not signed off yet | met: +5.8 ps at FF, +29.4 ps at SS | met: +6.9 ps at FF, +4.6 ps at SS | signoff-8, signoff-strip-3 |
 | shift mode, setup and hold | not signed off yet | met: setup +413.6 ps at SS, hold +5.8 ps at FF | met: setup +400.1 ps at SS, hold +4.6 ps at SS | signoff-8, signoff-strip-3 |
 | clock skew and port registers within 5% of the mean arrival | not signed off yet | passes (port registers within 31.6 ps against 45.5 ps at SS) | passes (port registers within 40.9 ps at SS) | signoff-8, signoff-strip-3 |
 | clock pin slew at most 60 ps at typical | not signed off yet | passes (55.5 ps worst) | passes (45.8 ps worst) | signoff-8, signoff-strip-3 |
 | slew, capacitance | not signed off yet | passes (worst 291.5 ps at SS against 320 ps) | passes (worst 313.9 ps at FF, 307.7 ps at SS) | signoff-8, signoff-strip-3 |
-| routing, LVS, DRC | base 0 router markers (signoff-10); strip's global route overflowed | 0 router markers, LVS and DRC pass | 0 router markers, LVS and DRC pass | signoff-8, signoff-strip-3 |
-| utilisation 50% at base, 54% after the strip | 50.3% and 54.2% with the tie cells (50.2% and 54.0% in `flow/size_die.tcl`'s count) | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
-| region density at most 60% (plan, DR-6) | not signed off yet | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1; strip-8 for the strip) |
+| routing, LVS, DRC | both global routes without overflow; detailed route not finished | 0 router markers, LVS and DRC pass | 0 router markers, LVS and DRC pass | signoff-8, signoff-strip-3 |
+| utilisation 50% at base, 54% after the strip | 50.3% and 54.3% with the tie cells (`scripts/check_layout.tcl` on signoff-11's strip floorplan) | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
+| region density at most 60% (plan, DR-6) | after global route base 70.8/74.2/65.9%, strip 67.6/78.5/75.0%; **open** | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1; strip-8 for the strip) |
 | static IR drop 3% per rail, fed at the top's M8 crossings | not signed off yet | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-8, signoff-strip-3 |
 | strip free of cells, wires and vias; kept pins unchanged | not signed off yet | not applicable | passes: no cell, wire or via in the keep-out; 284 kept pins equal the base's; sign-off's pin-order item **open** (`tool:`) | `scripts/check_layout.tcl`, `make check-pin-order`, signoff-strip-3 |
-| workload decided within 35,000 cycles with two clipping units and 53,432 with one, no input stall | 36,283 cycles on a frame in which no pair is cancelled (throughput-1), 30,039 on the model's scene; 0 stall cycles | 24,459 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | bench (`make function` at 6e4bcc7, `runs/throughput-1.rst`; signoff-8, signoff-strip-3) |
-| about 48,000 cells (72,000 allowed) | 55,213 after synthesis with `CLIP_UNITS = 1` | 56,185 | same netlist | synthesis (place-5; pass 5) |
-| bench, coverage, mutants, rtl, equiv, gatesim | bench, coverage and mutants pass; rtl, equiv and gatesim need the layout | all pass | all pass | `make function` at 6e4bcc7; signoff-8, signoff-strip-3 |
+| workload decided within 35,000 cycles with two clipping units and 53,432 with one, no input stall | 36,283 cycles on a frame in which no pair is cancelled (throughput-1), 30,039 on the model's scene; 0 stall cycles | 24,459 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | bench (`make function` in the CI run of b281782, `runs/throughput-1.rst`; signoff-8, signoff-strip-3) |
+| about 48,000 cells (72,000 allowed) | 54,201 after synthesis with `CLIP_UNITS = 1` | 56,185 | same netlist | synthesis (place-5; pass 5) |
+| bench, coverage, mutants, rtl, equiv, gatesim | bench, coverage and mutants pass; rtl passes on the synthesised netlist (rtl-4); rtl, equiv and gatesim of the layout not run yet | all pass | all pass | `make function` at 6e4bcc7; signoff-8, signoff-strip-3 |
 
 ## RTL freeze
 
@@ -38,9 +38,9 @@ The RTL is frozen from commit 129bafa. Three changes were made since, each with 
 
 Open items stand in `signoff/pending`. Known weaknesses:
 
-- The current RTL has no layout yet (above). In release 1.0 the strip was not formally signed off while sign-off misreads its pin order.
+- The current RTL has no routed layout yet (above). In release 1.0 the strip was not formally signed off while sign-off misreads its pin order.
 - The outline's sizing rule has had its design review (doc/design_review.rst, O-1 to O-9). Still open: the macros are placed against `W/2 - W/20`, which clears the 10.8 um strip by 0.244 um (0.271 um on the 201.42 um outline) (O-3, guarded by `scripts/check_floorplan.tcl` and by `flow/size_die.tcl`'s stop), and the rule leaves out the tie cells that the checks count (O-5). The mends of O-1, O-2, O-4 and O-8 (commit 16dabdf) came after run signoff-10 had taken its build inputs, so that run's flow is the one before them.
-- The clipping unit's multiplier parts (17 by 14 and 17 by 12 bits) and three-operand sums held the worst paths before each repair (runs place-5 and cts-6), and the placement repair took 39 minutes. With the sums in carry-save form (run place-6) the repair took 27.6 minutes on four threads and left -6.0 ps at placement (-4.6 ps in place-5), with a corner place still the worst endpoint, since synthesis maps its final adder partly as a chain. The new RTL has no clock tree or route yet.
+- The clipping unit's multiplier parts (17 by 14 and 17 by 12 bits) and three-operand sums held the worst paths before each repair (runs place-5 and cts-6), and the placement repair took 39 minutes. With the sums in carry-save form (run place-6) the repair took 27.6 minutes on four threads and left -6.0 ps at placement (-4.6 ps in place-5), with a corner place still the worst endpoint, since synthesis maps its final adder partly as a chain. After the tree and the global route of run signoff-11 the clipping unit still holds the base's worst paths (-8.8 ps at global-route RC).
 - The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). An earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet; if it comes, the stage fails and its log names the pin.
 - The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only. It reads the newest router report by date, which a reused build folder can make the wrong one (`runs/strip-8.rst`, review R-5).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
