@@ -509,3 +509,13 @@ Runs
      - not finished
      - base 63,388, strip 61,417
      - not reported
+   * - rtl-5
+     - 8ace4a1 (signoff-11's global-route database)
+     - rtl check, and the strip's frozen item
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 54,201 after synthesis
+     - not applicable

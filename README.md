@@ -28,7 +28,7 @@ The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bc
 | strip free of cells, wires and vias; kept pins unchanged | not signed off yet | not applicable | passes: no cell, wire or via in the keep-out; 284 kept pins equal the base's; sign-off's pin-order item **open** (`tool:`) | `scripts/check_layout.tcl`, `make check-pin-order`, signoff-strip-3 |
 | workload decided within 35,000 cycles with two clipping units and 53,432 with one, no input stall | 36,283 cycles on a frame in which no pair is cancelled (throughput-1), 30,039 on the model's scene; 0 stall cycles | 24,459 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | bench (`make function` in the CI run of b281782, `runs/throughput-1.rst`; signoff-8, signoff-strip-3) |
 | about 48,000 cells (72,000 allowed) | 54,201 after synthesis with `CLIP_UNITS = 1` | 56,185 | same netlist | synthesis (place-5; pass 5) |
-| bench, coverage, mutants, rtl, equiv, gatesim | bench, coverage and mutants pass; rtl passes on the synthesised netlist (rtl-4); rtl, equiv and gatesim of the layout not run yet | all pass | all pass | `make function` at 6e4bcc7; signoff-8, signoff-strip-3 |
+| bench, coverage, mutants, rtl, equiv, gatesim | bench, coverage and mutants pass; rtl passes on the synthesised netlist (rtl-4) and on the base after global route (rtl-5); equiv and gatesim, and rtl on the routed layout, not run yet | all pass | all pass | `make function` at 6e4bcc7; signoff-8, signoff-strip-3 |
 
 ## RTL freeze
 
@@ -48,7 +48,7 @@ Open items stand in `signoff/pending`. Known weaknesses:
 - Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
 - The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-7 layout they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`), on strip-8's +12.3 ps (from -12.5 to +34.4 ps).
 - Three mutants survive the mutants check. doc/verification.rst argues from the RTL that none can reach the ports; none of the arguments is a proof by a tool. The second draw (`--seed 2`) catches all 50 of its mutants.
-- The rtl check rested 237 to 359 compare points on random cycles in release 1.0, and the moved registers are listed under `[[retimed]]`, each by the bits that synthesis moves (`runs/rtl-1.rst`). On the current RTL, 1,460 of 33,047 compare points rest on random cycles, and 346 of those never changed in them, so they are checked only by the bench and the gate-level simulation (`runs/rtl-3.rst`).
+- The rtl check rested 237 to 359 compare points on random cycles in release 1.0, and the moved registers are listed under `[[retimed]]`, each by the bits that synthesis moves (`runs/rtl-1.rst`). On the current RTL the check passes on run signoff-11's base after global route with 1,461 of 33,047 compare points on random cycles, 26 output bits always X there and so not compared (`runs/rtl-5.rst`); points that never change in the random cycles are checked only by the bench and the gate-level simulation.
 - The clipping unit's intersection is within `areaB / 7,000 + 1` of the true area (doc/specification.rst, "Intersection area"), so at the smallest kept boxes the final rounding alone moves the IoU by up to 0.1 percentage points. The unit takes 36 cycles a pair, against 28 before. With one unit the limit is 53,432 cycles, and a workload frame in which no pair is cancelled takes 36,283 (`runs/throughput-1.rst`).
 - A reset of one clock domain alone cannot be applied, because `rst_n` feeds both domains.
 - The scan flush test has no delays; shift timing is left to sign-off's `shift` mode. Capture with `scan_en` low is not tested.
