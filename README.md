@@ -48,7 +48,7 @@ Open items stand in `signoff/pending`. Known weaknesses:
 - Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
 - The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-7 layout they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`), on strip-8's +12.3 ps (from -12.5 to +34.4 ps).
 - Three mutants survive the mutants check. doc/verification.rst argues from the RTL that none can reach the ports; none of the arguments is a proof by a tool. The second draw (`--seed 2`) catches all 50 of its mutants.
-- The rtl check rested 237 to 359 compare points on random cycles in release 1.0, and the moved registers are listed under `[[retimed]]`, each by the bits that synthesis moves (`runs/rtl-1.rst`). On the current RTL the check passes on run signoff-11's base after global route with 1,461 of 33,047 compare points on random cycles, 26 output bits always X there and so not compared (`runs/rtl-5.rst`); points that never change in the random cycles are checked only by the bench and the gate-level simulation.
+- The rtl check rested 237 to 359 compare points on random cycles in release 1.0, and the moved registers are listed under `[[retimed]]`, each by the bits that synthesis moves (`runs/rtl-1.rst`). On the current RTL the check passes on run signoff-11's base after global route with 1,461 of 33,047 compare points on random cycles, and 26 points (the `m_box_tdata` sign copies first) always X there and so not compared (`runs/rtl-5.rst`); points that never change in the random cycles are checked only by the bench and the gate-level simulation.
 - The clipping unit's intersection is within `areaB / 7,000 + 1` of the true area (doc/specification.rst, "Intersection area"), so at the smallest kept boxes the final rounding alone moves the IoU by up to 0.1 percentage points. The unit takes 36 cycles a pair, against 28 before. With one unit the limit is 53,432 cycles, and a workload frame in which no pair is cancelled takes 36,283 (`runs/throughput-1.rst`).
 - A reset of one clock domain alone cannot be applied, because `rst_n` feeds both domains.
 - The scan flush test has no delays; shift timing is left to sign-off's `shift` mode. Capture with `scan_en` low is not tested.
