@@ -333,7 +333,7 @@ Three changes were made after the freeze. In run signoff-1 the worst setup path 
 
 The second change is the clipping unit's arithmetic. Its earlier mechanism clipped both boxes' edges and integrated the kept box's edges about the candidate's center, so the rounding of each crossing was weighted by the distance between the centers. Two long thin boxes crossing near their ends (``far_crossing`` in doc/verification.rst) got an IoU of 2.47% where the true one is 0.05%, and pairs that do not intersect could get ``I > 0``. The unit now works in the kept box's frame as described under "Intersection area", in 36 cycles a pair. Its netlist is smaller, so ``flow/size_die.tcl`` gives a smaller outline with the same rules.
 
-The third change restructures the worst paths of run signoff-10. After its global route's repair they lay in the clipping unit's corner places (``u_vertex_b.value``, -24.5 ps at placement RC), in the sum of its multipliers' parts (``u_unit1.high_product``, -14.6 ps) and in the sorter's walk bitmap (``pick_word``, -19.7 ps). Every sum of three operands in the clipping unit is now one carry-save stage and one adder, where Yosys had mapped part of each as a ripple chain, and the signs of σ and τ for the corner places come from flip-flops decoded a step ahead, so no decode stands in front of those sums. The bitmap selects its pick word with a one-hot form of the group that its encoder picks, in place of the encoded group number that fanned out over all 256 bits. No value and no cycle changes. The 4,050 unit pairs match the model bit for bit in 36 cycles a pair, and the bench gives the same figures (30,039 cycles for the workload). At placement (run place-6) the repair took 27.6 minutes on four threads and left -6.0 ps, against -4.6 ps in place-5, with ``u_vertex_a.value`` still the worst endpoint, because synthesis maps its final adder partly as a chain. Whether the routed paths are shorter is not yet shown. The scan-inserted area fell by 70.4 um2, which leaves 53.5% of the strip outline at ``W`` = 201.42 um, so ``flow/size_die.tcl`` steps ``W`` down once, to 200.88 um (50.3% at the base, 54.1% with the strip).
+The third change restructures the worst paths of run signoff-10. After its global route's repair they lay in the clipping unit's corner places (``u_vertex_b.value``, -24.5 ps at placement RC), in the sum of its multipliers' parts (``u_unit1.high_product``, -14.6 ps) and in the sorter's walk bitmap (``pick_word``, -19.7 ps). Every sum of three operands in the clipping unit is now one carry-save stage and one adder, where Yosys had mapped part of each as a ripple chain, and the signs of σ and τ for the corner places come from flip-flops decoded a step ahead, so no decode stands in front of those sums. The bitmap selects its pick word with a one-hot form of the group that its encoder picks, in place of the encoded group number that fanned out over all 256 bits. No value and no cycle changes. The 4,050 unit pairs match the model bit for bit in 36 cycles a pair, and the bench gives the same figures (30,039 cycles for the workload). At placement (run place-6) the repair took 27.6 minutes on four threads and left -6.0 ps, against -4.6 ps in place-5, with ``u_vertex_a.value`` still the worst endpoint, because synthesis maps its final adder partly as a chain. After the tree and global route of run signoff-11, whose tree step also changed (runs/cts-7.rst), the base's worst path is -8.8 ps at global-route RC against -32.9 ps in signoff-10, still in the clipping unit. The routed figures are not yet measured. The scan-inserted area fell by 70.4 um2, which leaves 53.5% of the strip outline at ``W`` = 201.42 um, so ``flow/size_die.tcl`` steps ``W`` down once, to 200.88 um (50.3% at the base, 54.1% with the strip).
 
 Memories
 --------
