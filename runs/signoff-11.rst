@@ -24,6 +24,12 @@ Stages
    * - base_final (detailed route, fill, report, GDS)
      - 8
      - 01:29:04
+     - 02:58:13
+     - 89
+     - done, 0 router markers (176 minutes in signoff-10)
+   * - base_eco
+     - 12
+     - 02:58:13
      - running when this was written
      -
      -
@@ -50,6 +56,11 @@ What the tools said
    base global route       0 overflow, 27.0% of the resources
    base route repair       -40.05 ps setup and -26.45 ps hold before, -8.82 ps and +4.15 ps after the repair and the
                            full route, TNS -58.5 ps (global-route RC, 5 ps margins); 61 hold buffers; 63,388 cells
+   base detailed route     24,899, 4,093, 3,678 ... 0 markers, 1 h 19 min, peak 22.1 GB
+   base before the ECO     -108.89 ps setup, -3.61 ps hold, TNS -588.4 ps at SS with extracted parasitics, 14 setup
+                           endpoints, 55 slew misses
+   base ECO repair         -25.95 -> +6.4 ps by the repair's own estimate (wire-load models), 10 resizes;
+                           14 buffers in 12 nets for slew
    strip placement repair  93 hold buffers
    strip tree repair       +17.07 ps setup, +5.01 ps hold; 2 hold buffers, then 168 on scan inputs (6,010 in signoff-10)
    strip global route      0 overflow after 10 extra iterations, 29.4% of the resources
@@ -57,6 +68,8 @@ What the tools said
                            61,417 cells
 
 The base's worst endpoints after its global route are in the clipping unit (``m_high``, ``u_vertex_a.value``, ``high_product``, ``x_high``, from -8.8 to -0.4 ps at SS with global-route RC), with ``u_head_input.next_row[7]`` at -4.2 ps and the sorter's ``queue_above`` at -1.3 ps. The strip's are the sorter's fill bitmap (``group_any``, -2.4 ps), a list macro's write data (-2.0 ps) and the clipping unit's ``lane_base`` (-1.6 ps).
+
+The routed base's setup misses with extracted parasitics lie almost all on the sorter's ``head_data`` register, the output of the candidate queue's read multiplexer: the worst (-108.9 ps) runs from ``queue_read_pointer[1]``, whose flip-flop drives 21.4 fF at a 211 ps slew into a buffer tree that reaches 250 loads, and its capture clock arrives 51 ps before the launch clock. After the global route the same endpoints read better than -1.3 ps, so the routed wires of that tree are far longer than the global route estimated. ``u_head_input.next_row[7]`` follows at -12.1 ps, and the clipping unit's worst path has +6.4 ps there (``high_product``).
 
 Region densities after global route (``make density-report``, cell area over the free area):
 
@@ -83,4 +96,9 @@ The strip's floorplan measures 54.3% of the free L (``scripts/check_layout.tcl``
 
 The strip outline after its global route.
 
-Not done by the time of this record: the base's detailed route (running), both ECO stages, the strip's route, both sign-offs, the own checks, the views and the pin-order comparison.
+.. image:: signoff-11.png
+   :width: 480
+
+The routed base before its ECO.
+
+Not done by the time of this record: the base's ECO (running) and routed ECO pass, the strip's route, both sign-offs, the own checks, the views and the pin-order comparison.
