@@ -501,12 +501,12 @@ Runs
      - not reported
    * - signoff-11
      - 8ace4a1
-     - base and strip global route with repair; base detailed route
-     - base -8.82, strip -2.36 (SS, global-route RC)
-     - base -58.5, strip -7.5
-     - base +4.15, strip -8.93
+     - base routed and through its ECO; strip global route with repair
+     - base -17.07 (SS, extracted, after the ECO), strip -2.36 (SS, global-route RC)
+     - base -17.07, strip -7.5
+     - base +7.05, strip -8.93
      - 0 and 0
-     - not finished
+     - base 0 router markers
      - base 63,388, strip 61,417
      - not reported
    * - rtl-5

@@ -30,9 +30,15 @@ Stages
    * - base_eco
      - 12
      - 02:58:13
+     - 04:05:05
+     - 67
+     - done, 0 router markers
+   * - base_eco_route
+     - 12
+     - 04:05:05
      - running when this was written
      -
-     -
+     - 1 net split for slew, 3 nets routed again
    * - strip_tree, beside base_final
      - 6
      - 01:29:04
@@ -61,6 +67,9 @@ What the tools said
                            endpoints, 55 slew misses
    base ECO repair         -25.95 -> +6.4 ps by the repair's own estimate (wire-load models), 10 resizes;
                            14 buffers in 12 nets for slew
+   base after the ECO      -17.07 ps setup (TNS -17.07 ps, one endpoint), +7.05 ps hold, 25 slew misses, all on one
+                           net, at SS with extracted parasitics; 0 router markers after a full detailed route
+   base routed ECO pass    that net split, 3 nets routed again (running when this was written)
    strip placement repair  93 hold buffers
    strip tree repair       +17.07 ps setup, +5.01 ps hold; 2 hold buffers, then 168 on scan inputs (6,010 in signoff-10)
    strip global route      0 overflow after 10 extra iterations, 29.4% of the resources
@@ -101,4 +110,4 @@ The strip outline after its global route.
 
 The routed base before its ECO.
 
-Not done by the time of this record: the base's ECO (running) and routed ECO pass, the strip's route, both sign-offs, the own checks, the views and the pin-order comparison.
+Not done by the time of this record: the end of the base's routed ECO pass, which does not repair setup, so the base keeps its -17.07 ps miss for another ECO round; the strip's route, both sign-offs, the own checks, the views and the pin-order comparison.

@@ -10,13 +10,13 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 
 The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bcc7, doc/specification.rst, "Intersection area" and "RTL freeze"). Its earlier intersection was off by up to 3.9% of the larger box's area for long thin boxes crossing away from their centers, far beyond the 0.4% that the specification then stated, and gave `I > 0` for some pairs that do not intersect, so candidates that barely touched a kept box could be suppressed. The unit now works in the kept box's frame, with every decision exact and `|I - true area| <= areaB / 7,000 + 1`. The smaller netlist gives a smaller outline (W = 201.42 um, and 200.88 um after the third change under "RTL freeze" below), so both outlines must be laid out again.
 
-- **The current RTL is not signed off.** Its function checks pass (`make function` in the CI run of commit b281782: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst; the second draw caught all 50 on the RTL before the third change). Run signoff-10 (`runs/signoff-10.rst`) found the base at -46.2 ps before its ECO and the strip's global route not converging. Runs cts-7 to cts-9 and strip-9 (`runs/cts-7.rst`) traced both to the tree step, which started from the unrepaired placement and gave a hold buffer to 3,700 scan steps at the flow's 15 ps margin. With both fixed, and the clipping unit's sums in carry-save form (run place-6), `make signoff` on a clean checkout of commit 8ace4a1 (run signoff-11, `runs/signoff-11.rst`) reached both global routes with no overflow, the base at -8.8 ps and the strip at -2.4 ps setup (global-route RC), with 573 and 170 hold buffers from the tree where signoff-10 had 5,523 and 6,010. The base routed with no router marker in 89 minutes, at -108.9 ps setup with extracted parasitics before its ECO, almost all on the sorter's candidate-queue read path (`head_data`), whose select tree the global route had estimated far shorter; the ECO stage was running when this was written. The ECO stages, both sign-offs, the own checks and the views of the current RTL have not run yet, and `make signoff-resume` continues the run in its build folder.
+- **The current RTL is not signed off.** Its function checks pass (`make function` in the CI run of commit b281782: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst; the second draw caught all 50 on the RTL before the third change). Run signoff-10 (`runs/signoff-10.rst`) found the base at -46.2 ps before its ECO and the strip's global route not converging. Runs cts-7 to cts-9 and strip-9 (`runs/cts-7.rst`) traced both to the tree step, which started from the unrepaired placement and gave a hold buffer to 3,700 scan steps at the flow's 15 ps margin. With both fixed, and the clipping unit's sums in carry-save form (run place-6), `make signoff` on a clean checkout of commit 8ace4a1 (run signoff-11, `runs/signoff-11.rst`) reached both global routes with no overflow, the base at -8.8 ps and the strip at -2.4 ps setup (global-route RC), with 573 and 170 hold buffers from the tree where signoff-10 had 5,523 and 6,010. The base routed with no router marker in 89 minutes, at -108.9 ps setup with extracted parasitics before its ECO, almost all on the sorter's candidate-queue read path (`head_data`), whose select tree the global route had estimated far shorter; its ECO stage brought it to -17.07 ps on one endpoint, +7.05 ps hold and 25 slew misses on one net, which the routed ECO pass was splitting when this was written. One more setup repair round is needed before the base can sign off. The ECO stages, both sign-offs, the own checks and the views of the current RTL have not run yet, and `make signoff-resume` continues the run in its build folder.
 - **Version 1.0**, tag `v1.0`, stays the last release, of the earlier RTL: `make signoff` on a clean checkout of commit 4ef3488 (release run release-1, `runs/release-1.rst`) signed off the base (signoff-8, SIGNOFF PASS, 28 checks) and left the strip open on the `[frozen]` pin-order item, which sign-off misreads on the L-shaped outline (a `tool:` row in `signoff/pending`). Release run release-2 repeated the base's figures at commit 14a92fc. The layout columns of the table below are from those runs and describe that earlier design.
 
 | Target (specification) | current RTL (8ace4a1, run signoff-11) | v1.0 base | v1.0 strip | Source |
 |---|---|---|---|---|
-| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | base routed at -108.9 ps at SS before its ECO (extracted; -8.8 ps at global route), strip -2.4 ps after global route (signoff-11) | met: +3.8 ps at SS, extracted | met: +7.2 ps at SS | signoff-8 (release-1) and signoff-9 (release-2), signoff-strip-3 |
-| hold at SS and FF, 10 ps uncertainty | base -3.6 ps before its ECO (extracted), strip -8.9 ps after global route; not signed off yet | met: +5.8 ps at FF, +29.4 ps at SS | met: +6.9 ps at FF, +4.6 ps at SS | signoff-8, signoff-strip-3 |
+| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | base -17.07 ps at SS after its ECO (extracted; -108.9 ps before it), strip -2.4 ps after global route (signoff-11) | met: +3.8 ps at SS, extracted | met: +7.2 ps at SS | signoff-8 (release-1) and signoff-9 (release-2), signoff-strip-3 |
+| hold at SS and FF, 10 ps uncertainty | base +7.05 ps after its ECO (extracted), strip -8.9 ps after global route; not signed off yet | met: +5.8 ps at FF, +29.4 ps at SS | met: +6.9 ps at FF, +4.6 ps at SS | signoff-8, signoff-strip-3 |
 | shift mode, setup and hold | not signed off yet | met: setup +413.6 ps at SS, hold +5.8 ps at FF | met: setup +400.1 ps at SS, hold +4.6 ps at SS | signoff-8, signoff-strip-3 |
 | clock skew and port registers within 5% of the mean arrival | not signed off yet | passes (port registers within 31.6 ps against 45.5 ps at SS) | passes (port registers within 40.9 ps at SS) | signoff-8, signoff-strip-3 |
 | clock pin slew at most 60 ps at typical | not signed off yet | passes (55.5 ps worst) | passes (45.8 ps worst) | signoff-8, signoff-strip-3 |
