@@ -35,7 +35,8 @@ function:
 # It takes six to seven hours and runs outside CI; scripts/signoff.sh gives the order of its stages and their
 # thread counts, and writes a log a stage under build/signoff_logs. A failing build stops its outline; every
 # check of a built outline runs, and the command fails if any of them fails. signoff-resume continues a stopped
-# run in the same build folder whose committed build inputs (scripts/signoff.sh names them) are unchanged.
+# run in the same build folder, keeping each stage whose committed build inputs (scripts/signoff.sh names them)
+# are unchanged; the ECO scripts count only for the ECO stages.
 OWN_LAYOUT_CHECKS = check-layout clock-tree-report check-feed-points density-report scan-shift
 signoff:
 	MAKE="$(MAKE)" OWN_LAYOUT_CHECKS="$(OWN_LAYOUT_CHECKS)" bash scripts/signoff.sh

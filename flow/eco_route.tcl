@@ -8,7 +8,8 @@
 #   14 nm into the M3 routing obstruction above it (2), and 8 nets put M4-M5 vias on the first M5 track east of
 #   the list macros, 17 nm from their M4 obstruction (17).
 # This pass works on the routed database as it is. Nets with a slew miss at either corner are split by copying
-# their buffer, as flow/eco_clock_slew.tcl does for clock nets. The wall's M2 track gets an obstruction of its
+# their buffer, as flow/eco_clock_slew.tcl does for clock nets, and setup and hold misses left by flow/eco.tcl's
+# full reroute are repaired on the extracted parasitics. The wall's M2 track gets an obstruction of its
 # own, so that no route lies on it, and a narrow slot between two macros that holds a marker is closed below the
 # macros' top obstructed layer. Only the nets that change, that carry a router marker or that run in a closed
 # slot lose their wires and get new guides. Every other net starts from its own wires, which the detailed
@@ -129,12 +130,15 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set slow_nets [slow_signal_nets]
 puts "slew misses $slew_misses, capacitance misses $cap_misses, on nets $slow_nets"
-if {$markers == 0 && $slew_misses == 0 && $cap_misses == 0} {
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+if {$markers == 0 && $slew_misses == 0 && $cap_misses == 0 && $setup_worst >= 0 && $hold_worst >= 0} {
     puts "eco-route: nothing to repair, the routed database is kept"
     exit 0
 }
 
-# The pins and places of every net, to find the nets that the repair touches (as in flow/eco.tcl).
+# The pins, places and cells of every net, to find the nets that the pass touches. A resized cell keeps its place
+# but not its pin shapes, so its nets are routed again too.
 proc net_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -143,7 +147,8 @@ proc net_signatures {} {
         }
         set pins {}
         foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -373,8 +378,31 @@ dict for {name pins} $slow_nets {
     incr split
 }
 puts "slow signal nets split: $split"
-if {$split == 0 && $markers == 0} {
-    puts "eco-route: no net could be split and the router left no marker, so the routed database is kept"
+
+# SETUP AND HOLD ON THE EXTRACTED WIRES
+# flow/eco.tcl repairs timing on wire-load estimates and then routes every signal net again, so its result can
+# miss by what the new routes add: run signoff-11's ECO estimated +6.4 ps and read -17.07 ps on one endpoint once
+# routed and extracted. This pass sees the routed database's own parasitics, and routes again only the nets that
+# its repair changes, so every other path keeps the delay that the repair saw. The margins leave room for the
+# new wires of the changed nets.
+set timing_changes 0
+if {$setup_worst < 0 || $hold_worst < 0} {
+    repair_timing -setup -hold -setup_margin 3 -hold_margin 3 -max_buffer_percent 2 -verbose
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed_before $name]
+                || [dict get $placed_before $name] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
+            incr timing_changes
+        }
+    }
+    puts "timing repair on the extracted wires: $timing_changes cells new, resized or moved (splits included)"
+    puts "after the repair, by its estimate for the changed nets"
+    report_worst_slack -max
+    report_worst_slack -min
+}
+if {$split == 0 && $markers == 0 && $timing_changes == 0} {
+    puts "eco-route: no net could be split, the timing repair changed no cell and the router left no marker, so\
+        the routed database is kept"
     exit 0
 }
 
@@ -509,6 +537,9 @@ set cap_left [sta::max_capacitance_violation_count]
 puts "slew misses $slew_left, capacitance misses $cap_left"
 report_check_types -max_slew -max_capacitance -violators
 # What is left stays for sign-off to judge; the stage says so plainly rather than failing the build.
-if {$markers > 0 || $slew_left > 0 || $cap_left > 0} {
-    puts "eco-route: NOT CLEAN: $markers router markers, $slew_left slew and $cap_left capacitance misses remain"
+set setup_left [sta::worst_slack_cmd max]
+set hold_left [sta::worst_slack_cmd min]
+if {$markers > 0 || $slew_left > 0 || $cap_left > 0 || $setup_left < 0 || $hold_left < 0} {
+    puts [format "eco-route: NOT CLEAN: %d router markers, %d slew and %d capacitance misses, setup %.2f ps and\
+        hold %.2f ps remain" $markers $slew_left $cap_left [expr {$setup_left * 1e12}] [expr {$hold_left * 1e12}]]
 }

@@ -26,26 +26,54 @@ STEPS=build/signoff_steps
 RESULTS=build/flow/results/asap7/quay_nms
 RESUME=${SIGNOFF_RESUME:-0}
 
-# A finished build stage leaves a marker with the content of the committed build inputs: the RTL, constraints,
-# flow scripts, make files and this script (which sets each stage's thread count). A commit that changes only
-# documents, records, tests, check scripts or sign-off configurations keeps every stage; one that changes an
-# input builds again from the first stage. A checkout whose build inputs
-# have uncommitted changes leaves no marker.
+# A finished build stage leaves a marker with the content of the committed build inputs that it and the stages
+# before it read: the RTL, constraints, flow scripts, make files and this script (which sets each stage's thread
+# count). The ECO scripts are read only by the ECO stages, so a change to flow/eco_route.tcl builds the routed
+# ECO passes again and keeps every stage before them, and one to flow/eco.tcl builds both ECO stages of each
+# outline again. A commit that changes only documents, records, tests, check scripts or sign-off configurations
+# keeps every stage; one that changes any other input builds again from the first stage. A checkout whose build
+# inputs have uncommitted changes leaves no marker.
 BUILD_INPUTS="Makefile design.json rtl constraints flow scripts/signoff.sh"
-KEY=""
-if [ -z "$(git status --porcelain -- $BUILD_INPUTS 2>/dev/null)" ]; then
-    KEY=$(git ls-tree HEAD -- $BUILD_INPUTS 2>/dev/null | sha1sum | cut -d ' ' -f 1)
-    git rev-parse -q --verify HEAD >/dev/null 2>&1 || KEY=""
+ECO_INPUTS="flow/eco.tcl flow/eco_clock_slew.tcl"
+ECO_ROUTE_INPUTS="flow/eco_route.tcl flow/eco_route_extract.tcl flow/slot_nets.py"
+declare -A UNREAD=(
+    [base_global_route]="$ECO_INPUTS $ECO_ROUTE_INPUTS"
+    [base_final]="$ECO_INPUTS $ECO_ROUTE_INPUTS"
+    [strip_tree]="$ECO_INPUTS $ECO_ROUTE_INPUTS"
+    [strip_global_route]="$ECO_INPUTS $ECO_ROUTE_INPUTS"
+    [strip_final]="$ECO_INPUTS $ECO_ROUTE_INPUTS"
+    [base_eco]="$ECO_ROUTE_INPUTS"
+    [strip_eco]="$ECO_ROUTE_INPUTS"
+    [base_eco_route]=""
+    [strip_eco_route]=""
+)
+CLEAN=0
+if [ -z "$(git status --porcelain -- $BUILD_INPUTS 2>/dev/null)" ] && git rev-parse -q --verify HEAD >/dev/null 2>&1
+then
+    CLEAN=1
 fi
+# stage_key NAME: the content key of the committed build inputs that stage NAME and the stages before it read,
+# or nothing in a checkout whose build inputs have changes.
+stage_key() {
+    [ $CLEAN = 1 ] || return 0
+    git ls-tree -r HEAD -- $BUILD_INPUTS | awk -v unread="${UNREAD[$1]}" '
+        BEGIN { n = split(unread, names, " "); for (i = 1; i <= n; i++) skip[names[i]] = 1 }
+        !($4 in skip)' | sha1sum | cut -d ' ' -f 1
+}
 if [ "$RESUME" = 1 ]; then
-    [ -n "$KEY" ] || { echo "signoff: a resume needs a git checkout whose build inputs have no changes"; exit 1; }
+    [ $CLEAN = 1 ] || { echo "signoff: a resume needs a git checkout whose build inputs have no changes"; exit 1; }
     mkdir -p "$LOGS" "$STEPS"
-    # Results are kept only when some stage finished and every finished stage has these build inputs. Otherwise
-    # make would take results of other inputs, once dated after the checkout, as current.
+    # Results are kept only when some stage finished and every finished stage that reads no ECO script has
+    # these build inputs. Otherwise make would take results of other inputs, once dated after the checkout, as
+    # current. An ECO stage whose scripts changed is built again from the copy of the database taken before it.
     kept=0
     for marker in "$STEPS"/*.done; do
         [ -e "$marker" ] || continue
-        if [ "$(head -n 1 "$marker")" = "$KEY" ]; then
+        name=$(basename "$marker" .done)
+        case $name in
+            *_eco | *_eco_route) continue ;;
+        esac
+        if [ "$(head -n 1 "$marker")" = "$(stage_key "$name")" ]; then
             kept=1
         else
             kept=0
@@ -98,9 +126,10 @@ declare -A LATER=(
 
 # build NAME COMMAND...: a build stage, kept on a resume when its marker has this checkout's build-input key.
 build() {
-    local name=$1 later
+    local name=$1 later key
     shift
-    if [ "$RESUME" = 1 ] && [ "$(head -n 1 "$STEPS/$name.done" 2>/dev/null)" = "$KEY" ]; then
+    key=$(stage_key "$name")
+    if [ "$RESUME" = 1 ] && [ "$(head -n 1 "$STEPS/$name.done" 2>/dev/null)" = "$key" ]; then
         stamp "kept $name (built $(sed -n 2p "$STEPS/$name.done"))"
         return 0
     fi
@@ -109,23 +138,26 @@ build() {
         rm -f "$STEPS/$later.done" "$RESULTS"/*/6_1_fill.before_$later.odb
     done
     step "$name" "$@" || return 1
-    if [ -n "$KEY" ]; then
-        printf '%s\n%s\n' "$KEY" "$(date -u +%FT%TZ)" >"$STEPS/$name.done"
+    if [ -n "$key" ]; then
+        printf '%s\n%s\n' "$key" "$(date -u +%FT%TZ)" >"$STEPS/$name.done"
     fi
 }
 
-# in_place VARIANT NAME COMMAND...: the ECO stages rewrite 6_1_fill.odb, so a stopped try starts again from
-# the copy taken before it, never from its own half-made result.
+# in_place VARIANT NAME COMMAND...: the ECO stages rewrite 6_1_fill.odb, so a stopped try, or a stage built again
+# after its scripts changed, starts again from the copy taken before it, never from its own result. The copy is
+# kept until the stage before it is built again.
 in_place() {
     local fill=$RESULTS/$1/6_1_fill.odb
     local copy=$RESULTS/$1/6_1_fill.before_$2.odb
     shift 2
+    # The copy comes back dated now, so that the final report and GDS of the database that it replaces are
+    # made again even when the stage keeps the database as it is (flow/flow.mk, eco-route).
     if [ -f "$copy" ]; then
-        cp -p "$copy" "$fill" || return 1
+        cp "$copy" "$fill" || return 1
     else
         cp -p "$fill" "$copy" || return 1
     fi
-    "$@" && rm -f "$copy"
+    "$@"
 }
 
 toml() { [ "$1" = base ] && echo signoff/quay_nms.toml || echo "signoff/quay_nms-$1.toml"; }

@@ -96,6 +96,27 @@ expect "stages kept after a commit of documents" "$(grep -c ' kept ' "$work/docu
 expect "nothing built after a commit of documents" \
     "$(grep -E '^(global-route|final|strip-|eco)' build/calls.txt | tr '\n' ' ')" ""
 
+# A COMMITTED CHANGE OF THE ROUTED ECO PASS BUILDS ONLY THAT PASS AGAIN, FROM THE COPY TAKEN BEFORE IT
+echo "# changed" >>flow/eco_route.tcl
+git -c user.name=check -c user.email=check@localhost commit -qam eco-route || exit 1
+: >build/calls.txt
+SIGNOFF_RESUME=1 bash scripts/signoff.sh >"$work/eco_route.log" 2>&1
+expect "stages kept after a commit of the routed ECO pass" "$(grep -c ' kept ' "$work/eco_route.log")" 7
+expect "routed ECO passes built again" "$(grep -E '^(global-route|final|strip-|eco)' build/calls.txt | tr '\n' ' ')" \
+    "eco-route base eco-route strip "
+expect "base routed ECO pass from its copy" "$(fill base)" "route eco eco-route "
+expect "strip routed ECO pass from its copy" "$(fill strip)" "route eco eco-route "
+
+# A COMMITTED CHANGE OF THE ECO BUILDS BOTH ECO STAGES AGAIN
+echo "# changed" >>flow/eco.tcl
+git -c user.name=check -c user.email=check@localhost commit -qam eco || exit 1
+: >build/calls.txt
+SIGNOFF_RESUME=1 bash scripts/signoff.sh >"$work/eco.log" 2>&1
+expect "stages kept after a commit of the ECO" "$(grep -c ' kept ' "$work/eco.log")" 5
+expect "ECO stages built again" "$(grep -E '^(global-route|final|strip-|eco)' build/calls.txt | tr '\n' ' ')" \
+    "eco base eco-route base eco strip eco-route strip "
+expect "base ECO from its copy" "$(fill base)" "route eco eco-route "
+
 # A COMMITTED CHANGE OF A BUILD INPUT BUILDS EVERY STAGE AGAIN, FROM AN EMPTY FLOW FOLDER
 echo "// changed" >>rtl/quay_nms.v
 git -c user.name=check -c user.email=check@localhost commit -qam rtl || exit 1

@@ -80,7 +80,7 @@ The project needs the `signoff` command (the sign-off judge), OpenROAD with Open
 | `make test` | the CI run (`.ci/run`): model tests, unit tests, four-state reset check, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early`, the floorplan, scan chain and layout checks, the feed points, a scan flush on the placed database, and the resume of `make signoff` with stand-in stages |
 | `make function` | `signoff run signoff/quay_nms.toml --only lock,design,bench,coverage,mutants` |
 | `make signoff` | every level from a clean checkout (`scripts/signoff.sh`): the base to GDS with its ECO, the strip from the base's tree to GDS with its ECO, the own checks, `signoff run --record` and the views of each, the four-state reset check, the bad inputs and the pin-order comparison. The two outlines run side by side with one detailed router at a time; a log a stage goes to `build/signoff_logs/` (six to seven hours) |
-| `make signoff-resume` | continues a stopped `make signoff` of the same commit in the same build folder: keeps each build stage that finished (`build/signoff_steps/`), starts an ECO stage again from the copy of its database taken before it, builds the rest and runs every check again; refuses a checkout with changes |
+| `make signoff-resume` | continues a stopped `make signoff` in the same build folder: keeps each build stage that finished with the same committed inputs as it and the stages before it read (`build/signoff_steps/`; the ECO scripts are read only by the ECO stages), starts an ECO stage again from the copy of its database taken before it, builds the rest and runs every check again; refuses a checkout with changes |
 | `make final` | the base from synthesis to `6_final.odb` and `6_final.gds` (112 minutes in pass 5 on eight threads) |
 | `make eco` | timing repair on the routed database, then the final report and GDS again |
 | `make eco-route` | the routed ECO pass after it: splits nets with a slew or capacitance miss on extracted parasitics, closes the notch wall's M2 track and any pinless macro slot that holds a router marker, routes the touched and marked nets again from every other net's wires, then the final report and GDS; a clean database is kept as it is |
@@ -89,7 +89,7 @@ The project needs the `signoff` command (the sign-off judge), OpenROAD with Open
 | `make views VARIANT=base` (or `strip`) | GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode and the pin table in `build/views/` |
 | `make check-layout`, `make clock-tree-report`, `make density-report`, `make scan-shift`, `make check-pin-order` | own checks on the final databases |
 | `make check-bad-inputs` | shows that each own check fails on a bad copy of its input |
-| `make check-signoff-resume` | stops `scripts/signoff.sh` with stand-in stages in the strip's ECO and checks what its resume keeps and builds |
+| `make check-signoff-resume` | stops `scripts/signoff.sh` with stand-in stages in the strip's ECO and checks what its resume keeps and builds, after commits of documents, of each ECO script and of the RTL |
 | `make place-report` | synthesis, floorplan, placement and repair, placed timing by unit, the floorplan check and the layout picture |
 | `make cases` | regenerates `tests/cases/` from the model |
 
