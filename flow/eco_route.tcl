@@ -519,10 +519,72 @@ set route_args {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-# An earlier form of this pass stopped with DRT-1231 (a pin with no access point) on a net that kept its wires
-# (run eco-5). OpenROAD's error text carries only the message's number, so the stage does not try to mend it: the
-# router's error ends the stage, and its log names the pin.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_reroute_drc.rpt -verbose 1 {*}$route_args
+# The router can stop with DRT-1231 (a pin with no access point) on a pin whose net kept its wires: run eco-5 on
+# a scan flop's SI, and run signoff-12's first try of this pass on u_fill_bitmap.bits[188]'s SE, with 7 nets routed
+# again far from it. OpenROAD's error text carries only the message's number, but the stage's log, which the
+# flow writes as the router runs (flow/flow.mk names it 6_0_eco_route.log), names the pin. On that error the
+# named pins' nets lose their wires too and the router runs again, as the tools' notes for this kit advise; a
+# try that names no new pin, or a fourth failure, ends the stage.
+set route_log [file join $::env(LOG_DIR) 6_0_eco_route.log]
+proc log_size {path} {
+    if {[file exists $path]} {
+        return [file size $path]
+    }
+    return 0
+}
+proc access_point_pins {path offset} {
+    if {![file exists $path]} {
+        return {}
+    }
+    set handle [open $path]
+    seek $handle $offset
+    set text [read $handle]
+    close $handle
+    set pins {}
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        if {$pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set access_nets {}
+for {set try 1} {1} {incr try} {
+    set offset [log_size $route_log]
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_reroute_drc.rpt -verbose 1 {*}$route_args} \
+            message]} {
+        break
+    }
+    # The log is written through a pipe: give it a moment to hold the router's last lines.
+    after 5000
+    set pins [access_point_pins $route_log $offset]
+    set new_nets {}
+    foreach pin $pins {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco-route: DRT-1231 names $pin, whose cell is not in the database"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco-route: DRT-1231 names $pin, which has no net"
+        }
+        set net [$iterm getNet]
+        if {[$net getName] ni $access_nets} {
+            lappend access_nets [$net getName]
+            lappend new_nets [$net getName]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    if {$try >= 4 || [llength $new_nets] == 0} {
+        error "eco-route: detailed_route failed on try $try ($message; pins named: $pins)"
+    }
+    puts "eco-route: try $try stopped with DRT-1231 on $pins; the wires of [join $new_nets {, }] are removed and\
+        the router runs again"
+}
+puts "eco-route: router tries: $try, nets routed again for DRT-1231: [llength $access_nets] ([join $access_nets { }])"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
