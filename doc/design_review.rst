@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and who worked concrete cases through it. A second set of cases from a later reading of the plan is listed as R2-1 to R2-3. Each row gives the failing case, its severity, the fix and the test or run that covers it. "Status" says whether that test or run has been made and what it showed.
+The plan had its design review before any design work, independent of its writing, and the review worked concrete cases through it. A second set of cases from a later reading of the plan is listed as R2-1 to R2-3. Each row gives the failing case, its severity, the fix and the test or run that covers it. "Status" says whether that test or run has been made and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 Strip outline
 -------------
 
-The strip outline change was reviewed by a reviewer who had no part in it, working concrete cases through the scripts, the sign-off configuration and the strip's databases up to global routing.
+The strip outline change had its design review, which worked concrete cases through the scripts, the sign-off configuration and the strip's databases up to global routing.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ These cases were worked and found sound:
 Routed ECO pass
 ---------------
 
-The routed ECO pass (``flow/eco_route.tcl``, ``flow/eco_route_extract.tcl``, ``flow/slot_nets.py``, the ``eco-route`` rule and its place in ``scripts/signoff.sh``, commits 291bb8c, 45b8310 and 91ac534) was reviewed by a reviewer who had no part in it, working concrete cases through the scripts, the logs of run strip-8 and the strip's DEF before and after the pass. The fixes are in commit f918834.
+The routed ECO pass (``flow/eco_route.tcl``, ``flow/eco_route_extract.tcl``, ``flow/slot_nets.py``, the ``eco-route`` rule and its place in ``scripts/signoff.sh``, commits 291bb8c, 45b8310 and 91ac534) had its design review, which worked concrete cases through the scripts, the logs of run strip-8 and the strip's DEF before and after the pass. The fixes are in commit f918834.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,7 @@ The routed ECO pass (``flow/eco_route.tcl``, ``flow/eco_route_extract.tcl``, ``f
      - medium
      - Remove the retry; the router's error ends the stage and the log names the pin. Correct the README.
      - reading
-     - fixed in f918834
+     - fixed in f918834. Commit 8d83bba brings a retry back in another form: the pass reads the pin from its own log, which names it, removes the wires of that pin's net and runs the router again, up to four tries. Run signoff-12's base needed one retry (DRT-1231 on ``u_fill_bitmap.bits[188]``'s SE) and then routed to 0 markers
    * - R-3
      - "Every other net keeps its routing" is not what happened: a per-net comparison of the strip's DEF before and after try 3 finds 503 nets changed, 491 of them outside the pass's 14.
      - medium
@@ -258,7 +258,7 @@ These cases were worked and found sound: a marker with no slew miss; a slew miss
 Intersection in the kept box's frame
 ------------------------------------
 
-The clipping unit's arithmetic of doc/specification.rst, "Intersection area", was reviewed together with the reference model by a reviewer who had no part in either. The reviewer wrote a second implementation from the text alone and ran about 3.87 million decoded pairs that pass the prefilter, chosen to reach the corner cases below, against the model and an exact clipper on fractions.
+The clipping unit's arithmetic of doc/specification.rst, "Intersection area", had a review together with the reference model, independent of both. A second implementation was written from the text alone, and about 3.87 million decoded pairs that pass the prefilter, chosen to reach the corner cases below, were run on it against the model and an exact clipper on fractions.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +300,7 @@ These cases were worked and found sound:
 Outline sizing
 --------------
 
-The rule that sizes the outline (``flow/size_die.tcl``, ``flow/strip_width.tcl``, the strip outline's scripts and the two layout checks) was reviewed by a reviewer who had no part in it, against the requirements, the plan, the locked limits and the floorplan databases of run place-5. The reviewer ran the rule read-only on the synthesised netlist and got W = 201.42 um, 50.2% and 54.0%, and modelled the rule with the checks over netlist areas from 6,000 to 9,500 um2.
+The rule that sizes the outline (``flow/size_die.tcl``, ``flow/strip_width.tcl``, the strip outline's scripts and the two layout checks) had a review, independent of its writing, against the requirements, the plan, the locked limits and the floorplan databases of run place-5. The rule was run read-only on the synthesised netlist, giving W = 201.42 um, 50.2% and 54.0%, and modelled with the checks over netlist areas from 6,000 to 9,500 um2.
 
 .. list-table::
    :header-rows: 1

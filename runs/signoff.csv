@@ -1,19 +1,19 @@
 name,figure,value
-quay_nms-base,bench_decide_cycles,24459
+quay_nms-base,bench_decide_cycles,30039
 quay_nms-base,bench_input_stall_cycles,0
-quay_nms-base,cell_area_um2,9540.1
-quay_nms-base,core_area_um2,40136.1
-quay_nms-base,die_area_um2,41006.2
+quay_nms-base,cell_area_um2,9321.61
+quay_nms-base,core_area_um2,39489.6
+quay_nms-base,die_area_um2,40352.8
 quay_nms-base,excepted_endpoints,524
 quay_nms-base,exceptions,13
-quay_nms-base,hold_slack_ns,0.005781
+quay_nms-base,hold_slack_ns,0.00832
 quay_nms-base,max_delays_ns,0.9
 quay_nms-base,period_ns,0.909
-quay_nms-base,power_mw,144.693
-quay_nms-base,setup_slack_ns,0.003824
-quay_nms-base,synth_cells,56162
-quay_nms-base,timed_endpoints,45180
-quay_nms-base,wire_length_um,441844
+quay_nms-base,power_mw,145.116
+quay_nms-base,setup_slack_ns,0.006732
+quay_nms-base,synth_cells,54178
+quay_nms-base,timed_endpoints,44556
+quay_nms-base,wire_length_um,429602
 quay_nms-strip,bench_decide_cycles,24459
 quay_nms-strip,bench_input_stall_cycles,0
 quay_nms-strip,cell_area_um2,9497.27

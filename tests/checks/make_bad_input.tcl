@@ -79,19 +79,32 @@ switch $fault {
         puts "swapped $swapped of [llength $cells] cells to SLVT"
     }
     chain_crossed {
-        # The SI of the first clk_sys flop on chain 7 is moved to the QN of a clk_core flop on chain 6.
-        set core_flop ""
-        set sys_flop ""
-        foreach iterm [[$block findNet {scan_in[7]}] getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set sys_flop [$iterm getInst]
+        # The SI of the first clk_sys flop on chain 7 is moved to the QN of a clk_core flop on chain 6. The
+        # placement's repair puts buffers and hold buffers after the scan_in ports (run signoff-12), so each chain's
+        # first flop is found through them.
+        proc first_scan_flop {net} {
+            for {set depth 0} {$depth < 16} {incr depth} {
+                set next ""
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    if {[[$iterm getMTerm] getName] eq "SI"} {
+                        return [$iterm getInst]
+                    }
+                    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                        set next [[[$iterm getInst] findITerm Y] getNet]
+                    }
+                }
+                if {$next eq ""} {
+                    break
+                }
+                set net $next
             }
+            error "no scan flop found after [$net getName]"
         }
-        foreach iterm [[$block findNet {scan_in[6]}] getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set core_flop [$iterm getInst]
-            }
-        }
+        set sys_flop [first_scan_flop [$block findNet {scan_in[7]}]]
+        set core_flop [first_scan_flop [$block findNet {scan_in[6]}]]
         set si [$sys_flop findITerm SI]
         $si disconnect
         $si connect [[$core_flop findITerm QN] getNet]

@@ -1,0 +1,126 @@
+Sign-off run 12: ``make signoff`` with the routed ECO pass repairing timing on the extracted wires
+================================================================================================
+
+Commit 9a0140c was cloned into an empty folder, its ``build/`` made a link to an empty folder, and ``make signoff``
+started at 04:44:33 UTC. Its build inputs up to the base's route are those of run signoff-11 (commit 8ace4a1); it
+adds the routed ECO pass's timing repair on the extracted parasitics and stage markers that count each ECO script
+only for the stages that read it (commit 9a0140c). Before the base's ECO began, the clone was moved to commit
+8ed64d1, which frees the SDFH scan flops for sizing in both ECO scripts. Only the ECO stages read those scripts,
+so the stages that had finished kept their markers.
+
+The routed ECO pass stopped with DRT-1231 (below). The run was then stopped at 08:38, while the strip's route was
+starting, the clone moved to commit 8d83bba, and ``make signoff-resume`` started at 08:39:34. It kept the five
+finished stages (base global route, base route, base ECO, strip tree, strip global route) and built the routed
+ECO pass again from the copy of the database taken before it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Start (UTC)
+     - End (UTC)
+     - Minutes
+     - Result
+   * - base_global_route
+     - 8
+     - 04:44:33
+     - 05:51:08
+     - 67
+     - done; CI's ``make test`` ran beside it for 20 minutes
+   * - base_final (detailed route, fill, report, GDS)
+     - 8
+     - 05:51:08
+     - 07:26:18
+     - 95
+     - done, 0 router markers
+   * - strip_tree, beside base_final
+     - 6
+     - 05:51:08
+     - 06:07:36
+     - 16
+     - done
+   * - strip_global_route, beside base_final
+     - 3
+     - 06:07:36
+     - 06:36:08
+     - 29
+     - done, no overflow
+   * - base_eco (commit 8ed64d1)
+     - 12
+     - 07:26:18
+     - 08:30:42
+     - 64
+     - done, 0 router markers
+   * - base_eco_route, first try (commit 8ed64d1)
+     - 12
+     - 08:30:42
+     - 08:37:57
+     - 7
+     - failed: DRT-1231
+   * - base_eco_route (commit 8d83bba, resume)
+     - 12
+     - 08:39:34
+     - 09:24:54
+     - 45
+     - done, 0 router markers
+   * - base own checks, sign-off, views, four-state reset check, bad inputs, beside strip_final
+     - 4
+     - 09:24:54
+     - RESULT
+     -
+     - RESULT
+   * - strip_final
+     - 12
+     - 09:24:54
+     - RESULT
+     -
+     - RESULT
+
+What the tools said
+-------------------
+
+Up to the base's route every figure repeats run signoff-11 (``runs/signoff-11.rst``): placement repair, the tree's
+105 and 468 hold buffers at +2.50 ps setup and +5.03 ps hold, the global route's repair to -8.82 ps setup, +4.15 ps
+hold and TNS -58.51 ps, the detailed router's 24,899, 4,093, 3,678, 143 and 0 markers, and -108.89 ps setup, -3.61 ps
+hold, TNS -588.40 ps and 55 slew misses with extracted parasitics before the ECO. The strip's tree (2 and 168 hold
+buffers, +17.07 ps) and global route (no overflow, -2.36 ps setup, -8.93 ps hold, TNS -7.48 ps after its repair)
+repeat it too.
+
+::
+
+   base ECO repair         repair_design: 12 slew misses, 2 resizes, 14 buffers in 12 nets; repair_timing:
+                           -25.95 -> +10.85 ps by its estimate, 20 resizes (4 up, 16 threshold voltage), 3 pin swaps;
+                           164 hold buffers; 199 cells new or resized, 375 nets changed
+   base ECO route          every signal wire routed again: 25,339, 4,279, 3,296, 119, 4, 1, 1, 0 markers (54 minutes)
+   base after the ECO      -19.67 ps setup (TNS -19.67 ps, u_box_decoder.input_data[75]), +8.71 ps hold, no slew,
+                           capacitance or clock-slew miss, at SS with extracted parasitics
+   base routed ECO pass    2 setup endpoints below its 3 ps margin; 2 threshold-voltage swaps, +6.68 ps by its
+                           estimate; 7 nets routed again
+     first try             DRT-1231 on u_candidate_sorter.u_fill_bitmap.bits[188]$_SDFF_PN0_/SE, 2 minutes into the
+                           router's first pass; that pin's net kept its wires
+     second try            the pass of 8d83bba read the pin from its log, removed the wires of its net (net16120)
+                           and ran the router again: 711, 672, 671, 9, 1, 1, 0 markers
+   base after the pass     +6.73 ps setup, +8.32 ps hold, TNS 0, no slew or capacitance miss, 0 router markers
+
+The routed ECO pass's estimate (+6.68 ps) and its routed, extracted result (+6.73 ps) agree, because it routes again
+only the nets that its repair changed; the ECO stage, which routes every signal net again, estimated +10.85 ps and
+read -19.67 ps once routed (+6.4 and -17.07 ps in signoff-11).
+
+The pass's router began at 711 markers, 224 M1 and 446 M2 spacing markers among them, where the ECO stage's database
+had none. The pass also adds an M2 obstruction on the notch's south-wall track (``flow/eco_route.tcl``, "The wall's M2
+track"), made for the strip's markers there; whether the base's wires on that track account for the M2 markers was
+not checked, and the M1 markers' cause was not traced. All of them went in the router's third iteration.
+
+Scan flops: after global route the base holds 139 SDFH flops larger than x1 (51 SDFHx2, 88 SDFHx4), sized by the
+placement repair step, which does not apply the flow's dont-use list. The ECO stage sized four more and the routed
+ECO pass swapped one flop's threshold voltage. ``queue_read_pointer[1]``, whose SDFHx1 launches the paths that missed most after routing, stayed an SDFHx1. On the
+routed database before the ECO, the worst of those paths (-108.9 ps, to ``head_data[23]``) spends 175.3 ps from the
+output of ``place15595``, a BUFx10 driving 97 loads and 83.0 fF, to the output of the NAND2 that it feeds; after
+global route the same tree's worst path spent 91.4 ps there (48.8 ps of wire and 42.6 ps of gate). After the ECO
+stage these paths no longer held the worst slack; which of its changes mended them was not traced.
+
+RESULTS OF THE CHECKS

@@ -41,7 +41,7 @@ Open items stand in `signoff/pending`. Known weaknesses:
 - The current RTL has no routed layout yet (above). In release 1.0 the strip was not formally signed off while sign-off misreads its pin order.
 - The outline's sizing rule has had its design review (doc/design_review.rst, O-1 to O-9). Still open: the macros are placed against `W/2 - W/20`, which clears the 10.8 um strip by 0.244 um (0.271 um on the 201.42 um outline) (O-3, guarded by `scripts/check_floorplan.tcl` and by `flow/size_die.tcl`'s stop), and the rule leaves out the tie cells that the checks count (O-5). The mends of O-1, O-2, O-4 and O-8 (commit 16dabdf) came after run signoff-10 had taken its build inputs, so that run's flow is the one before them.
 - The clipping unit's multiplier parts (17 by 14 and 17 by 12 bits) and three-operand sums held the worst paths before each repair (runs place-5 and cts-6), and the placement repair took 39 minutes. With the sums in carry-save form (run place-6) the repair took 27.6 minutes on four threads and left -6.0 ps at placement (-4.6 ps in place-5), with a corner place still the worst endpoint, since synthesis maps its final adder partly as a chain. After the tree and the global route of run signoff-11 the clipping unit still holds the base's worst paths (-8.8 ps at global-route RC).
-- The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). An earlier form of that (eco-5) stopped with DRT-1231, which strip-8 did not meet; if it comes, the stage fails and its log names the pin.
+- The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). It also repairs setup and hold on the routed database's extracted parasitics, so that its estimate holds once routed (+6.68 ps estimated, +6.73 ps routed in run signoff-12). Its router can stop with DRT-1231 on a pin whose net kept its wires (eco-5; signoff-12's first try): the pass then reads the pin from its log, removes that net's wires and routes again, up to four tries, and signoff-12 routed clean after one.
 - The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only. It reads the newest router report by date, which a reused build folder can make the wrong one (`runs/strip-8.rst`, review R-5).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
 - Region densities are above the plan's 60% in both outlines, most in the elbow. Both route clean at them, the strip only after its routed ECO pass.
@@ -83,7 +83,7 @@ The project needs the `signoff` command (the sign-off judge), OpenROAD with Open
 | `make signoff-resume` | continues a stopped `make signoff` in the same build folder: keeps each build stage that finished with the same committed inputs as it and the stages before it read (`build/signoff_steps/`; the ECO scripts are read only by the ECO stages), starts an ECO stage again from the copy of its database taken before it, builds the rest and runs every check again; refuses a checkout with changes |
 | `make final` | the base from synthesis to `6_final.odb` and `6_final.gds` (112 minutes in pass 5 on eight threads) |
 | `make eco` | timing repair on the routed database, then the final report and GDS again |
-| `make eco-route` | the routed ECO pass after it: splits nets with a slew or capacitance miss on extracted parasitics, closes the notch wall's M2 track and any pinless macro slot that holds a router marker, routes the touched and marked nets again from every other net's wires, then the final report and GDS; a clean database is kept as it is |
+| `make eco-route` | the routed ECO pass after it: splits nets with a slew or capacitance miss and repairs setup and hold on extracted parasitics, closes the notch wall's M2 track and any pinless macro slot that holds a router marker, routes the touched and marked nets again from every other net's wires, then the final report and GDS; a clean database is kept as it is |
 | `make strip-final` | the strip outline from the base's database after the tree to GDS |
 | `signoff run signoff/quay_nms.toml`, `signoff run signoff/quay_nms-strip.toml` | the whole sign-off of each outline, both modes |
 | `make views VARIANT=base` (or `strip`) | GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode and the pin table in `build/views/` |
