@@ -121,7 +121,7 @@ The block's 5% OCV derates stay in. Each corner is written in a session of its o
 
 The hand-off SDC files give the top's side of each budget as plain delays against ideal clocks. An input delay is the time that the top may take before the pin, and an output delay the time that it has after the pin, both counted from the mean clock arrival at the block's port registers. The driving cell and loads are the ones that the block was closed with.
 
-From the routed database of the base, signed off in run signoff-7 (ECO run eco-7) and again in run signoff-8 of the release run on a clean checkout (runs/release-1.rst), ``make views VARIANT=base`` gave these figures (``build/views/base/logs/``), the same in both runs. Clock-to-output is read at 4 fF, and setup and hold are the larger of rise and fall.
+From the routed database of the base of the current RTL, signed off in run signoff-12 (``runs/signoff-12.rst``), ``make views VARIANT=base`` in the same run gave these figures (``build/views/base/logs/``). Clock-to-output is read at 4 fF, and setup and hold are the larger of rise and fall.
 
 .. list-table::
    :header-rows: 1
@@ -130,21 +130,21 @@ From the routed database of the base, signed off in run signoff-7 (ECO run eco-7
      - SS
      - FF
    * - mean clock arrival at the registers, ``clk_core`` / ``clk_sys``
-     - 351.0 / 77.8 ps
-     - 230.1 / 54.0 ps
+     - 323.2 / 76.5 ps
+     - 212.4 / 52.7 ps
    * - clock to output, ``m_box_tdata[0]`` / ``m_box_tvalid``
-     - 210.8 / 264.1 ps
-     - 123.6 / 148.4 ps
+     - 204.0 / 298.8 ps
+     - 119.7 / 161.9 ps
    * - setup, ``s_head_tdata[0]`` / ``s_head_tvalid``
-     - -162.2 / 29.3 ps
-     - -133.3 / -14.5 ps
+     - -139.2 / 90.9 ps
+     - -121.2 / 11.6 ps
    * - hold, ``s_head_tdata[0]`` / ``s_head_tvalid``
-     - 205.7 / 210.3 ps
-     - 160.8 / 164.5 ps
+     - 183.1 / 191.8 ps
+     - 148.1 / 149.6 ps
 
 A negative setup figure is a pin whose capture register the clock reaches later than the pin's data; the top counts it from the block's clock pin, with the mean arrival above. The abstract's read-back passed (19 M7 straps for each supply, every port in the LEF, no pin in the keep-out).
 
-The strip's views were built from its routed database after the routed ECO pass (run strip-8, ``runs/strip-8.rst``), in release-1's build folder at commit 91ac534. Sign-off run signoff-strip-3 on that database passed every check but ``[frozen]``, whose pin-order item stays open on its ``tool:`` row (see the README), so the strip is not formally signed off. ``make views VARIANT=strip`` passed, with the abstract's read-back (no port missing, no pin shape different from the database, no pin in the keep-out), and ``make check-pin-order`` found the 284 kept pins equal to the base's.
+The strip of the current RTL has not been routed yet, so it has no views. For release 1.0's RTL, the strip's views were built from its routed database after the routed ECO pass (run strip-8, ``runs/strip-8.rst``), in release-1's build folder at commit 91ac534. Sign-off run signoff-strip-3 on that database passed every check but ``[frozen]``, whose pin-order item stays open on its ``tool:`` row (see the README), so the strip is not formally signed off. ``make views VARIANT=strip`` passed, with the abstract's read-back (no port missing, no pin shape different from the database, no pin in the keep-out), and ``make check-pin-order`` found the 284 kept pins equal to the base's.
 
 .. list-table::
    :header-rows: 1

@@ -519,3 +519,13 @@ Runs
      - not applicable
      - 54,201 after synthesis
      - not applicable
+   * - signoff-12
+     - 9a0140c to 8d83bba (ECO scripts only)
+     - base routed, ECO, routed ECO pass and sign-off (SIGNOFF PASS, 28 checks); strip global route with repair, its route started
+     - base +6.73 (SS, extracted, sign-off), strip -2.36 (SS, global-route RC)
+     - base 0, strip -7.5
+     - base +8.32 (FF), strip -8.93
+     - 0 and 0
+     - base 0 router markers, LVS and DRC pass
+     - base 63,566, strip 61,417
+     - base 9,321.6 (sign-off)

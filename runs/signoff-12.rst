@@ -67,18 +67,18 @@ Stages
      - 09:24:54
      - 45
      - done, 0 router markers
-   * - base own checks, sign-off, views, four-state reset check, bad inputs, beside strip_final
-     - 4
+   * - base own checks, sign-off (``-j 4``), views, four-state reset check, bad inputs, beside strip_final
+     - 4 to 8
      - 09:24:54
-     - RESULT
-     -
-     - RESULT
+     - 10:02:17
+     - 37
+     - all passed but the bad-input check (two misses, below)
    * - strip_final
      - 12
      - 09:24:54
-     - RESULT
+     - running when this was written
      -
-     - RESULT
+     - router 29,306 then 5,699 markers in its first two iterations
 
 What the tools said
 -------------------
@@ -123,4 +123,53 @@ output of ``place15595``, a BUFx10 driving 97 loads and 83.0 fF, to the output o
 global route the same tree's worst path spent 91.4 ps there (48.8 ps of wire and 42.6 ps of gate). After the ECO
 stage these paths no longer held the worst slack; which of its changes mended them was not traced.
 
-RESULTS OF THE CHECKS
+Base: sign-off and checks
+-------------------------
+
+``signoff run signoff/quay_nms.toml -j 4 --record`` (signoff 1.6d) on the base's database after the routed ECO pass
+ended::
+
+   SIGNOFF PASS quay_nms-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_decide_cycles=30039 bench_input_stall_cycles=0 synth_cells=54178 die_area_um2=40353
+   core_area_um2=39490 cell_area_um2=9321.6 wire_length_um=4.296e+05 power_mw=145.12 period_ns=0.909
+   setup_slack_ns=0.006732 hold_slack_ns=0.00832 timed_endpoints=44556 exceptions=13 excepted_endpoints=524
+   max_delays_ns=0.9
+
+Its items, as its report gives them: setup +6.73 ps at SS (``u_unit1.factor[5]`` to ``high_product[26]``), +173.6 ps
+at TT, +252.4 ps at FF; hold +27.4 ps at SS, +14.9 ps at TT, +8.3 ps at FF; shift setup +449.2 ps at SS; port
+registers within 34.7 ps of the mean arrival at SS (45.5 ps allowed); clock pin slew 51.5 ps at TT (60 ps); worst
+slew 301.7 ps at SS (320 ps) and capacitance 18.8 fF (23.0 fF); IR drop 2.03% on VSS and 2.26% on VDD (3%); 0 router
+markers, opens or shorts; DRC 0 violations of 258 rules; LVS clean. The rtl check passed with the narrowed
+``[[retimed]]`` entries and rested 1,461 of 33,047 compare points on 20,000 random
+cycles, as in run rtl-5. Three mutants survive, the three that doc/verification.rst argues (25, 102 and 104).
+
+The own checks passed: ``check-layout`` (no cell, pin, wire or via in the keep-out; 9,321.6 um2 of cells, 61.0% of
+the free L; SLVT 8.0% of cells), ``clock-tree-report`` (port registers within +36.1 ps of the registers' mean at SS,
+macros +23.2 ps after it), ``check-feed-points`` (140 VDD and 131 VSS points on the M7 straps), ``density-report``
+(northwest 70.8%, elbow 74.3%, southeast 66.0%, above the plan's 60%: ``floorplan_density`` in ``signoff/pending``) and
+``scan-shift`` (all 8 chains, no mismatch). ``make views VARIANT=base`` passed with the abstract's read-back (19 M7
+straps for each supply); its figures are in doc/integration.rst, "Views". The four-state reset check passed.
+
+``make check-bad-inputs`` missed two of its cases: the maker of the ``chain_crossed`` input looked for chain 7's first
+flop on the ``scan_in[7]`` net itself, and the placement repair, whose result the tree step now reads, puts buffers
+and hold buffers after the scan_in ports, so the maker found none and the check that depends on it had no input.
+Commit 9da8806 makes the maker follow buffers and hold buffers to the first scan flop; ``make check-bad-inputs`` on
+the same build folder then gave "every bad input failed and every good input passed", with ``chains_crossed`` failing
+as it must ("chain 6: 2 scan loads after ...; chain 7: 0 scan loads after scan_in"). The run's own status stays 1
+for that miss.
+
+Strip
+-----
+
+The strip's pin-order item of ``[frozen]`` was tried again with signoff 1.6d (``--only frozen``) on the two outlines'
+global-route databases of this run: the same three changes (``s_head_tdata[83]``, ``[105]`` and ``[107]`` now
+follow a ``vox_`` pin on the west edge), so its ``tool:`` row in ``signoff/pending`` stays.
+
+Not done by the time of this record: the strip's route (running), ECO, routed ECO pass, own checks, sign-off and
+views, and the pin-order comparison of the two outlines. ``make signoff-resume`` in the same build folder keeps the
+finished stages.
+
+.. image:: signoff-12.png
+   :width: 480
+
+The routed base after its routed ECO pass, as signed off.

@@ -2,7 +2,7 @@
 
 Quay-NMS is the rotated 3-D box decode and non-maximum suppression block of the lidar perception chip. It takes the detection head's bird's-eye-view maps on a 128-bit AXI4-Stream, one cell per cycle at 1.1 GHz, picks the 3x3 local maxima of three class heatmaps, keeps the best 512 candidates of a frame in score buckets, decodes each into a rotated box, and runs greedy suppression with an exact rotated intersection. Kept boxes leave on a second stream in the fusion cluster's 800 MHz clock, with one trailer per frame. It is implemented flat in ASAP7 with 23 fakeram macros, in an L-shaped outline whose northeast quarter belongs to the voxelizer.
 
-![Routed base layout of the current RTL before its ECO, run signoff-11](runs/signoff-11.png)
+![Routed and signed-off base layout of the current RTL, run signoff-12](runs/signoff-12.png)
 
 The design is one level: there is no hierarchy of hardened blocks, so there is no flat-versus-hierarchical timing to compare. It comes in two outlines with the same frozen netlist: `quay_nms-base`, and `quay_nms-strip`, whose notch is 10.8 um wider to the west (doc/integration.rst, "Two outlines").
 
@@ -10,25 +10,25 @@ The design is one level: there is no hierarchy of hardened blocks, so there is n
 
 The clipping unit was re-specified and rewritten after release 1.0 (commit 6e4bcc7, doc/specification.rst, "Intersection area" and "RTL freeze"). Its earlier intersection was off by up to 3.9% of the larger box's area for long thin boxes crossing away from their centers, far beyond the 0.4% that the specification then stated, and gave `I > 0` for some pairs that do not intersect, so candidates that barely touched a kept box could be suppressed. The unit now works in the kept box's frame, with every decision exact and `|I - true area| <= areaB / 7,000 + 1`. The smaller netlist gives a smaller outline (W = 201.42 um, and 200.88 um after the third change under "RTL freeze" below), so both outlines must be laid out again.
 
-- **The current RTL is not signed off.** Its function checks pass (`make function` in the CI run of commit b281782: bench, coverage 99.92% of lines and 99.95% of branches, mutants 29 of 30 and 18 of 20 with three survivors argued in doc/verification.rst; the second draw caught all 50 on the RTL before the third change). Run signoff-10 (`runs/signoff-10.rst`) found the base at -46.2 ps before its ECO and the strip's global route not converging. Runs cts-7 to cts-9 and strip-9 (`runs/cts-7.rst`) traced both to the tree step, which started from the unrepaired placement and gave a hold buffer to 3,700 scan steps at the flow's 15 ps margin. With both fixed, and the clipping unit's sums in carry-save form (run place-6), `make signoff` on a clean checkout of commit 8ace4a1 (run signoff-11, `runs/signoff-11.rst`) reached both global routes with no overflow, the base at -8.8 ps and the strip at -2.4 ps setup (global-route RC), with 573 and 170 hold buffers from the tree where signoff-10 had 5,523 and 6,010. The base routed with no router marker in 89 minutes, at -108.9 ps setup with extracted parasitics before its ECO, almost all on the sorter's candidate-queue read path (`head_data`), whose select tree the global route had estimated far shorter; its ECO stage brought it to -17.07 ps on one endpoint, +7.05 ps hold and 25 slew misses on one net, which the routed ECO pass was splitting when this was written. One more setup repair round is needed before the base can sign off. The ECO stages, both sign-offs, the own checks and the views of the current RTL have not run yet, and `make signoff-resume` continues the run in its build folder.
+- **The base of the current RTL is signed off; its strip outline is not yet routed.** `make signoff` on a clean checkout of commit 9a0140c, continued by `make signoff-resume` at commit 8d83bba after the routed ECO pass had stopped on DRT-1231 (run signoff-12, `runs/signoff-12.rst`), routed the base with no router marker and signed it off: **SIGNOFF PASS quay_nms-base, 28 checks**, with +6.73 ps setup at SS and +8.32 ps hold at FF with extracted parasitics, the rtl check passing with the narrowed `[[retimed]]` entries (1,461 of 33,047 compare points on random cycles), and the figures in `runs/signoff.csv`. The base's own checks, views, four-state reset check and bad-input check passed in the same run (the bad-input check after its chain maker was mended, commit 9da8806). The ECO stage, which routes every signal net again, left -19.67 ps; the routed ECO pass repaired it on the extracted wires and routed only the changed nets. The strip's tree and global route repeat run signoff-11 (no overflow, -2.4 ps setup, -8.9 ps hold after their repair); its route, ECO, sign-off and views, and the pin-order comparison of the two outlines, have not run on the current RTL: `make signoff-resume` continues them in the same build folder.
 - **Version 1.0**, tag `v1.0`, stays the last release, of the earlier RTL: `make signoff` on a clean checkout of commit 4ef3488 (release run release-1, `runs/release-1.rst`) signed off the base (signoff-8, SIGNOFF PASS, 28 checks) and left the strip open on the `[frozen]` pin-order item, which sign-off misreads on the L-shaped outline (a `tool:` row in `signoff/pending`). Release run release-2 repeated the base's figures at commit 14a92fc. The layout columns of the table below are from those runs and describe that earlier design.
 
-| Target (specification) | current RTL (8ace4a1, run signoff-11) | v1.0 base | v1.0 strip | Source |
+| Target (specification) | current RTL, base (8d83bba, run signoff-12) | v1.0 base | v1.0 strip | Source |
 |---|---|---|---|---|
-| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | base -17.07 ps at SS after its ECO (extracted; -108.9 ps before it), strip -2.4 ps after global route (signoff-11) | met: +3.8 ps at SS, extracted | met: +7.2 ps at SS | signoff-8 (release-1) and signoff-9 (release-2), signoff-strip-3 |
-| hold at SS and FF, 10 ps uncertainty | base +7.05 ps after its ECO (extracted), strip -8.9 ps after global route; not signed off yet | met: +5.8 ps at FF, +29.4 ps at SS | met: +6.9 ps at FF, +4.6 ps at SS | signoff-8, signoff-strip-3 |
-| shift mode, setup and hold | not signed off yet | met: setup +413.6 ps at SS, hold +5.8 ps at FF | met: setup +400.1 ps at SS, hold +4.6 ps at SS | signoff-8, signoff-strip-3 |
-| clock skew and port registers within 5% of the mean arrival | not signed off yet | passes (port registers within 31.6 ps against 45.5 ps at SS) | passes (port registers within 40.9 ps at SS) | signoff-8, signoff-strip-3 |
-| clock pin slew at most 60 ps at typical | not signed off yet | passes (55.5 ps worst) | passes (45.8 ps worst) | signoff-8, signoff-strip-3 |
-| slew, capacitance | not signed off yet | passes (worst 291.5 ps at SS against 320 ps) | passes (worst 313.9 ps at FF, 307.7 ps at SS) | signoff-8, signoff-strip-3 |
-| routing, LVS, DRC | base 0 router markers (signoff-11); strip global route without overflow, not routed yet | 0 router markers, LVS and DRC pass | 0 router markers, LVS and DRC pass | signoff-8, signoff-strip-3 |
+| clk_core 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | met: +6.73 ps at SS, extracted; strip -2.4 ps after global route, not routed yet | met: +3.8 ps at SS, extracted | met: +7.2 ps at SS | signoff-8 (release-1) and signoff-9 (release-2), signoff-strip-3 |
+| hold at SS and FF, 10 ps uncertainty | met: +8.3 ps at FF, +27.4 ps at SS; strip -8.9 ps after global route | met: +5.8 ps at FF, +29.4 ps at SS | met: +6.9 ps at FF, +4.6 ps at SS | signoff-8, signoff-strip-3 |
+| shift mode, setup and hold | met: setup +449.2 ps at SS, hold +8.3 ps at FF | met: setup +413.6 ps at SS, hold +5.8 ps at FF | met: setup +400.1 ps at SS, hold +4.6 ps at SS | signoff-8, signoff-strip-3 |
+| clock skew and port registers within 5% of the mean arrival | passes (port registers within 34.7 ps against 45.5 ps at SS) | passes (port registers within 31.6 ps against 45.5 ps at SS) | passes (port registers within 40.9 ps at SS) | signoff-8, signoff-strip-3 |
+| clock pin slew at most 60 ps at typical | passes (51.5 ps worst) | passes (55.5 ps worst) | passes (45.8 ps worst) | signoff-8, signoff-strip-3 |
+| slew, capacitance | passes (worst 301.7 ps at SS against 320 ps) | passes (worst 291.5 ps at SS against 320 ps) | passes (worst 313.9 ps at FF, 307.7 ps at SS) | signoff-8, signoff-strip-3 |
+| routing, LVS, DRC | 0 router markers, LVS and DRC pass; strip global route without overflow, not routed yet | 0 router markers, LVS and DRC pass | 0 router markers, LVS and DRC pass | signoff-8, signoff-strip-3 |
 | utilisation 50% at base, 54% after the strip | 50.3% and 54.3% with the tie cells (`scripts/check_layout.tcl` on signoff-11's strip floorplan) | 50.4% (scan-inserted netlist over the free L) | 54.1% | `scripts/check_floorplan.tcl`, `scripts/check_layout.tcl` |
-| region density at most 60% (plan, DR-6) | after global route base 70.8/74.2/65.9%, strip 67.6/78.5/75.0%; **open** | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1; strip-8 for the strip) |
-| static IR drop 3% per rail, fed at the top's M8 crossings | not signed off yet | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-8, signoff-strip-3 |
-| strip free of cells, wires and vias; kept pins unchanged | not signed off yet | not applicable | passes: no cell, wire or via in the keep-out; 284 kept pins equal the base's; sign-off's pin-order item **open** (`tool:`) | `scripts/check_layout.tcl`, `make check-pin-order`, signoff-strip-3 |
+| region density at most 60% (plan, DR-6) | routed base 70.8/74.3/66.0% (signoff-12); strip after global route 67.6/78.5/75.0%; **open** | placed 57.3/64.3/57.4%, routed 68.9/72.9/67.0%; **open** | 65.8/78.8/75.9% routed; **open** | `make density-report` (release-1; strip-8 for the strip) |
+| static IR drop 3% per rail, fed at the top's M8 crossings | 2.26% at 145.1 mW | 2.32% at 144.7 mW | 2.35% at 144.2 mW | signoff-8, signoff-strip-3 |
+| strip free of cells, wires and vias; kept pins unchanged | strip not routed yet; sign-off's pin-order item gives the same three changes on the global-route databases (`tool:`) | not applicable | passes: no cell, wire or via in the keep-out; 284 kept pins equal the base's; sign-off's pin-order item **open** (`tool:`) | `scripts/check_layout.tcl`, `make check-pin-order`, signoff-strip-3 |
 | workload decided within 35,000 cycles with two clipping units and 53,432 with one, no input stall | 36,283 cycles on a frame in which no pair is cancelled (throughput-1), 30,039 on the model's scene; 0 stall cycles | 24,459 cycles, 0 stall cycles | 24,459 cycles, 0 stall cycles | bench (`make function` in the CI run of b281782, `runs/throughput-1.rst`; signoff-8, signoff-strip-3) |
-| about 48,000 cells (72,000 allowed) | 54,201 after synthesis with `CLIP_UNITS = 1` | 56,185 | same netlist | synthesis (place-5; pass 5) |
-| bench, coverage, mutants, rtl, equiv, gatesim | bench, coverage and mutants pass; rtl passes on the synthesised netlist (rtl-4) and on the base after global route (rtl-5); equiv and gatesim, and rtl on the routed layout, not run yet | all pass | all pass | `make function` at 6e4bcc7; signoff-8, signoff-strip-3 |
+| about 48,000 cells (72,000 allowed) | 54,201 after synthesis with `CLIP_UNITS = 1` (sign-off counts 54,178, signoff-12); 63,566 placed and routed | 56,185 | same netlist | synthesis (place-5; pass 5) |
+| bench, coverage, mutants, rtl, equiv, gatesim | all pass on the routed base (signoff-12; three mutants survive, argued in doc/verification.rst) | all pass | all pass | `make function` at 6e4bcc7; signoff-8, signoff-strip-3 |
 
 ## RTL freeze
 
@@ -48,7 +48,7 @@ Open items stand in `signoff/pending`. Known weaknesses:
 - Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
 - The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-7 layout they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`), on strip-8's +12.3 ps (from -12.5 to +34.4 ps).
 - Three mutants survive the mutants check. doc/verification.rst argues from the RTL that none can reach the ports; none of the arguments is a proof by a tool. The second draw (`--seed 2`) catches all 50 of its mutants.
-- The rtl check rested 237 to 359 compare points on random cycles in release 1.0, and the moved registers are listed under `[[retimed]]`, each by the bits that synthesis moves (`runs/rtl-1.rst`). On the current RTL the check passes on run signoff-11's base after global route with 1,461 of 33,047 compare points on random cycles, and 26 points (the `m_box_tdata` sign copies first) always X there and so not compared (`runs/rtl-5.rst`); points that never change in the random cycles are checked only by the bench and the gate-level simulation.
+- The rtl check rested 237 to 359 compare points on random cycles in release 1.0, and the moved registers are listed under `[[retimed]]`, each by the bits that synthesis moves (`runs/rtl-1.rst`). On the current RTL the check passes on run signoff-11's base after global route and in sign-off run signoff-12 on the routed base, each with 1,461 of 33,047 compare points on random cycles, and 26 points (the `m_box_tdata` sign copies first) always X there and so not compared (`runs/rtl-5.rst`); points that never change in the random cycles are checked only by the bench and the gate-level simulation.
 - The clipping unit's intersection is within `areaB / 7,000 + 1` of the true area (doc/specification.rst, "Intersection area"), so at the smallest kept boxes the final rounding alone moves the IoU by up to 0.1 percentage points. The unit takes 36 cycles a pair, against 28 before. With one unit the limit is 53,432 cycles, and a workload frame in which no pair is cancelled takes 36,283 (`runs/throughput-1.rst`).
 - A reset of one clock domain alone cannot be applied, because `rst_n` feeds both domains.
 - The scan flush test has no delays; shift timing is left to sign-off's `shift` mode. Capture with `scan_en` low is not tested.
