@@ -38,15 +38,15 @@ The RTL is frozen from commit 129bafa. Three changes were made since, each with 
 
 Open items stand in `signoff/pending`. Known weaknesses:
 
-- The current RTL has no routed layout yet (above). In release 1.0 the strip was not formally signed off while sign-off misreads its pin order.
+- The strip outline of the current RTL has not been routed yet (above); only its base is signed off. In release 1.0 the strip was not formally signed off while sign-off misreads its pin order.
 - The outline's sizing rule has had its design review (doc/design_review.rst, O-1 to O-9). Still open: the macros are placed against `W/2 - W/20`, which clears the 10.8 um strip by 0.244 um (0.271 um on the 201.42 um outline) (O-3, guarded by `scripts/check_floorplan.tcl` and by `flow/size_die.tcl`'s stop), and the rule leaves out the tie cells that the checks count (O-5). The mends of O-1, O-2, O-4 and O-8 (commit 16dabdf) came after run signoff-10 had taken its build inputs, so that run's flow is the one before them.
 - The clipping unit's multiplier parts (17 by 14 and 17 by 12 bits) and three-operand sums held the worst paths before each repair (runs place-5 and cts-6), and the placement repair took 39 minutes. With the sums in carry-save form (run place-6) the repair took 27.6 minutes on four threads and left -6.0 ps at placement (-4.6 ps in place-5), with a corner place still the worst endpoint, since synthesis maps its final adder partly as a chain. After the tree and the global route of run signoff-11 the clipping unit still holds the base's worst paths (-8.8 ps at global-route RC).
-- The ECO stage (`make eco`) repairs on wire-load estimates and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). It also repairs setup and hold on the routed database's extracted parasitics, so that its estimate holds once routed (+6.68 ps estimated, +6.73 ps routed in run signoff-12). Its router can stop with DRT-1231 on a pin whose net kept its wires (eco-5; signoff-12's first try): the pass then reads the pin from its log, removes that net's wires and routes again, up to four tries, and signoff-12 routed clean after one.
+- The ECO stage (`make eco`) repairs on extracted parasitics (wire-load estimates for the nets it makes) and then routes every signal net again, which costs a full detailed route (about an hour on 12 threads in eco-7, 63 minutes at the base and 97 at the strip in release-2) and changes the wiring of paths that the repair did not touch. The routed ECO pass after it starts from every net's wires and routes the touched nets again, though the router's later passes still rip up nets near a marker (503 nets changed on the strip, 491 outside the pass's 14, `runs/strip-8.rst`). It also repairs setup and hold on the routed database's extracted parasitics, so that its estimate holds once routed (+6.68 ps estimated, +6.73 ps routed in run signoff-12). Its router can stop with DRT-1231 on a pin whose net kept its wires (eco-5; signoff-12's first try): the pass then reads the pin from its log, removes that net's wires and routes again, up to four tries, and signoff-12 routed clean after one.
 - The routed ECO pass closes a pinless slot between macros only where a router marker lies, and looks for slots along x only. It reads the newest router report by date, which a reused build folder can make the wrong one (`runs/strip-8.rst`, review R-5).
 - The ECO's extraction rewrites every wire and drops the router's patches (`runs/eco-3.rst`); the stage therefore writes its database before extracting, and nothing else may write a database after `extract_parasitics`.
 - Region densities are above the plan's 60% in both outlines, most in the elbow. Both route clean at them, the strip only after its routed ECO pass.
 - Sign-off's `[frozen]` pin-order item misreads the L-shaped outline (a `tool:` row, tried again with signoff 1.6d); `make check-pin-order` stands in.
-- The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the signoff-7 layout they arrive 26.0 ps after the registers' mean at SS (from -2.7 to +50.5 ps, `make clock-tree-report`), on strip-8's +12.3 ps (from -12.5 to +34.4 ps).
+- The macro clock buffers are meant to clock each macro up to 40 ps before the registers; on the current RTL's routed base they arrive 23.2 ps after the registers' mean at SS (from +4.4 to +55.5 ps, `make clock-tree-report` in run signoff-12); in release 1.0, 26.0 ps after it on the signoff-7 layout and 12.3 ps on strip-8's.
 - Three mutants survive the mutants check. doc/verification.rst argues from the RTL that none can reach the ports; none of the arguments is a proof by a tool. The second draw (`--seed 2`) catches all 50 of its mutants.
 - The rtl check rested 237 to 359 compare points on random cycles in release 1.0, and the moved registers are listed under `[[retimed]]`, each by the bits that synthesis moves (`runs/rtl-1.rst`). On the current RTL the check passes on run signoff-11's base after global route and in sign-off run signoff-12 on the routed base, each with 1,461 of 33,047 compare points on random cycles, and 26 points (the `m_box_tdata` sign copies first) always X there and so not compared (`runs/rtl-5.rst`); points that never change in the random cycles are checked only by the bench and the gate-level simulation.
 - The clipping unit's intersection is within `areaB / 7,000 + 1` of the true area (doc/specification.rst, "Intersection area"), so at the smallest kept boxes the final rounding alone moves the IoU by up to 0.1 percentage points. The unit takes 36 cycles a pair, against 28 before. With one unit the limit is 53,432 cycles, and a workload frame in which no pair is cancelled takes 36,283 (`runs/throughput-1.rst`).
