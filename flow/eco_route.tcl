@@ -28,9 +28,11 @@ source $::env(QUAY_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_*}]
-# The flow bars every scan flop (SDF*) so that its repairs never map a plain flop to one, and every flop became
-# an SDFHx1 in the scan swap (flow/scan_swap.tcl). On the routed netlist every flop is already a scan flop, so the
-# ECO may size them within SDFH, the only way to shorten a launching flop's clock-to-output: the sorter's
+# The flow bars every scan flop (SDF*), and every flop became an SDFHx1 in the scan swap (flow/scan_swap.tcl). The
+# stages that apply the list (placement, tree, global route) therefore never size one; the placement's timing
+# repair applies no dont-use list and sizes some (139 SDFHx2 and SDFHx4 in run signoff-12's base). On the routed
+# netlist every flop is already a scan flop, so the ECO may size them within SDFH, the only way to shorten a
+# launching flop's clock-to-output: the sorter's
 # queue_read_pointer[1] (SDFHx1) drives 18.4 fF of its read multiplexer's buffer tree at a 181 ps slew, 139.5 ps
 # at SS after global route (run signoff-12), and leads the paths that missed most after routing (run signoff-11).
 unset_dont_use [get_lib_cells {SDFH*}]
