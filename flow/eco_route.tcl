@@ -138,9 +138,178 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set slow_nets [slow_signal_nets]
 puts "slew misses $slew_misses, capacitance misses $cap_misses, on nets $slow_nets"
+# PORT REGISTERS' CLOCKS
+# Sign-off wants each register on a port path clocked within 5% of the period of the clock's mean arrival. A port
+# register here is a clk_core register that a budgeted input reaches, or whose output reaches a budgeted output,
+# through gates alone (the walk below). The strip's tree of run signoff-12 fed one leaf buffer, clkbuf_leaf_24_clk_core_regs at the notch's
+# elbow, from a branch buffer 75 um south of it: its input slew was 189 ps at SS and its 21 registers came about
+# 50 ps after the mean, queue_write_pointer[3] among them, which sign-off counts as a port register. A port
+# register more than port_clock_bound after or before the mean of all clk_core registers at the slow corner is
+# moved to the leaf clock net, within port_clock_reach of it and ungated, whose registers' mean arrival lies
+# nearest the mean. Arrivals are in the libraries' unit, ps. Both leaf nets are then routed again; the timing repair below sees the move.
+set port_clock_bound 40.0
+set port_clock_reach 25.0
+proc clock_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+        return ""
+    }
+    return $arrival
+}
+proc port_clock_plan {} {
+    global port_clock_bound port_clock_reach
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    # The netlist is walked from the ports whose budgets count from the mean arrival (scan_in and scan_out
+    # included, which func times) through gates alone: forward from the inputs, backward from the outputs. A
+    # sequential cell or a macro ends a walk, and a register there is a port register. rst_n and the vox_ ports
+    # are bounded without clock latency (constraints/reset.sdc, crossings.sdc), and scan_en is held by case
+    # analysis, so they start no walk.
+    set port_regs [dict create]
+    set seen [dict create]
+    set forward {}
+    set backward {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^(clk_|rst_n|vox_|scan_en)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend forward [$bterm getNet]
+        } else {
+            lappend backward [$bterm getNet]
+        }
+    }
+    while {[llength $forward] > 0} {
+        set net [lindex $forward end]
+        set forward [lrange $forward 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^(SDF|DFF|ASDF)} [$master getName]]} {
+                dict set port_regs [$inst getName] 1
+                continue
+            }
+            if {[$master isBlock] || [regexp {^(ICG|DLL|DHL)} [$master getName]] || [dict exists $seen F[$inst getName]]} {
+                continue
+            }
+            dict set seen F[$inst getName] 1
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend forward [$out getNet]
+                }
+            }
+        }
+    }
+    while {[llength $backward] > 0} {
+        set net [lindex $backward end]
+        set backward [lrange $backward 0 end-1]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(SDF|DFF|ASDF)} [$master getName]]} {
+            dict set port_regs [$inst getName] 1
+            continue
+        }
+        if {[$master isBlock] || [regexp {^(ICG|DLL|DHL)} [$master getName]] || [dict exists $seen B[$inst getName]]} {
+            continue
+        }
+        dict set seen B[$inst getName] 1
+        foreach in [$inst getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+                lappend backward [$in getNet]
+            }
+        }
+    }
+    # Every clk_core register's arrival, and each leaf net's registers.
+    set sum 0.0
+    set count 0
+    set leaf_sum [dict create]
+    set leaf_count [dict create]
+    set reg_pins [dict create]
+    foreach pin [all_registers -clock_pins -clock clk_core] {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+        set db_pin [sta::sta_to_db_pin $pin]
+        set net [$db_pin getNet]
+        dict set reg_pins [[$db_pin getInst] getName] [list $db_pin $arrival]
+        # Only the ungated leaves of the register tree take part, so a moved register keeps its clock.
+        if {$net eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_clk_core_regs$} [$net getName]]} {
+            continue
+        }
+        set leaf [$net getName]
+        if {![dict exists $leaf_sum $leaf]} {
+            dict set leaf_sum $leaf 0.0
+        }
+        dict set leaf_sum $leaf [expr {[dict get $leaf_sum $leaf] + $arrival}]
+        dict incr leaf_count $leaf
+    }
+    if {$count == 0} {
+        error "eco-route: no clk_core register has a clock arrival"
+    }
+    set mean [expr {$sum / $count}]
+    puts [format "port registers: %d, clk_core registers %d, mean arrival %.1f ps at the slow corner" \
+        [dict size $port_regs] $count $mean]
+    set moves {}
+    dict for {name -} $port_regs {
+        if {![dict exists $reg_pins $name]} {
+            continue
+        }
+        lassign [dict get $reg_pins $name] db_pin arrival
+        if {abs($arrival - $mean) <= $port_clock_bound} {
+            continue
+        }
+        set net [$db_pin getNet]
+        if {![dict exists $leaf_count [$net getName]]} {
+            puts [format "eco-route: port register %s at %+.1f ps from the mean is not on an ungated leaf, and stays" \
+                $name [expr {$arrival - $mean}]]
+            continue
+        }
+        lassign [[$db_pin getInst] getLocation] x y
+        set best ""
+        set best_gap 1e9
+        dict for {leaf n} $leaf_count {
+            if {$leaf eq [$net getName]} {
+                continue
+            }
+            set driver [[$block findNet $leaf] getFirstOutput]
+            lassign [[$driver getInst] getLocation] dx dy
+            if {hypot($dx - $x, $dy - $y) > $port_clock_reach * $dbu} {
+                continue
+            }
+            set gap [expr {abs([dict get $leaf_sum $leaf] / $n - $mean)}]
+            if {$gap < $best_gap} {
+                set best $leaf
+                set best_gap $gap
+            }
+        }
+        if {$best eq "" || $best_gap > $port_clock_bound / 2} {
+            puts [format "eco-route: port register %s at %+.1f ps from the mean has no leaf net within %.0f um\
+                closer than %.1f ps, and stays" $name [expr {$arrival - $mean}] $port_clock_reach \
+                [expr {$port_clock_bound / 2}]]
+            continue
+        }
+        puts [format "eco-route: port register %s at %+.1f ps from the mean moves from %s to %s (its registers\
+            %+.1f ps from the mean)" $name [expr {$arrival - $mean}] [$net getName] $best \
+            [expr {[dict get $leaf_sum $best] / [dict get $leaf_count $best] - $mean}]]
+        lappend moves [list $db_pin $best]
+    }
+    return $moves
+}
+set clock_moves [port_clock_plan]
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
-if {$markers == 0 && $slew_misses == 0 && $cap_misses == 0 && $setup_worst >= 0 && $hold_worst >= 0} {
+if {$markers == 0 && $slew_misses == 0 && $cap_misses == 0 && $setup_worst >= 0 && $hold_worst >= 0
+        && [llength $clock_moves] == 0} {
     puts "eco-route: nothing to repair, the routed database is kept"
     exit 0
 }
@@ -386,6 +555,17 @@ dict for {name pins} $slow_nets {
     incr split
 }
 puts "slow signal nets split: $split"
+foreach move $clock_moves {
+    lassign $move db_pin leaf
+    $db_pin disconnect
+    $db_pin connect [$block findNet $leaf]
+}
+if {[llength $clock_moves] > 0} {
+    set setup_worst [sta::worst_slack_cmd max]
+    set hold_worst [sta::worst_slack_cmd min]
+    puts [format "port register clocks moved: %d; setup %.2f ps, hold %.2f ps by estimate" [llength $clock_moves] \
+        [expr {$setup_worst * 1e12}] [expr {$hold_worst * 1e12}]]
+}
 
 # SETUP AND HOLD ON THE EXTRACTED WIRES
 # flow/eco.tcl repairs timing on wire-load estimates and then routes every signal net again, so its result can
@@ -408,7 +588,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
     report_worst_slack -max
     report_worst_slack -min
 }
-if {$split == 0 && $markers == 0 && $timing_changes == 0} {
+if {$split == 0 && $markers == 0 && $timing_changes == 0 && [llength $clock_moves] == 0} {
     puts "eco-route: no net could be split, the timing repair changed no cell and the router left no marker, so\
         the routed database is kept"
     exit 0
