@@ -144,23 +144,23 @@ From the routed database of the base of the current RTL, signed off in run signo
 
 A negative setup figure is a pin whose capture register the clock reaches later than the pin's data; the top counts it from the block's clock pin, with the mean arrival above. The abstract's read-back passed (19 M7 straps for each supply, every port in the LEF, no pin in the keep-out).
 
-The strip of the current RTL has not been routed yet, so it has no views. For release 1.0's RTL, the strip's views were built from its routed database after the routed ECO pass (run strip-8, ``runs/strip-8.rst``), in release-1's build folder at commit 91ac534. Sign-off run signoff-strip-3 on that database passed every check but ``[frozen]``, whose pin-order item stays open on its ``tool:`` row (see the README), so the strip is not formally signed off. ``make views VARIANT=strip`` passed, with the abstract's read-back (no port missing, no pin shape different from the database, no pin in the keep-out), and ``make check-pin-order`` found the 284 kept pins equal to the base's.
+The strip of the current RTL was routed in the same run, and its views were built from its database after the routed ECO pass at commit 8b36230 (``runs/signoff-12.rst``). Its sign-off passed every check but ``[frozen]``, whose pin-order item stays open on its ``tool:`` row (see the README), so the strip is not formally signed off. ``make views VARIANT=strip`` passed, with the abstract's read-back (19 M7 straps for each supply, no obstruction in the keep-out), and ``make check-pin-order`` found the 284 kept pins equal to the base's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (strip-8)
+   * - Figure (strip, signoff-12)
      - SS
      - FF
    * - mean clock arrival at the registers, ``clk_core`` / ``clk_sys``
-     - 357.9 / 76.9 ps
-     - 235.3 / 53.8 ps
+     - 328.1 / 82.3 ps
+     - 218.2 / 60.0 ps
    * - clock to output, ``m_box_tdata[0]`` / ``m_box_tvalid``
-     - 199.1 / 266.9 ps
-     - 114.3 / 153.2 ps
+     - 212.6 / 326.1 ps
+     - 131.1 / 176.9 ps
    * - setup, ``s_head_tdata[0]`` / ``s_head_tvalid``
-     - -177.5 / 22.7 ps
-     - -139.6 / -27.5 ps
+     - -130.0 / 74.4 ps
+     - -114.5 / 9.8 ps
    * - hold, ``s_head_tdata[0]`` / ``s_head_tvalid``
-     - 222.6 / 214.5 ps
-     - 166.9 / 161.7 ps
+     - 173.3 / 216.6 ps
+     - 141.4 / 156.8 ps

@@ -520,12 +520,12 @@ Runs
      - 54,201 after synthesis
      - not applicable
    * - signoff-12
-     - 9a0140c to 8d83bba (ECO scripts only)
-     - base routed, ECO, routed ECO pass and sign-off (SIGNOFF PASS, 28 checks); strip global route with repair, its route started
-     - base +6.73 (SS, extracted, sign-off), strip -2.36 (SS, global-route RC)
-     - base 0, strip -7.5
-     - base +8.32 (FF), strip -8.93
+     - 9a0140c to 8d83bba (ECO scripts), 8cbdf17 (documents), 8b36230 (the strip's routed ECO pass)
+     - both outlines routed with ECO and routed ECO pass; base SIGNOFF PASS (28 checks), strip SIGNOFF OPEN (28 passed, ``[frozen]`` pin order ``tool:``)
+     - base +6.73, strip +3.38 (SS, extracted, sign-off)
      - 0 and 0
-     - base 0 router markers, LVS and DRC pass
-     - base 63,566, strip 61,417
-     - base 9,321.6 (sign-off)
+     - base +8.32, strip +5.07 (FF)
+     - 0 and 0
+     - 0 router markers on both, LVS and DRC pass
+     - base 63,566, strip 62,220
+     - base 9,321.6, strip 9,186.9 (sign-off)

@@ -13,6 +13,16 @@ starting, the clone moved to commit 8d83bba, and ``make signoff-resume`` started
 finished stages (base global route, base route, base ECO, strip tree, strip global route) and built the routed
 ECO pass again from the copy of the database taken before it.
 
+That session ended while the strip's route was running. In the next, the clone was moved to commit 8cbdf17 (documents
+only) and ``make signoff-resume`` started at 10:24:18 in the same build folder. It kept the six finished stages,
+ran the base's checks again with the same results, and built the strip's route, ECO and routed ECO pass. The
+strip's sign-off then failed on one register's clock arrival (below). Commit 8b36230 taught the routed ECO pass to
+move such a register to another leaf of the tree; the clone was moved to it, and the strip's routed ECO pass was run
+again by hand from the copy taken before it (``make eco-route FLOW_VARIANT=strip NUM_CORES=12``), followed by the
+strip's own checks, sign-off, views and the pin-order comparison, as ``scripts/signoff.sh`` runs them. The stage
+markers in ``build/signoff_steps/`` were not updated by that step, so the base's and the strip's routed ECO passes
+are not yet recorded at commit 8b36230.
+
 Stages
 ------
 
@@ -73,12 +83,54 @@ Stages
      - 10:02:17
      - 37
      - all passed but the bad-input check (two misses, below)
-   * - strip_final
+   * - strip_final, stopped by the end of the session
      - 12
      - 09:24:54
-     - running when this was written
+     - about 10:10
      -
      - router 29,306 then 5,699 markers in its first two iterations
+   * - base own checks, sign-off, views, four-state reset check, bad inputs (resume at 8cbdf17)
+     - 4 to 8
+     - 10:24:18
+     - 11:08:32
+     - 44
+     - all passed; SIGNOFF PASS quay_nms-base with the same figures
+   * - strip_final (resume at 8cbdf17)
+     - 12
+     - 10:24:18
+     - 11:38:16
+     - 74
+     - done, 0 router markers
+   * - strip_eco
+     - 12
+     - 11:38:16
+     - 12:49:45
+     - 71
+     - done, 0 router markers
+   * - strip_eco_route
+     - 12
+     - 12:49:45
+     - 13:31:56
+     - 42
+     - done, 0 router markers
+   * - strip own checks, sign-off (``-j 12``), views, pin-order comparison
+     - 12
+     - 13:31:56
+     - 13:53:18
+     - 21
+     - sign-off FAIL on ``clocks`` (one port register), OPEN on ``[frozen]``; the rest passed
+   * - strip routed ECO pass again (commit 8b36230, by hand)
+     - 12
+     - 14:09:11
+     - 14:53:07
+     - 44
+     - done, 0 router markers
+   * - strip own checks, sign-off (``-j 12``), views, pin-order comparison
+     - 12
+     - 14:53:07
+     - 15:14:32
+     - 21
+     - SIGNOFF OPEN quay_nms-strip: all passed but the ``[frozen]`` pin-order item (``tool:``)
 
 What the tools said
 -------------------
@@ -161,15 +213,90 @@ for that miss.
 Strip
 -----
 
-The strip's pin-order item of ``[frozen]`` was tried again with signoff 1.6d (``--only frozen``) on the two outlines'
-global-route databases of this run: the same three changes (``s_head_tdata[83]``, ``[105]`` and ``[107]`` now
-follow a ``vox_`` pin on the west edge), so its ``tool:`` row in ``signoff/pending`` stays.
+Route and ECO, at commit 8cbdf17::
 
-Not done by the time of this record: the strip's route (running), ECO, routed ECO pass, own checks, sign-off and
-views, and the pin-order comparison of the two outlines. ``make signoff-resume`` in the same build folder keeps the
-finished stages.
+   strip route             29,306, 5,699, 4,842, 234, 6, 4, 4, 0 markers; -19.14 ps setup and -11.70 ps hold with
+                           extracted parasitics before the ECO
+   strip ECO repair        repair_timing: -19.14 -> +12.54 ps by its estimate, 17 resizes (4 up, 13 threshold
+                           voltage); 771 hold buffers for 754 endpoints under the margin, most of them scan inputs
+   strip ECO route         every signal wire routed again: 30,576, 5,999, 5,079, 213, 23, 7, 7, 0 markers (62 minutes)
+   strip after the ECO     -16.89 ps setup (TNS -22.84 ps), +5.11 ps hold, 35 slew misses on one net (net26845, a
+                           BUFx10 with 78 sinks, up to 378 ps at SS)
+   strip routed ECO pass   net26845 split in two; 2 threshold-voltage swaps, +4.31 ps by its estimate; 8 nets
+                           routed again: 818, 697, 696, 23, 0 markers, no DRT-1231
+   strip after the pass    +3.38 ps setup, +5.07 ps hold, TNS 0, no slew or capacitance miss
+
+``signoff run signoff/quay_nms-strip.toml -j 12 --record`` on that database ended ``SIGNOFF FAIL quay_nms-strip
+(not signed off): 27 passed; failed: clocks; open: frozen``. Setup +3.38 ps at SS, hold +5.07 ps at FF, slew
+312.3 ps at SS (320 ps), IR drop 2.30% on VDD, 144.9 mW, 0 router markers, DRC and LVS clean, rtl and mutants
+passing. The ``clocks`` check failed on one register at every corner::
+
+   port_skew/func/SS/clk_core  0.051545 ns (at most 0.04545), u_candidate_sorter.queue_write_pointer[3]$_SDFFE_PN0P_/CLK
+                               at 0.4143, mean 0.3628; 1 of 125 port registers over
+
+``queue_write_pointer[3]`` is the first flop of scan chain 5, so ``func``, which times ``scan_in[5]``, counts it as
+a port register. Its leaf buffer, ``clkbuf_leaf_24_clk_core_regs`` at (75.3, 100.7) um by the notch's elbow, is fed
+from ``clkbuf_4_3__f_clk_core_regs`` at (73.0, 25.7) um, 75 um south of it: the strip's tree gave that branch nine
+leaf buffers and two macro buffers between y = 91 and 200 um. The wire brings the leaf's input slew to 189 ps at SS
+and 61 ps of wire delay, so its 20 registers arrive about 53 ps after the mean of all ``clk_core`` registers. The
+other 19, the two stages of the ``vox_sync_req`` synchronizer among them, are not port registers to sign-off, and their paths met timing. The project's ``make clock-tree-report``, which counts only
+the stream ports' registers as port registers, did not see it (worst port register -26.6 ps from the mean).
+
+Commit 8b36230 adds a step to the routed ECO pass (``flow/eco_route.tcl``, "Port registers' clocks"): a register
+that a budgeted input reaches, or that reaches a budgeted output, through gates alone, and whose clock arrives more
+than 40 ps from the mean of all ``clk_core`` registers at SS, moves to the ungated leaf net within 25 um whose
+registers' mean arrival lies nearest the mean, before the pass repairs timing. A dry run of that step's plan (its procedure
+sourced into a session with the SS libraries, ``constraints/func.sdc`` and the pass's extracted parasitics) found
+no register to move on the base's database before its routed ECO pass, nor on its final database (251 port
+registers, 0 moves), so the base's pass at 8b36230 is expected to keep the base as signed off above; that pass has
+not been run again.
+
+The strip's routed ECO pass at 8b36230, from the copy taken before it::
+
+   port register clock     queue_write_pointer[3] at +53.3 ps from the mean moves from clknet_leaf_24_clk_core_regs
+                           to clknet_leaf_30_clk_core_regs (its registers -0.0 ps from the mean); hold -50.79 ps
+                           by the estimate, on the scan path to the next flop of chain 5
+   timing repair           2 threshold-voltage swaps, 3 hold buffers; +4.31 ps setup, +5.11 ps hold by its estimate
+   route                   14 nets routed again: 865, 696, 696, 20, 0 markers, no DRT-1231
+   strip after the pass    +3.38 ps setup, +5.07 ps hold, TNS 0, no slew or capacitance miss
+
+``signoff run signoff/quay_nms-strip.toml -j 12 --record`` (signoff 1.6d) on the strip's database after that pass
+ended::
+
+   SIGNOFF OPEN quay_nms-strip (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels,
+   faults, record
+   figures: bench_decide_cycles=30039 bench_input_stall_cycles=0 synth_cells=54178 die_area_um2=40353
+   core_area_um2=39490 cell_area_um2=9186.9 wire_length_um=4.4662e+05 power_mw=144.95 period_ns=0.909
+   setup_slack_ns=0.003379 hold_slack_ns=0.005071 timed_endpoints=44556 exceptions=13 excepted_endpoints=524
+   max_delays_ns=0.9
+
+Its items: setup +3.38 ps at SS (``list_capture_1[16]`` to ``u_fill_bitmap.group_any[6]``), +163.8 ps at TT, +240.6 ps
+at FF; hold +15.6 ps at SS, +13.8 ps at TT, +5.07 ps at FF; shift setup +432.2 ps at SS; port registers within 24.7 ps
+of the mean arrival at SS (45.5 ps allowed; ``queue_write_pointer[3]`` no longer the worst); clock pin slew 57.1 ps at
+TT (60 ps); worst slew 312.3 ps at SS (320 ps) and capacitance 18.1 fF (23.0 fF); IR drop 2.05% on VSS and 2.30% on
+VDD (3%); 144.9 mW; 0 router markers, opens or shorts; DRC 0 violations of 258 rules; LVS clean. The rtl check passed
+with 1,461 of 33,047 compare points on random cycles, as on the base; the mutants check caught 29 of 30 and 18 of 20,
+with the three argued survivors (25, 102, 104).
+
+The own checks passed on that database: ``check-layout`` (no cell, pin, wire or via in the keep-out or the strip;
+strip 10.80 um wide; 9,186.9 um2 of cells, 64.7% of the free L; the scan-inserted netlist 54.3% of the free L with the
+strip; SLVT 7.9% of cells; the ``vox_`` pins on the moved notch walls), ``clock-tree-report`` (stream port registers
+within -26.5 ps of the registers' mean at SS; macros +29.6 ps after it, from +0.3 to +79.3 ps), ``check-feed-points``
+(135 VDD and 127 VSS points), ``density-report`` (northwest 68.2%, elbow 78.9%, southeast 75.7%, above the plan's 60%:
+``floorplan_density`` in ``signoff/pending``) and ``scan-shift`` (all 8 chains, no mismatch). ``make views
+VARIANT=strip`` passed; its figures are in doc/integration.rst, "Views".
+
+The ``[frozen]`` pin-order item gave the same three changes as on the global-route databases (``s_head_tdata[83]``,
+``[105]`` and ``[107]`` now follow a ``vox_`` pin on the west edge) in both sign-off runs of the routed strip, so its
+``tool:`` row in ``signoff/pending`` stays. ``make check-pin-order`` found the 284 kept pins equal to the base's.
 
 .. image:: signoff-12.png
    :width: 480
 
 The routed base after its routed ECO pass, as signed off.
+
+.. image:: signoff-12-strip.png
+   :width: 480
+
+The routed strip after its routed ECO pass at commit 8b36230, as sent to sign-off (``scripts/layout_picture.py`` on
+its ``6_final.def``).
